@@ -1,0 +1,21 @@
+// Clock gate cell model
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable_latch;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
