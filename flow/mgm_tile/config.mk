@@ -1,0 +1,80 @@
+# Aggregation tile layout
+
+TILE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(TILE_DIR)/../..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = mgm_tile
+export DESIGN_NICKNAME = mgm_tile
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+# The synthesized netlist is handed in by the caller as SYNTH_NETLIST_FILES.
+export SDC_FILE = $(PROJECT_DIR)/constraints/mgm_tile.sdc
+export FLOW_SDC = $(SDC_FILE)
+export CORNERS = slow fast
+
+# Floorplan
+# The tile sits under a 784.48 um SRAM column, so the die must stay within
+# 780 um. The core width is fixed and its height follows from the area.
+export CORE_UTILIZATION = 58
+export CORE_WIDTH = 764.16
+export CORE_MARGIN = 7.56 7.56 4.8 4.8
+export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+
+# Scan replacement
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_ENABLE = scan_en
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                       sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+                       sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_DATA_PIN = SCD
+export SCAN_ENABLE_PIN = SCE
+
+# Power grid
+# Supplies leave the tile as Metal5 straps, which the top reaches from
+# TopMetal1.
+export PDN_TCL = $(TILE_DIR)/pdn.tcl
+
+# Pins
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PRE_IO_PLACEMENT_TCL = $(TILE_DIR)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.72
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+
+# Clock tree
+# The IHP Liberty limits fanout to 8, which binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing and fill
+# Decap cells break rule M1.b next to some cells, so fill uses fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Reports
+export PLACED_WNS_TARGET = -0.49
+export REGFILE_CELLS = u_register_file?g_vector*entries*
+
+# Floorplan targets
+export FLOOR_MAX_WIDTH = 780
+export FLOOR_MAX_UTILIZATION = 75
+export FLOOR_PIN_SIDES = {* north}
+export FLOOR_PIN_LANES = {cost_data 5} {rb_data 6} {agg_data 6}
+export FLOOR_PIN_CENTER = clk
+export FLOOR_MACROS = 0
+export FLOOR_MAX_FANOUT = 8
+export FLOOR_LIMITS = $(PROJECT_DIR)/signoff/mgm_tile.limits.toml
