@@ -1,0 +1,148 @@
+# Tool layer of the flow
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+
+SYNTHESIS_EXE ?= gatesyn
+LAYOUT_EXE ?= $(shell command -v laypnr)
+PICTURE_EXE ?= openroad
+
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_SLOW_LIBS = $(foreach size,1024x64 1024x32,$(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# Hash the inputs of a stage into its stamp
+# The stamp is rewritten only when the hash changes, so a stage reruns on a
+# change of content and never on a touched date.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@( sha256sum $(1) && echo '$(2)' ) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Aggregation tile
+
+TILE_BUILD = $(PROJECT_ROOT)/build/mgm_tile
+TILE_CONFIG = $(PROJECT_ROOT)/flow/mgm_tile/config.mk
+TILE_SDC = $(PROJECT_ROOT)/constraints/mgm_tile.sdc
+TILE_RTL = $(sort $(wildcard $(PROJECT_ROOT)/rtl/mgm_tile*.sv)) $(PROJECT_ROOT)/rtl/mgm_clock_gate.sv
+TILE_NETLIST = $(TILE_BUILD)/synth/mgm_tile.v
+TILE_RESULTS = $(TILE_BUILD)/orfs/results/ihp-sg13g2/mgm_tile/base
+TILE_KEEP_MODULES ?=
+
+TILE_ORFS = $(if $(LAYOUT_EXE),,$(error laypnr is not on PATH))$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD)/orfs \
+    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=$(TILE_NETLIST)
+
+TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
+    $(addprefix $(PROJECT_ROOT)/flow/,mgm_tile/floorplan.tcl mgm_tile/pdn.tcl \
+        scripts/scan_swap.tcl scripts/tracks.tcl scripts/fastroute.tcl)
+TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.sdc $(TILE_CONFIG) \
+    $(addprefix $(PROJECT_ROOT)/flow/,mgm_tile/pins.tcl scripts/scan_stitch.tcl)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-timing tile-regfile \
+    tile-placed-def tile-picture tile-ci
+
+tile-synth: $(TILE_NETLIST)
+tile-floorplan: $(TILE_BUILD)/2_floorplan.def
+tile-place: $(TILE_BUILD)/3_place.def
+tile-placed-def: $(TILE_BUILD)/placed.def
+tile-picture: $(TILE_BUILD)/placed.png
+
+# Synthesis
+$(TILE_BUILD)/stamps/synth: FORCE
+	$(call stamp_inputs,$(TILE_RTL) $(TILE_SDC) $(PROJECT_ROOT)/tools/synth.tcl,$(TILE_KEEP_MODULES))
+
+$(TILE_NETLIST): $(TILE_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	@echo "Synthesizing mgm_tile"
+	cd $(PROJECT_ROOT) && SYNTH_TOP=mgm_tile SYNTH_OUT=$@ SYNTH_SDC=$(TILE_SDC) \
+	    SYNTH_RTL="$(TILE_RTL)" SYNTH_RESETS=rst_n SYNTH_BLACKBOXES= SYNTH_MACRO_LIBS= \
+	    SYNTH_KEEP_MODULES="$(TILE_KEEP_MODULES)" SYNTH_THREADS=$(THREADS) \
+	    $(SYNTHESIS_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+# Floorplan, with the scan swap and the power grid
+$(TILE_BUILD)/stamps/floorplan: $(TILE_NETLIST) FORCE
+	$(call stamp_inputs,$(TILE_FLOORPLAN_INPUTS))
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/stamps/floorplan
+	@echo "Floorplanning mgm_tile"
+	@mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth do-floorplan
+	cp $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_BUILD)/
+
+$(TILE_BUILD)/2_floorplan.sdc: $(TILE_BUILD)/2_floorplan.odb
+
+# Placement, with the pins and the scan chains
+$(TILE_BUILD)/stamps/place: $(TILE_BUILD)/2_floorplan.odb FORCE
+	$(call stamp_inputs,$(TILE_PLACE_INPUTS))
+
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/stamps/place
+	@echo "Placing mgm_tile"
+	@mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.sdc $(TILE_RESULTS)/
+	$(TILE_ORFS) do-place
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_BUILD)/
+
+# DEF beside each saved stage
+$(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+	    ODB_FILE=$< DEF_FILE=$@ RUN_LOG_NAME_STEM=write_def_$*
+
+$(TILE_BUILD)/placed.def: $(TILE_BUILD)/3_place.def
+	cp $< $@
+
+# Checks and reports on the placed tile
+tile-check: $(TILE_BUILD)/3_place.def
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl \
+	    CHECK_DEF=$< RUN_LOG_NAME_STEM=check_floorplan
+
+tile-timing: $(TILE_BUILD)/3_place.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_placed.tcl \
+	    ODB_FILE=$< REPORT_FILE=$(TILE_BUILD)/reports/placed_timing.txt \
+	    RUN_LOG_NAME_STEM=report_placed
+
+tile-regfile: $(TILE_BUILD)/3_place.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_regfile.tcl \
+	    ODB_FILE=$< RUN_LOG_NAME_STEM=report_regfile
+
+$(TILE_BUILD)/placed.png: $(TILE_BUILD)/3_place.def $(PROJECT_ROOT)/flow/scripts/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
+	    DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_EXE) -no_init -exit $(PROJECT_ROOT)/flow/scripts/save_picture.tcl
+
+tile-ci: tile-place tile-check tile-timing tile-placed-def
+
+# ---------------------------------------------------------------------------
+# Top level, tiles as black boxes
+
+TOP_BUILD ?= $(PROJECT_ROOT)/build/hussar_mgm
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/hussar_mgm.sdc
+TOP_RTL = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+TOP_NETLIST ?= $(TOP_BUILD)/synth/hussar_mgm.v
+
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+$(TOP_BUILD)/stamps/synth: FORCE
+	$(call stamp_inputs,$(TOP_RTL) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl)
+
+$(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	@echo "Synthesizing hussar_mgm"
+	cd $(PROJECT_ROOT) && SYNTH_TOP=hussar_mgm SYNTH_OUT=$@ SYNTH_SDC=$(TOP_SDC) \
+	    SYNTH_RTL="$(TOP_RTL)" SYNTH_RESETS="rst_n ring_rst_n" SYNTH_BLACKBOXES=mgm_tile \
+	    SYNTH_MACRO_LIBS="$(SRAM_SLOW_LIBS)" \
+	    SYNTH_KEEP_MODULES= SYNTH_THREADS=$(THREADS) \
+	    $(SYNTHESIS_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
