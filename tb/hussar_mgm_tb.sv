@@ -1,0 +1,489 @@
+// hussar_mgm top-level testbench
+
+`timescale 1ns/1ps
+
+module hussar_mgm_tb;
+
+  localparam int MAX_EVENTS = 1 << 18;
+  localparam int MAX_RESULTS = 1 << 18;
+  localparam int LATENCY = 20;
+  localparam int MAX_REPORTS = 10;
+  localparam int DRAIN_CYCLES = 64;
+  localparam int CYCLE_CAP = 2_000_000;
+  localparam int WIDEST_WINDOW_CYCLES = 3 * (2 * 640 + 2);
+  localparam logic [39:0] RING_DEFAULT = {6'd8, 6'd32, 8'd200, 10'd640, 10'd400};
+  localparam real RING_HALF_NS = 20.0;
+  localparam real RING_START_NS = 13.7;
+
+  localparam logic [3:0] OP_PIXEL = 4'd0;
+  localparam logic [3:0] OP_RING = 4'd1;
+  localparam logic [3:0] OP_CORE_RESET = 4'd2;
+  localparam logic [3:0] OP_RING_RESET = 4'd3;
+  localparam logic [3:0] OP_WAIT = 4'd4;
+  localparam logic [3:0] OP_END = 4'd15;
+
+  // declare the ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic in_phase = 1'b0;
+  logic [15:0] in_tdata = '0;
+  logic in_tvalid = 1'b0;
+  logic in_tuser = 1'b0;
+  logic in_tlast = 1'b0;
+  wire in_tready;
+  wire [15:0] out_tdata;
+  wire out_tvalid;
+  wire out_tuser;
+  wire out_tlast;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+  logic ring_in = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  wire ring_out;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [13:0] scan_in = '0;
+  wire [13:0] scan_out;
+
+  hussar_mgm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_phase(in_phase),
+    .in_tdata(in_tdata),
+    .in_tvalid(in_tvalid),
+    .in_tready(in_tready),
+    .in_tuser(in_tuser),
+    .in_tlast(in_tlast),
+    .out_tdata(out_tdata),
+    .out_tvalid(out_tvalid),
+    .out_tuser(out_tuser),
+    .out_tlast(out_tlast),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_out(ring_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // keep the run settings
+  string test_name = "";
+  real period_ns = 9.8;
+  real hold_ns = 0.49;
+  int unsigned cycle_limit = CYCLE_CAP;
+  int unsigned quiet_limit = WIDEST_WINDOW_CYCLES + 200;
+
+  // store the case
+  logic [63:0] stimulus [MAX_EVENTS];
+  logic [63:0] expected [MAX_RESULTS];
+  int unsigned accept_cycle [MAX_EVENTS];
+  int event_count = 0;
+  int result_count = 0;
+
+  // track clocks and slots
+  int unsigned cycle = 0;
+  int divider_count = 0;
+  int phase_select = 0;
+  logic phase_seen = 1'b0;
+  logic transfer_seen = 1'b0;
+  logic checks_on = 1'b0;
+  logic [39:0] ring_shadow = RING_DEFAULT;
+
+  // track beats and results
+  int segment = 0;
+  int next_result = 0;
+  int beat_count = 0;
+  int first_accept = 0;
+  int last_accept = 0;
+  int dropped_count = 0;
+  int error_count = 0;
+  int unsigned last_result_cycle = 0;
+  int timed_results = 0;
+  int latency_max = 0;
+  int latency_min = 0;
+  bit finished = 1'b0;
+
+  function automatic string describe(input logic [15:0] data, input logic user, input logic last);
+    return $sformatf("tdata %04h (disparity %0d, cost %0d) tuser %b tlast %b",
+                     data, data[5:0], data[15:8], user, last);
+  endfunction
+
+  task automatic print_figures();
+    real cycles_per_pixel;
+
+    if (timed_results == 0)
+      return;
+    cycles_per_pixel = 0.0;
+    if (beat_count > 1)
+      cycles_per_pixel = real'(last_accept - first_accept) / real'(beat_count - 1);
+    $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("%s: %0d results checked, %0d dropped by core resets, %0d beats accepted, %0d cycles",
+             test_name, next_result - dropped_count, dropped_count, beat_count, cycle);
+    print_figures();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%s: %0d errors", test_name, error_count);
+    end
+  endtask
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= MAX_REPORTS)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (error_count >= MAX_REPORTS)
+      finish_run();
+  endtask
+
+  task automatic load_case();
+    string stimulus_path;
+    string expected_path;
+    int file;
+    longint estimate;
+    logic [63:0] word;
+
+    stimulus_path = {"tests/cases/", test_name, "/stim.hex"};
+    expected_path = {"tests/cases/", test_name, "/expect.hex"};
+    foreach (stimulus[index])
+      stimulus[index] = {OP_END, 60'h0};
+    foreach (expected[index])
+      expected[index] = '1;
+
+    // check both files first to fail with a plain message
+    file = $fopen(stimulus_path, "r");
+    if (file == 0) begin
+      fail({"cannot open ", stimulus_path});
+      finish_run();
+    end
+    $fclose(file);
+    file = $fopen(expected_path, "r");
+    if (file == 0) begin
+      fail({"cannot open ", expected_path});
+      finish_run();
+    end
+    $fclose(file);
+
+    $readmemh(stimulus_path, stimulus);
+    $readmemh(expected_path, expected);
+
+    // count events up to END and results up to the fill value
+    while (event_count < MAX_EVENTS && stimulus[event_count][63:60] !== OP_END)
+      event_count++;
+    if (event_count == MAX_EVENTS)
+      fail("stimulus has no END event within the bench's array");
+    while (result_count < MAX_RESULTS && expected[result_count] !== '1)
+      result_count++;
+    if (result_count == MAX_RESULTS)
+      fail("expected results do not fit the bench's array");
+
+    // Size the watchdogs from the events, so a hang fails quickly. The
+    // allowance for each start of frame covers a stall behind a flush.
+    estimate = 1000 + 2 * WIDEST_WINDOW_CYCLES + DRAIN_CYCLES;
+    for (int index = 0; index < event_count; index++) begin
+      word = stimulus[index];
+      case (word[63:60])
+        OP_PIXEL: begin
+          estimate += 3 * (longint'(word[59:48]) + 1);
+          if (word[17])
+            estimate += WIDEST_WINDOW_CYCLES + 100;
+          if (6 * int'(word[59:48]) + WIDEST_WINDOW_CYCLES + 200 > quiet_limit)
+            quiet_limit = 6 * int'(word[59:48]) + WIDEST_WINDOW_CYCLES + 200;
+        end
+        OP_RING: estimate += longint'(46.0 * 2.0 * RING_HALF_NS / period_ns) + 10;
+        OP_CORE_RESET: estimate += longint'(word[15:0]) + 100;
+        OP_WAIT: estimate += longint'(word[31:0]);
+        default: ;
+      endcase
+    end
+    estimate *= 2;
+    cycle_limit = (estimate > CYCLE_CAP) ? CYCLE_CAP : int'(estimate);
+    $display("%s: %0d events, %0d expected results, watchdog at %0d cycles",
+             test_name, event_count, result_count, cycle_limit);
+  endtask
+
+  // generate the clocks
+  task automatic run_clock();
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    #(RING_START_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_HALF_NS) ring_clk = 1'b0;
+      #(RING_HALF_NS);
+    end
+  endtask
+
+  // Every input changes hold_ns after a rising clk edge, and the bench samples
+  // the ports on the falling edge, so the sampled values are free of races
+  // with the DUT's own clock edge.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(hold_ns);
+  endtask
+
+  // count cycles and divide by three
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle >= cycle_limit && !finished) begin
+      fail($sformatf("watchdog: %0d of %0d results seen, %0d beats accepted",
+                     next_result, result_count, beat_count));
+      finish_run();
+    end
+    #(hold_ns);
+    divider_count = (divider_count == 2) ? 0 : divider_count + 1;
+    in_phase = (divider_count == phase_select);
+  end
+
+  // check the ports and results
+  always @(negedge clk) begin
+    logic [63:0] word;
+    int reference;
+    int offset;
+    int latency;
+
+    phase_seen = in_phase;
+    transfer_seen = (in_tvalid === 1'b1) && (in_tready === 1'b1);
+
+    if (checks_on) begin
+      if (in_tready === 1'b1 && in_phase !== 1'b1)
+        fail("in_tready high outside slot cycle 0 (in_phase low)");
+      if (rst_n === 1'b0 && in_tready !== 1'b0)
+        fail($sformatf("in_tready is %b during reset", in_tready));
+      if (rst_n === 1'b1 && $isunknown(in_tready))
+        fail("in_tready is unknown");
+      if (rst_n === 1'b0 && out_tvalid !== 1'b0)
+        fail($sformatf("out_tvalid is %b during reset", out_tvalid));
+      if ($isunknown(out_tvalid))
+        fail("out_tvalid is unknown");
+      if (out_tvalid === 1'b0 && {out_tdata, out_tuser, out_tlast} !== '0)
+        fail($sformatf("idle east stream not zero: %s",
+                       describe(out_tdata, out_tuser, out_tlast)));
+    end
+
+    // record accepted beats
+    if (transfer_seen) begin
+      if (beat_count < MAX_EVENTS)
+        accept_cycle[beat_count] = cycle;
+      if (beat_count == 0)
+        first_accept = cycle;
+      last_accept = cycle;
+      beat_count++;
+    end
+
+    // compare results in order
+    if (checks_on && out_tvalid === 1'b1 && rst_n === 1'b1) begin
+      if (out_tdata[7:6] !== 2'b00)
+        fail($sformatf("out_tdata[7:6] not zero: %s", describe(out_tdata, out_tuser, out_tlast)));
+      if (next_result >= result_count || int'(expected[next_result][63:56]) != segment) begin
+        fail($sformatf("unexpected result: %s", describe(out_tdata, out_tuser, out_tlast)));
+      end else begin
+        word = expected[next_result];
+        if ({out_tdata, out_tuser, out_tlast} !== {word[15:0], word[17], word[16]})
+          fail($sformatf("result %0d: got %s, expected %s", next_result,
+                         describe(out_tdata, out_tuser, out_tlast),
+                         describe(word[15:0], word[17], word[16])));
+        reference = int'(word[55:36]);
+        offset = int'(word[35:20]);
+        if (offset != 0) begin
+          if (reference >= beat_count) begin
+            fail($sformatf("result %0d came before its beat %0d was accepted",
+                           next_result, reference));
+          end else begin
+            latency = int'(cycle - accept_cycle[reference]) - offset;
+            if (timed_results == 0 || latency > latency_max)
+              latency_max = latency;
+            if (timed_results == 0 || latency < latency_min)
+              latency_min = latency;
+            timed_results++;
+            if (latency != LATENCY)
+              fail($sformatf("result %0d: latency %0d cycles, expected %0d (beat %0d)",
+                             next_result, latency, LATENCY, reference));
+          end
+        end
+        next_result++;
+      end
+      last_result_cycle = cycle;
+    end
+  end
+
+  // follow the ring shift register
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      ring_shadow <= RING_DEFAULT;
+    else if (ring_shift)
+      ring_shadow <= {ring_shadow[38:0], ring_in};
+  end
+
+  always @(negedge ring_clk) begin
+    if (checks_on && ring_rst_n && ring_out !== ring_shadow[39])
+      fail($sformatf("ring_out is %b, bit 39 of the shift register is %b", ring_out,
+                     ring_shadow[39]));
+  end
+
+  // drive the stimulus events
+  task automatic send_pixel(input logic [63:0] word);
+    int idle;
+
+    idle = int'(word[59:48]);
+    while (idle > 0) begin
+      next_cycle();
+      if (phase_seen)
+        idle--;
+    end
+    in_tdata = word[15:0];
+    in_tuser = word[17];
+    in_tlast = word[16];
+    in_tvalid = 1'b1;
+    do
+      next_cycle();
+    while (!transfer_seen);
+    in_tvalid = 1'b0;
+    in_tuser = 1'b0;
+    in_tlast = 1'b0;
+    in_tdata = '0;
+  endtask
+
+  task automatic write_ring(input logic [39:0] value);
+    $display("%s: cycle %0d ring update %010h", test_name, cycle, value);
+    @(negedge ring_clk);
+    for (int bit_index = 39; bit_index >= 0; bit_index--) begin
+      ring_shift = 1'b1;
+      ring_in = value[bit_index];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    next_cycle();
+  endtask
+
+  task automatic reset_core(input int cycles, input int phase);
+    $display("%s: cycle %0d core reset for %0d cycles, phase %0d", test_name, cycle, cycles,
+             (phase == 3) ? phase_select : phase);
+    rst_n = 1'b0;
+    if (phase != 3)
+      phase_select = phase;
+
+    // drop what the reset loses
+    segment++;
+    while (next_result < result_count && int'(expected[next_result][63:56]) < segment) begin
+      next_result++;
+      dropped_count++;
+    end
+
+    repeat (cycles) next_cycle();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_ring(input int cycles);
+    $display("%s: cycle %0d ring reset for %0d ring cycles", test_name, cycle, cycles);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic run_events();
+    logic [63:0] word;
+    int pixels;
+
+    pixels = 0;
+    for (int index = 0; index < event_count; index++) begin
+      word = stimulus[index];
+      case (word[63:60])
+        OP_PIXEL: begin
+          send_pixel(word);
+          pixels++;
+        end
+        OP_RING: write_ring(word[39:0]);
+        OP_CORE_RESET: reset_core(int'(word[15:0]), int'(word[21:20]));
+        // Copy the count before forking, because the forked call reads its
+        // arguments only after this loop has moved on to the next event.
+        OP_RING_RESET: begin
+          fork
+            automatic int ring_cycles = int'(word[15:0]);
+            reset_ring(ring_cycles);
+          join_none
+        end
+        OP_WAIT: repeat (word[31:0]) next_cycle();
+        default: fail($sformatf("event %0d has unknown opcode %0d", index, word[63:60]));
+      endcase
+    end
+
+    // Wait for the results still in flight. The flush of the last frame
+    // can leave a gap of up to two line periods between results.
+    $display("%s: cycle %0d all %0d pixels sent", test_name, cycle, pixels);
+    last_result_cycle = cycle;
+    while (next_result < result_count && cycle - last_result_cycle < quiet_limit)
+      next_cycle();
+    if (next_result < result_count)
+      fail($sformatf("%0d results missing after %0d quiet cycles, next is result %0d (%s)",
+                     result_count - next_result, quiet_limit, next_result,
+                     describe(expected[next_result][15:0], expected[next_result][17],
+                              expected[next_result][16])));
+    repeat (DRAIN_CYCLES) next_cycle();
+  endtask
+
+  initial begin
+    int phase;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test=NAME given");
+      finish_run();
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 9.8;
+    hold_ns = period_ns * 0.05;
+    if ($value$plusargs("phase=%d", phase))
+      phase_select = phase % 3;
+    load_case();
+
+    fork
+      run_clock();
+      run_ring_clock();
+    join_none
+
+    // Assert both resets shortly after time 0, because a reset already low
+    // at time 0 gives the DUT's asynchronous resets no edge.
+    #(hold_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    next_cycle();
+    checks_on = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) next_cycle();
+    rst_n = 1'b1;
+    $display("%s: cycle %0d reset released, in_phase on divider cycle %0d",
+             test_name, cycle, phase_select);
+
+    run_events();
+    finish_run();
+  end
+
+endmodule
