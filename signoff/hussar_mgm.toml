@@ -1,0 +1,27 @@
+include = "signoff/hussar_mgm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/hussar_mgm/synth/hussar_mgm.v"
+def = "build/hussar_mgm/final/hussar_mgm.def"
+gds = "build/hussar_mgm/final/hussar_mgm.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hussar_mgm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hussar_mgm.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    mkdir -p build/ci
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# Check that a sign-off run ended with the given verdict
+verdict() {
+    local out=$1
+    shift
+    signoff "$@" --out "$out" || return 1
+    python3 - "$out/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+verdict = report.get("verdict", "")
+print("verdict:", verdict)
+sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
+PY
+}
+
+step model_selftest python3 model/test_model.py
+step cases_current python3 model/gen_cases.py --check
+step function_top verdict build/signoff/ci_function_top run signoff/hussar_mgm.toml --only lock,design,bench,mutants
+step function_tile verdict build/signoff/ci_function_tile run signoff/mgm_tile.toml --only lock,design
+step tile_place make --no-print-directory tile-ci
+step tile_equivalence make --no-print-directory tile-eqcheck
+step top_synth make --no-print-directory top-synth
+step early_tile verdict build/signoff/ci_early_tile run signoff/mgm_tile.toml --early build/mgm_tile/placed.def
+step early_top verdict build/signoff/ci_early_top run signoff/hussar_mgm.toml --early build/hussar_mgm/synth/hussar_mgm.v
+
+echo
+if [ $failed -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
