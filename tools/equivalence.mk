@@ -1,9 +1,9 @@
 # Equivalence of the placed tile with its RTL
 
-.PHONY: tile-eqcheck tile-eqcheck-fault
+.PHONY: tile-equivalence tile-equivalence-fault
 
-tile-eqcheck: $(TILE_BUILD)/3_place.odb
+tile-equivalence: $(TILE_BUILD)/3_place.odb
 	tools/equivalence.sh $< $(realpath $(PROJECT_ROOT)/build)/mgm_tile/equivalence
 
-tile-eqcheck-fault: $(TILE_BUILD)/3_place.odb
+tile-equivalence-fault: $(TILE_BUILD)/3_place.odb
 	tools/equivalence.sh $< $(realpath $(PROJECT_ROOT)/build)/mgm_tile/equivalence_fault fault
