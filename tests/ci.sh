@@ -46,7 +46,7 @@ step cases_current python3 model/gen_cases.py --check
 step function_top verdict build/signoff/ci_function_top run signoff/hussar_mgm.toml --only lock,design,bench,mutants
 step function_tile verdict build/signoff/ci_function_tile run signoff/mgm_tile.toml --only lock,design
 step tile_place make --no-print-directory tile-ci
-step tile_equivalence make --no-print-directory tile-eqcheck
+step tile_equivalence make --no-print-directory tile-equivalence
 step top_synth make --no-print-directory top-synth
 step early_tile verdict build/signoff/ci_early_tile run signoff/mgm_tile.toml --early build/mgm_tile/placed.def
 step early_top verdict build/signoff/ci_early_top run signoff/hussar_mgm.toml --early build/hussar_mgm/synth/hussar_mgm.v
