@@ -55,13 +55,21 @@ export SCAN_OUT_BUFFER = sg13g2_buf_2
 
 # Clock tree
 # The IHP Liberty limits fanout to 8, which binds the tree's leaves too.
+# Timing is repaired after the tree, once the port budgets can count from
+# the mean clock arrival.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
 
-# Routing and fill
+# Global routing
+# Crowding on Metal2 slows the detailed router down most, so the lower
+# layers keep more of their capacity in reserve than the upper ones.
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_DIR)/global_route.tcl
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Fill
 # Decap cells break rule M1.b next to some cells, so fill uses fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
