@@ -122,6 +122,108 @@ $(TILE_BUILD)/placed.png: $(TILE_BUILD)/3_place.def $(PROJECT_ROOT)/flow/scripts
 
 tile-ci: tile-place tile-check tile-timing tile-placed-def
 
+# Clock tree, with timing repair at both corners behind it
+TILE_FLOW = $(PROJECT_ROOT)/flow
+TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.sdc $(TILE_CONFIG) $(TILE_SDC) \
+    $(TILE_FLOW)/scripts/post_cts.tcl
+TILE_GRT_INPUTS = $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/4_cts.sdc $(TILE_CONFIG) \
+    $(TILE_FLOW)/mgm_tile/global_route.tcl
+TILE_ROUTE_INPUTS = $(TILE_BUILD)/5_1_grt.odb $(TILE_BUILD)/5_1_grt.sdc $(TILE_CONFIG)
+TILE_FINAL_INPUTS = $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.sdc $(TILE_CONFIG)
+TILE_FINAL = $(TILE_BUILD)/final
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_VIEW_SOURCE ?= $(TILE_FINAL)/mgm_tile.odb
+TILE_VIEW_FILES = $(TILE_VIEWS)/mgm_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/mgm_tile_$(corner).lib)
+
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-layout \
+    tile-route-timing tile-layout-picture
+
+tile-cts: $(TILE_BUILD)/4_cts.def
+tile-grt: $(TILE_BUILD)/5_1_grt.def
+tile-route: $(TILE_BUILD)/5_route.def
+tile-final: $(TILE_FINAL)/mgm_tile.def
+tile-gds: $(TILE_FINAL)/mgm_tile.gds
+tile-views: $(TILE_VIEW_FILES)
+tile-layout-picture: $(TILE_FINAL)/mgm_tile.png
+tile-layout: tile-final tile-gds tile-views tile-route-timing
+
+$(TILE_BUILD)/stamps/cts: $(TILE_BUILD)/3_place.odb FORCE
+	$(call stamp_inputs,$(TILE_CTS_INPUTS))
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/stamps/cts
+	@echo "Building the clock tree of mgm_tile"
+	@mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.sdc $(TILE_RESULTS)/
+	$(TILE_ORFS) do-cts
+	cp $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_BUILD)/
+
+$(TILE_BUILD)/4_cts.sdc: $(TILE_BUILD)/4_cts.odb
+
+# Global routing, with repair on routed estimates and antenna diodes
+$(TILE_BUILD)/stamps/grt: $(TILE_BUILD)/4_cts.odb FORCE
+	$(call stamp_inputs,$(TILE_GRT_INPUTS))
+
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/stamps/grt
+	@echo "Routing mgm_tile globally"
+	@mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/4_cts.sdc $(TILE_RESULTS)/
+	$(TILE_ORFS) do-5_1_grt
+	cp $(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc $(TILE_BUILD)/
+
+$(TILE_BUILD)/5_1_grt.sdc: $(TILE_BUILD)/5_1_grt.odb
+
+# Detailed routing and fill cells
+$(TILE_BUILD)/stamps/route: $(TILE_BUILD)/5_1_grt.odb FORCE
+	$(call stamp_inputs,$(TILE_ROUTE_INPUTS))
+
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/stamps/route
+	@echo "Routing mgm_tile in detail"
+	@mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/5_1_grt.odb $(TILE_BUILD)/5_1_grt.sdc $(TILE_RESULTS)/
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc $(TILE_BUILD)/
+
+$(TILE_BUILD)/5_route.sdc: $(TILE_BUILD)/5_route.odb
+
+# Final database, DEF, netlist and parasitics
+$(TILE_BUILD)/stamps/final: $(TILE_BUILD)/5_route.odb FORCE
+	$(call stamp_inputs,$(TILE_FINAL_INPUTS))
+
+$(TILE_FINAL)/mgm_tile.odb $(TILE_FINAL)/mgm_tile.def $(TILE_FINAL)/mgm_tile.v &: $(TILE_BUILD)/stamps/final
+	@echo "Finishing mgm_tile"
+	@mkdir -p $(TILE_RESULTS) $(@D)
+	cp $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.sdc $(TILE_RESULTS)/
+	$(TILE_ORFS) do-finish
+	for ext in odb def v sdc spef; do cp $(TILE_RESULTS)/6_final.$$ext $(@D)/mgm_tile.$$ext; done
+
+# GDS, merged by KLayout with the kit's cells
+$(TILE_FINAL)/mgm_tile.gds: $(TILE_FINAL)/mgm_tile.def
+	@echo "Streaming mgm_tile"
+	cp $(TILE_FINAL)/mgm_tile.def $(TILE_RESULTS)/6_final.def
+	$(TILE_ORFS) do-gds
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+# Abstract and one timing view a corner, each in a session of its own
+$(TILE_BUILD)/stamps/views: $(TILE_VIEW_SOURCE) FORCE
+	$(call stamp_inputs,$(TILE_VIEW_SOURCE) $(TILE_SDC) $(TILE_FLOW)/mgm_tile/views.tcl)
+
+$(TILE_VIEWS)/mgm_tile_%.lib: $(TILE_BUILD)/stamps/views
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/mgm_tile/views.tcl \
+	    ODB_FILE=$(TILE_VIEW_SOURCE) VIEW_CORNER=$* VIEWS_DIR=$(TILE_VIEWS) \
+	    RUN_LOG_NAME_STEM=views_$*
+
+$(TILE_VIEWS)/mgm_tile.lef: $(TILE_VIEWS)/mgm_tile_slow.lib
+
+# Timing of the routed tile at both corners
+tile-route-timing: $(TILE_FINAL)/mgm_tile.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/mgm_tile/report_routed.tcl \
+	    ODB_FILE=$< REPORT_FILE=$(TILE_BUILD)/reports/routed_timing.txt \
+	    RUN_LOG_NAME_STEM=report_routed
+
+$(TILE_FINAL)/mgm_tile.png: $(TILE_FINAL)/mgm_tile.def $(TILE_FLOW)/scripts/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
+	    DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_EXE) -no_init -exit $(TILE_FLOW)/scripts/save_picture.tcl
+
 # ---------------------------------------------------------------------------
 # Top level, tiles as black boxes
 
