@@ -19,6 +19,13 @@ module mgm_reset_sync (
   end
 
   // Pass the pin through in test mode
-  assign rst_sync_n = scan_mode ? rst_n : stages[1];
+  // A kit mux keeps the bypass to one cell, so synthesis cannot build it from
+  // gates that might glitch on the reset net.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

@@ -30,6 +30,7 @@ model_files=(
     "$sram_dir/RM_IHPSG13_1P_1024x32_c2_bm_bist.v"
     "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     tb/models/sg13g2_slgcp_1.v
+    tb/models/sg13g2_mux2_1.v
 )
 
 # pick the tests, by default those of design.json

@@ -23,7 +23,7 @@ echo "building"
 verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     +define+FUNCTIONAL --timescale 1ns/1ps \
     --top-module smoke_tb --Mdir "$build_dir/obj_dir" -o smoke_tb \
-    tests/smoke/smoke_tb.sv rtl/*.sv tb/models/sg13g2_slgcp_1.v \
+    tests/smoke/smoke_tb.sv rtl/*.sv tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v \
     "$sram_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
     "$sram_dir/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
     "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
