@@ -48,11 +48,12 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_RTL)
 link_design $top
 
-# Hold the instantiated clock gates
-# Each sg13g2_slgcp_1 comes from the RTL and must reach the layout unchanged.
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-if {[llength $gates] > 0} {
-    set_dont_touch $gates
+# Hold the instantiated kit cells
+# The clock gates and the reset bypass muxes come from the RTL and must reach
+# the layout unchanged.
+set kit_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"]
+if {[llength $kit_cells] > 0} {
+    set_dont_touch $kit_cells
 }
 
 # Read the constraints
