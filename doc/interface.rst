@@ -159,7 +159,10 @@ rest of the frame until the next start of frame realigns the block.
   after that and before the next start of frame are accepted and dropped.
 * A start of frame that arrives before the current frame is complete abandons
   that frame. Results already in the pipeline still leave the block. No
-  further results of the abandoned frame are produced.
+  further results of the abandoned frame are produced, with one exception:
+  once pixel (W - 1, y + 2) has been accepted, the two slots that follow it
+  compute pixels (W - 2, y) and (W - 1, y) even if the start of frame arrives
+  in one of them, so both results are produced.
 
 Computation
 -----------
@@ -225,7 +228,8 @@ Output stream and latency
 
 Every pixel of a complete frame produces one result, in raster order, and so
 does every pixel of an abandoned frame whose window was completed before it
-was abandoned. Results of consecutive frames do not interleave.
+was abandoned (for the last two columns, see Framing). Results of
+consecutive frames do not interleave.
 
 The window of pixel (x, y) is complete when pixel (x + 2, y + 2) is accepted,
 in that pixel's slot cycle 0, which defines the window time. Where no such
@@ -237,7 +241,10 @@ pixel exists, the block supplies the slot itself:
   H - 1 at the frame's line period. Row y + 2 = H starts P slots after row
   H - 1 started, and row H + 1 starts P slots after that, where P is the
   number of slots between the first pixels of rows H - 2 and H - 1. Within
-  these rows, pixel x falls x slots after the row's start.
+  these rows, pixel x falls x slots after the row's start. If pixel
+  (W - 1, H - 1) is accepted P or more slots after pixel (0, H - 1), row H
+  starts in the slot right after it instead, and row H + 1 still starts P
+  slots after row H.
 
 The result of pixel (x, y) is on the east stream, with ``out_tvalid`` high, in
 the cycle that lies exactly L = 20 cycles after its window time, whatever the
@@ -262,6 +269,15 @@ flush still needs:
   read its last column (slot of virtual pixel (W - 1, H + 1) of A).
 * Otherwise, B's pixel (x, y) with y = 0 or y = 1 is accepted only in a slot
   in which A's virtual row H + y has reached column x or has ended.
+
+The block cannot tell whether the next beat will be a start of frame, so it
+also holds ``in_tready`` low in every slot in which a start of frame at the
+pending width would be held back. While the pending width equals A's width,
+that is until the flush has started row H. While it differs, that is until
+the flush has read its last column. The rule applies to every beat. It holds
+back pixels that are dropped before B's start of frame, and it holds back
+B's own pixels when B has A's width but an update has since changed the
+pending width.
 
 So a frame that follows the previous one at the same width and line period,
 starting in the slot of A's virtual pixel (0, H), runs at one pixel per 3

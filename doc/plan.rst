@@ -244,3 +244,404 @@ with the new pixel. The window register holds five columns of five rows per
 image and shifts once in every slot that accepts a pixel of a computing row,
 every flush slot and every extra slot. Columns and rows outside the image are
 masked in the census compare, so padded columns need no data.
+
+Rows of the line buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row y of a frame is stored in byte lane (base + y) mod 4 of the line-buffer
+word. The base of a frame is taken at its start of frame and is the base of
+the last complete frame plus that frame's height, modulo 4. An abandoned frame
+leaves the base as it was. The window rotation follows the same base, so the
+census logic always sees the four stored rows oldest first.
+
+The rotation is what lets a frame start during the flush of the previous one.
+Frame B's row 0 lands in the lane of frame A's row H - 4 and its row 1 in the
+lane of row H - 3. The flush row H is the last to read row H - 4, and the
+flush row H + 1 the last to read row H - 3, so each pixel of B overwrites a
+column only after the flush has read it. This is the rule that the flush guard
+in ``mgm_sequencer`` enforces one slot at a time.
+
+Latency budget
+--------------
+
+The table follows one compute slot from the beat that completes its window,
+in cycle h, to its result. Each stage ends in a register, and the last column
+gives the cycle in which that register holds the slot's data (for the three
+chunks in the tile, the data of chunk 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Cycles
+     - Valid in
+   * - Beat to slot descriptor
+     - sequencer
+     - 1
+     - h + 1
+   * - Line-buffer reads and write-back, window shift
+     - census feeder
+     - 3
+     - h + 4
+   * - Census compare
+     - census feeder
+     - 1
+     - h + 5
+   * - Hamming costs of the chunk, broadcast register
+     - cost unit
+     - 1
+     - h + 6
+   * - Input registers
+     - tile
+     - 1
+     - h + 7
+   * - Stage K
+     - tile
+     - 1
+     - h + 8
+   * - Stage A
+     - tile
+     - 1
+     - h + 9
+   * - Stage B, output register
+     - tile
+     - 1
+     - h + 10
+   * - Input registers
+     - selector
+     - 1
+     - h + 11
+   * - Four-path sums and minima of four lanes
+     - selector
+     - 1
+     - h + 12
+   * - Merge of the three chunks
+     - selector
+     - 3
+     - h + 15
+   * - Threshold
+     - selector
+     - 1
+     - h + 16
+   * - Two holding registers, output register
+     - selector
+     - 4
+     - h + 20
+
+The stages add up to L = 20 cycles. The selector finishes a result in
+h + 16 and holds it for four cycles, so that each result leaves L cycles
+after its window time. Slots can follow each other every three cycles,
+so one register held for four cycles would be overwritten. The result
+therefore passes through two holding registers that are loaded two cycles
+apart (``first_result`` and ``second_result``).
+
+Every result falls in slot cycle 2, because h is slot cycle 0 and 20 is 2
+modulo 3.
+
+The testbench measures the latency of each timed result. The run
+``tests/run_bench.sh workload`` prints:
+
+.. code-block:: text
+
+   workload       PASS    0.1 s cycles_per_pixel=3.000 latency_cycles=20 latency_spread_cycles=0
+
+The goals in ``signoff/hussar_mgm.limits.toml`` allow at most 24 cycles
+beyond the window time, no spread, and 3.0 cycles per pixel, so the budget
+keeps four cycles in hand.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 9.8 ns (102 MHz), 40 ns in shift mode
+     - everything except the ring
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - ``mgm_config_ring`` and the ring's reset synchronizer
+
+There is a single crossing between the two domains, from the ring to the
+core. The ring flips a toggle in the same edge in which its held register
+takes a new value. ``mgm_config_sync`` passes the toggle through a two-flop
+synchronizer and copies all 40 bits of the held register when the
+synchronized toggle differs from the last one seen. The held register is then
+stable for at least two core cycles before the copy, so the bus needs no
+separate synchronizer. ``constraints/hussar_mgm.sdc`` bounds the paths from
+the held register to the copy, from the toggle to the first synchronizer
+stage, and from the ring's released reset to its core-side synchronizer with
+``set_max_delay 9.8 -ignore_clock_latency``, and removes their hold checks.
+The bound stays at 9.8 ns in shift mode.
+
+Each reset pin has its own synchronizer (``mgm_reset_sync``) on the clock of
+its domain. It asserts at once and releases after two clock edges. With
+``scan_mode`` high the synchronizer output is the pin itself, so the tester
+controls the reset directly. The bypass is one kit cell (``sg13g2_mux2_1``),
+instantiated in the RTL so that synthesis cannot build it from gates that
+might glitch on the reset net. The constraints hold ``scan_mode`` at 0 in
+function and in the flow, and at 1 in shift mode.
+
+The two resets can be used alone, and the RTL implements these rules:
+
+* **Core reset alone.** The core registers with a reset return to it, and
+  ``out_tvalid`` goes low from the first cycle. After the release the
+  sequencer waits for ``in_phase`` to lock the slot grid. The first real
+  sample of the synchronized toggle counts as a change (``primed`` is
+  cleared by the reset), so the held register is copied again. A settle
+  counter then requires four quiet cycles before ``config_ready`` rises, and
+  ``in_tready`` stays low until it has. The ring keeps its registers.
+* **Ring reset alone.** The ring returns its shift and held registers to the
+  defaults and ignores ``ring_shift`` and ``ring_update``. The released ring
+  reset is synchronized into the core with a reset value of 1
+  (``ring_running``). While it reads 0, the core's copy is forced to the
+  defaults and the settle counter is held. In the first ring cycle after the
+  release, the ``announce`` flop flips the toggle once, with or without an
+  update, so the core copies the held register again whatever the toggle's
+  parity was.
+
+The data registers behind clock gates have no reset. They are used only
+under valid flags and masks that are reset, so no stale value reaches a
+result after a core reset. The four-state unit tests of the tile, the row
+buffer and the selector check this for their units.
+
+Clock gates
+-----------
+
+All clock gates are instances of ``mgm_clock_gate``, which wraps the kit's
+latch-based gate ``sg13g2_slgcp_1``. Each gate takes ``scan_en`` as its test
+enable, so all gated registers clock during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated register groups
+     - Enable
+   * - Sequencer
+     - next-slot preparation, slot descriptor
+     - slot cycle 2, compute slot
+   * - Census feeder
+     - accepted pixel pair, input and flush capture of the line-buffer data,
+       windows, window-stage control, census codes
+     - beat, read issued a cycle before, window shift, compute slot
+   * - Cost unit
+     - history of right census codes
+     - once per compute slot
+   * - Row buffer
+     - two prefetch entries, output chunk, write queue low and high halves,
+       spill register
+     - capture of the read word, chunk pop, chunk arrival
+   * - Tile
+     - 12 register-file chunks (four vectors of three), four vector minima,
+       same-row minimum
+     - write or fill of the chunk, fill of the vector, stage B of chunk 0
+   * - Selector
+     - input registers, group minima, best cost and disparity, five hops of
+       threshold and flags, two holding registers
+     - tile output valid, slot delay taps
+
+The tile has 17 gates. Synthesis keeps the instantiated gates and infers no
+others.
+
+Scan
+----
+
+Each flip-flop is replaced by its scan twin in the layout and threaded into
+a chain by location. Chains stay inside one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Chains
+     - Ports
+   * - ``clk``, each tile
+     - 2 (west half and east half)
+     - ``scan_in``/``scan_out`` [1:0], [3:2], [5:4], [7:6]
+   * - ``clk``, top
+     - 5
+     - [12:8]
+   * - ``ring_clk``
+     - 1
+     - [13]
+
+That gives 14 chains and 14 ports in each direction. In the tile each half of
+the flops is threaded as a serpentine through columns about 40 um wide, so a
+chain starts and ends near its ports on the north edge. The tile's floorplan
+check holds its two chains within 10% of each other's length.
+
+Two modes are timed. In ``func``, ``clk`` runs at 9.8 ns and ``ring_clk`` at
+40 ns, with ``scan_en`` and ``scan_mode`` at 0. In ``shift`` both clocks run
+at 40 ns with ``scan_en`` and ``scan_mode`` at 1. The RTL ties
+``scan_out[13:8]`` low, because the top's chains are stitched only after
+placement.
+
+Floorplan
+---------
+
+Utilization is defined here as cell and macro area over core area at the
+floorplan. It is 58% for the tile (``flow/mgm_tile/config.mk``, with every
+flop counted at the size of its scan twin) and 52% for the top
+(``flow/hussar_mgm/config.mk``, with the SRAMs and tiles counted as macros).
+
+**Tile.** The tile's die is 773.76 um wide and 495.18 um high, with a fixed
+core width of 764.16 um and 127 rows (``flow/mgm_tile/README.rst``). All
+signal pins are on the north edge on Metal4, with lanes 0 to 15 running west
+to east and the control pins and ``clk`` in the middle.
+
+**Top.** The core is sized from the area at an aspect ratio of 0.5, with a
+20 um margin to the die. ``flow/hussar_mgm/macro_place.tcl`` places the
+macros:
+
+* The two line-buffer SRAMs stand at the west edge, the left one in the
+  north-west corner (R0) and the right one in the south-west corner (MX),
+  both with their pins toward the middle of the edge.
+* Four columns follow, west to east for the paths left, up, up-left and
+  up-right. From the south, each column holds SRAM 0 (MX, pins facing
+  north), a 100 um channel, the tile (R0, pins facing north), the spine of
+  at least 150 um, SRAM 1 (R0, pins facing the spine), a 100 um strip and
+  SRAM 2 (R0).
+* Tiles are placed at the largest site-grid pitch that keeps the gap between
+  neighbours at most 30 um. The SRAM columns take the same pitch, since it
+  also keeps them at least 5 um apart. The tiles are centred under the SRAM
+  band.
+* The width left over is split between the channel east of the line buffers
+  (census feeder) and the area east of the columns (selector).
+
+Macros have a 5 um halo, rows are cut 5 um clear of them, and each channel
+under 40 um between two macros carries a soft placement blockage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer and pitch
+   * - ``in_*``, ``in_phase``, ``in_tready``
+     - west, middle
+     - Metal3, 4.2 um
+   * - ``out_*``
+     - east, middle
+     - Metal3, 4.2 um
+   * - ``scan_mode``, ``rst_n``, ``clk``, ``scan_en``
+     - north, middle
+     - Metal4, 9.6 um
+   * - ``ring_*``, ``scan_in``/``scan_out`` [13:8]
+     - north, above the channel east of the line buffers
+     - Metal4, 4.8 um
+   * - ``scan_in``/``scan_out`` [7:0]
+     - north, above the column of the tile that owns them
+     - Metal4, 4.8 um
+
+Power grid
+----------
+
+**Tile.** The Metal1 rails are tied to Metal4 stripes 1.6 um wide and these
+to Metal5 straps 2.4 um wide, both at a pitch of 75.6 um. The Metal5 straps
+run across the whole core and are the tile's ``VDD`` and ``VSS`` pins.
+Nothing of the tile lies above Metal5.
+
+**Top.** The standard-cell rows have Metal1 rails, tied to TopMetal1 straps
+3.0 um wide and TopMetal2 straps 4.0 um wide. Each net has a strap every
+60 um on both layers, so TopMetal1 carries a strap every 30 um. A core ring
+on TopMetal1 and TopMetal2, 5.0 um wide, closes the grid, and the supply
+pins are on TopMetal2. Over each SRAM, Metal5 straps 2.0 um wide at a 20 um
+pitch cross the SRAM's Metal4 supply pins and are joined to TopMetal1. Over
+each tile, TopMetal1 drops vias onto the tile's Metal5 straps.
+``VDD!`` and ``VDDARRAY!`` of the SRAMs are both tied to ``VDD``.
+
+The static drop is budgeted at 1.5% per rail for the tile and 1.5% per rail
+for the top, 3% in all (``signoff/*.limits.toml``). The routed tile gave
+0.43% on ``VDD`` and 0.57% on ``VSS`` in the flow's vectorless estimate at
+25 mW, and 0.10% at sign-off with the workload's activity at 12.9 mW
+(``runs/mgm_tile/01_routed.rst``). The top's figure will be recorded with its
+routed run in ``runs/hussar_mgm/``.
+
+Sizes and margins
+-----------------
+
+**Core area of the top.** The macro sizes come from the SRAM abstracts of the
+PDK and from the tile's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Count
+     - Area
+   * - SRAM 1024x64
+     - 784.48 x 336.46 um
+     - 12
+     - 3.167 mm2
+   * - SRAM 1024x32
+     - 416.64 x 336.46 um
+     - 2
+     - 0.280 mm2
+   * - Tile
+     - 773.76 x 495.18 um
+     - 4
+     - 1.533 mm2
+   * - Top cells, planned (design review, finding 8)
+     -
+     -
+     - 0.43 mm2
+
+At 52% the core needs (4.98 + 0.43) / 0.52 = 10.4 mm2, which at an aspect
+ratio of 0.5 is about 4.56 x 2.28 mm, or a die of about 4.60 x 2.32 mm. The
+macro stack sets lower bounds of 3 x 336.46 + 2 x 100 + 495.18 + 150 =
+1,854.56 um on the core height and 416.64 + 3,195.04 + 100 = 3,711.68 um on
+the core width (line buffer, SRAM band, and 100 um for logic), both of which
+the area leaves room for. ``macro_place.tcl`` stops with an error if either
+is not met. The floorplan takes the cell area from the synthesized netlist,
+so the measured core will be recorded with the top's run.
+
+**Tile and column pitch.** The largest multiple of the 0.48 um site within
+773.76 + 30 um is 803.52 um, which leaves a gap of 29.76 um between tiles
+and of 19.04 um between SRAM columns. The SRAM band is then 3 x 803.52 +
+784.48 = 3,195.04 um wide, and the tile band 3,184.32 um.
+
+**Tracks across an SRAM column.** The outer SRAM (SRAM 2) of each column
+reaches the spine across SRAM 1 on TopMetal1 with 141 signals (64 data in,
+64 data out, 10 address, and the enable, write and read strobes). The clock
+comes from the tree. TopMetal1 has a track every 2.28 um
+(``flow/scripts/tracks.tcl``), so 344 tracks cross the 784.48 um column. A
+3.0 um strap blocks its width plus a half track width and a spacing on
+each side, 3.0 + 2 x (0.82 + 1.64) = 7.92 um, or about 3.5 tracks. The 26
+straps over a column therefore take about 90 tracks and leave about 250, well
+above 141. The same sum over a 773.76 um tile also leaves about 250 tracks
+for the south SRAM's buses. ``flow/hussar_mgm/pdn_check.tcl`` counts the free
+tracks over each SRAM and tile after the grid is built and fails below 141.
+
+**Gap between tiles.** The 29.76 um gap holds about 60 vertical tracks on each
+of Metal2 and Metal4 at the 0.48 um pitch, about 120 in all. That is fewer
+than the 141 signals of one south SRAM, and each gap lies between two
+columns. The south SRAM's buses therefore cross the tile above them on
+TopMetal1, and ``flow/hussar_mgm/route_keepouts.tcl`` cuts Metal2 to Metal5
+in the gaps to a tenth of their capacity, so that global routing does not
+crowd them.
+
+**SRAM read path.** At the slow corner the SRAM data arrives 7.3 ns after its
+clock. With 0.3 ns of setup uncertainty, the 5% late derate on the macro's
+delay (7.67 ns) and about 0.3 ns of setup for a scan flop at the slow corner
+(``sg13g2_sdfrbpq_1`` in the PDK's Liberty), the 9.8 ns cycle leaves about 1.5
+ns for the wire to the capture flop and for skew between the macro's clock pin
+and the flop. That is why the capture flops are placed at the SRAM pins with
+no logic in between, in both the census feeder and the row buffers.
+
+**Port budgets of the tile.** Each data port of the tile gets 6.0 ns outside
+the tile, counted from the mean clock arrival at the tile's registers
+(``constraints/mgm_tile.sdc``). With 0.3 ns of uncertainty that leaves 3.5 ns
+inside, for a path from a pin through a buffer into its input register, or
+from an output register to its pin. Both ends are registered next to the
+pin, so the tile side holds most of the 3.5 ns in reserve. The routed tile
+met all paths, ports included, with 1.209 ns of setup slack at sign-off
+(``runs/mgm_tile/01_routed.rst``). The 6.0 ns outside must carry the cost
+broadcast from one register to all four tiles, whose band is 3,184 um wide,
+so the farthest pins lie about 1.6 mm from the middle of the spine. Only the
+top's timing checks that side.

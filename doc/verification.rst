@@ -1,0 +1,369 @@
+Verification
+============
+
+hussar-mgm is verified against a bit-exact reference model of
+:doc:`interface`. The model predicts every result of a test, and the
+top-level testbench runs the RTL on the same events and compares every
+result with its value, its order and its cycle. Unit tests cover the three
+units whose timing is hardest to reach from the ports (the tile, the row
+buffer and the selector), the row buffer's queues are also proved formally,
+and the placed tile is checked for equivalence with its RTL.
+
+Reference model
+---------------
+
+``model/mgm_model.py`` follows the interface only. It computes the four path
+costs separately, straight from the T(d) recursion, so it shares no algebra
+with the tile, where the same-row minimum is formed from V and W. It also
+follows framing, dropped and abandoned frames, the ring and its clamping, both
+resets, and the window times from which each result's latency offset is
+derived. ``model/README.rst`` describes the case file format and the stimulus
+that the model refuses.
+
+``python3 model/test_model.py`` runs ten self-checks: census codes on a
+hand-worked patch, the cost of 24 where x < d, one path step at two P2
+values, clamping, pairwise equality of the left and up paths and of the two
+diagonals, the bound of 252 on the summed cost, a scalar cross-check of the
+vector code, framing counts, blanking offsets and the event encoding. All ten
+passed.
+
+Generated cases
+---------------
+
+``model/gen_cases.py`` writes ``tests/cases/NAME/stim.hex`` and
+``expect.hex`` for eleven tests from fixed seeds. ``--check`` rewrites them in
+memory and fails if a file on disk differs, which CI runs. The check passed
+with these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Pixels
+     - Results
+     - Timed
+     - Code 63
+   * - workload
+     - 3,072
+     - 3,072
+     - 3,072
+     - 0
+   * - odd_width
+     - 1,300
+     - 1,300
+     - 1,300
+     - 0
+   * - wide
+     - 10,240
+     - 10,240
+     - 10,240
+     - 0
+   * - blanking
+     - 1,920
+     - 1,920
+     - 1,920
+     - 0
+   * - config_change
+     - 3,720
+     - 3,720
+     - 2,924
+     - 358
+   * - ring_reset
+     - 7,446
+     - 4,882
+     - 2,572
+     - 4
+   * - core_reset
+     - 1,909
+     - 1,759
+     - 1,759
+     - 0
+   * - framing
+     - 2,967
+     - 2,450
+     - 2,322
+     - 0
+   * - gaps
+     - 2,048
+     - 2,048
+     - 0
+     - 0
+   * - phase
+     - 2,048
+     - 2,048
+     - 2,048
+     - 0
+   * - odd_gap
+     - 2,064
+     - 2,064
+     - 1,934
+     - 0
+
+A timed result carries the offset from its own beat to its window time, and
+must leave the block exactly L cycles after the beat plus that offset. An
+untimed result is checked for its value and order only. The model leaves a
+result untimed where a pause of unknown length (a ring write, a wait, a core
+reset, or a possible stall behind a flush) lies between its beat and its
+window.
+
+Top-level testbench
+-------------------
+
+``tb/hussar_mgm_tb.sv`` drives the block as the SoC would. It divides
+``clk`` by three for ``in_phase``, offers each pixel as an AXI4-Stream beat
+and holds it until it is taken, shifts configuration words into the ring on
+``ring_clk`` and pulses ``ring_update``, and applies both resets and waits as
+the case file says. It checks the following in every cycle:
+
+* every result against the next expected one, in order: data, ``out_tuser``
+  and ``out_tlast``, and the latency of every timed result
+* ``out_tdata[7:6]`` zero, and an idle east stream all zero
+* ``in_tready`` high only while ``in_phase`` is high, and low during a core
+  reset, and ``out_tvalid`` low during a core reset
+* no unknown value on ``in_tready`` or ``out_tvalid``
+* ``ring_out`` equal to bit 39 of a copy of the ring's shift register
+* the assertions in the RTL (slot schedule and flush guard in the sequencer,
+  queue rules in the row buffer), which the simulator evaluates
+
+A watchdog sized from the case ends a run that hangs, and a run that misses
+results fails after a quiet period of one widest window plus a margin. Each
+run prints its figures: cycles per pixel over all accepted beats, and the
+largest latency and the spread of the latency over the timed results.
+
+``tests/run_bench.sh`` builds the bench once and runs the eleven tests that
+``design.json`` lists. Every test passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives
+     - Cycles per pixel
+     - Latency
+   * - workload
+     - three 64 x 16 frames back to back, no idle slot
+     - 3.000
+     - 20, spread 0
+   * - odd_width
+     - two 65 x 10 frames back to back
+     - 3.000
+     - 20, spread 0
+   * - wide
+     - two 640 x 8 frames, width written as 1023 and clamped
+     - 3.000
+     - 20, spread 0
+   * - blanking
+     - three 64 x 10 frames, 2 idle slots before each row and 10 more
+       before each frame
+     - 3.122
+     - 20, spread 0
+   * - config_change
+     - mid-frame ring writes of P1, P2, threshold and size, values that
+       are clamped, a 72 x 9 frame between 64-wide ones, a patch that sums
+       to 140 just above and at the threshold
+     - 3.517
+     - 20, spread 0
+   * - ring_reset
+     - ring resets in mid-frame after one and after three writes, default
+       frames abandoned after a few rows
+     - 3.176
+     - 20, spread 0
+   * - core_reset
+     - core reset in mid-frame with an ``in_phase`` change, start of frame
+       in the first cycle after it, a second reset during a flush followed
+       by dropped pixels
+     - 3.014
+     - 20, spread 0
+   * - framing
+     - pixels before the first start of frame, a long frame, frames
+       abandoned before any result, mid-row, at a row end and after one
+       pixel, short and long lines, minimum-height frames
+     - 3.066
+     - 20, spread 0
+   * - gaps
+     - random idle slots in rows, next frames in step with the flush and
+       pausing, one slot late, and ahead of the flush
+     - not printed
+     - untimed
+   * - phase
+     - all three phases of ``in_phase``, changed by core resets
+     - 3.679
+     - 20, spread 0
+   * - odd_gap
+     - one idle slot between rows (P = 65), then 65-wide frames with random
+       single idle slots
+     - 3.710
+     - 20, spread 0
+
+The figures that sign-off reads come from the workload run. Its goals allow
+at most 3.0 cycles per pixel, 24 cycles of latency and no spread
+(``signoff/hussar_mgm.limits.toml``).
+
+Unit tests
+----------
+
+Each unit test has its own run script, which prints one line per run and a
+final count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it drives and checks
+     - Result
+   * - ``tests/tile/run_tests.sh``
+     - One tile against the path formulas, chunk by chunk, for both path
+       kinds. Widths 7 and 8 with and without idle slots, with fill vectors
+       taken from the tile's own outputs or drawn at random, and with
+       abandoned frames, then long runs at widths 3 and 16, and runs with
+       extreme costs and penalties. Four-state runs in a second
+       simulator drive every input unknown outside its valid cycles, so an
+       unmasked read of an unwritten entry shows as X. With ``NETLIST`` set,
+       the same bench also runs a synthesized netlist with the PDK's cell
+       models.
+     - 46 passed, 0 failed (RTL only)
+   * - ``tests/row_buffer/run_tests.sh``
+     - A walk of every reachable state of the prefetch queue
+       (``queue_states.py``), a formal proof of the row buffer's assertions
+       with the SRAMs and clock gates stubbed (``row_buffer.sby``), then
+       widths 64, 65, 639 and 640 at full rate and with gaps, mixed widths
+       and core resets, each for 200,000 slots, compared with a 2,048-chunk
+       reference, and four-state runs with the SRAMs starting unknown.
+     - 24 passed, 0 failed, with 845 queue states and the proof passed
+   * - ``tests/selector/run_tests.sh``
+     - The selector alone, 200,000 slots per run, with six styles of path
+       costs (uniform, narrow ranges that give many equal sums, only 0 and
+       63, all 63, and mixes of these) and with and without gaps between
+       slots, checking the minimum sum, the lowest disparity on ties, the
+       threshold and the flags. Four-state runs catch
+       a stage that loads at the wrong time.
+     - 14 passed, 0 failed
+   * - ``tests/smoke/run.sh``
+     - Two 64 x 8 frames through the whole block, with results from the
+       model, as a quick check after an RTL change.
+     - passed, 1,024 results
+
+Formal proof
+~~~~~~~~~~~~
+
+The proof of the row buffer covers every slot pattern with compute slots at
+least three cycles apart, any width, and any ``agg_valid`` pattern. It shows
+that every read is aligned to a word, that the read lead never falls below
+its bound and is never negative when a slot arrives, that chunks pair into
+words, that a full word is written before the next chunk needs its place,
+and that the spill register never has to take a second chunk. The engine
+returned a proof, not a bounded result.
+
+Equivalence of the placed tile
+------------------------------
+
+``make tile-equivalence`` writes the netlist of the placed tile (after the
+scan swap and stitch) and proves it equal to the tile's RTL. The scan outputs
+are taken off both sides, because the RTL ties them low while the netlist
+drives them from the chains, and ``scan_en`` is held at 0. Only a proof
+passes. ``make tile-equivalence-fault`` changes the first ``sg13g2_nand2_1``
+of the netlist into an ``sg13g2_nor2_1`` and passes only if the check then
+finds a difference, which shows that the check can fail. CI runs the first
+target. The result of either target is not recorded in a committed run, and
+the check was not run for this page.
+
+Mutants and coverage
+--------------------
+
+Sign-off measures both on the top-level testbench. A mutant is one bit of an
+operator, condition, constant or register, inverted or stuck, or a lost
+reset. The bench must catch 26 of 30 mutants drawn over all modules, and 14
+of 20 more drawn in control logic. Coverage must reach 90% of the lines and
+of the branches of the RTL. CI runs the mutant check with the bench. The
+figures of these checks will be recorded in ``runs/`` with the run that makes
+them. No committed record holds them yet.
+
+Design review findings
+----------------------
+
+Each finding of :doc:`design_review` is held by the tests below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Covered by
+     - Status
+   * - 1
+     - ``odd_width``, ``wide``, row buffer runs at widths 65 and 639
+     - passed
+   * - 2
+     - ``config_change``
+     - passed
+   * - 3
+     - ``workload`` (3.000 cycles per pixel)
+     - passed
+   * - 4
+     - ``ring_reset``
+     - passed
+   * - 5
+     - ``core_reset``
+     - passed
+   * - 6
+     - ``blanking`` (latency spread 0)
+     - passed
+   * - 7
+     - ``workload``, ``wide``, tile runs with path kind 1
+     - passed
+   * - 8
+     - synthesis counts of the top, scan shift simulation
+     - open, no committed record
+   * - 9
+     - the top's global route without overflow, and the TopMetal1 track
+       count in ``flow/hussar_mgm/pdn_check.tcl``
+     - open, no committed record
+   * - R2-1
+     - ``phase``, ``core_reset``
+     - passed
+   * - R2-2
+     - ``odd_gap``, ``gaps``, the row buffer's assertions and their proof
+     - passed
+   * - R2-3
+     - ``gaps`` (values and order only)
+     - passed
+   * - R2-4
+     - ``core_reset``
+     - passed
+   * - R2-5
+     - ``ring_reset``
+     - passed
+   * - 96-bit chunk bus
+     - every bit-exact test
+     - passed
+
+What is not verified
+--------------------
+
+* The timing of the hold-back behind a flush when a ring update has changed
+  the pending width. The RTL holds every beat while a start of frame at the
+  pending width would be blocked, but the model's hold-back rule looks only
+  at the frame's own width. The ring write starts a new stretch of unknown
+  timing in the model, so no result is timed across that stall, and no test
+  aims at it.
+* A last row that is P or more slots long, after which the flush starts at
+  once. The model refuses such a stimulus, so no test has one.
+* A start of frame in the first of the two extra slots after pixel
+  (W - 1, y + 2) of an unfinished frame. The model and the RTL agree on it,
+  but no committed test offers that beat in that slot.
+* The latency inside rows with random gaps (``gaps`` is untimed) and across
+  any pause of unknown length.
+* A change of ``in_phase`` without a core reset, which the interface leaves
+  undefined.
+* Heights above 400 and line periods near the 262,143-slot limit of the
+  sequencer's counter.
+* The clock-domain crossing, beyond its constraints and review. The bench
+  runs the two clocks at fixed periods from a fixed start, so it sees only
+  the phase relations that those periods produce, and the equivalence check
+  covers only the tile, which has one clock.
+* The reset bypass with ``scan_mode`` high, and the shift of any chain in
+  simulation. No test pattern exists.
+* Gate-level simulation of the synthesized or routed netlists, which the
+  tile's run script offers with ``NETLIST`` but which was not run here.
+* Equivalence of the top level, and of the tile with ``scan_en`` high.
+* The SRAMs beyond the PDK's functional models.
+* The mutant and coverage figures, until their run record exists.
