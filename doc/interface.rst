@@ -344,6 +344,10 @@ changed. It then waits until the synchronized toggle has stayed unchanged for
 four cycles after the last copy. Only then can ``in_tready`` rise, so a start
 of frame offered in the first cycle after the reset is accepted with the
 configuration held in the ring. The configuration survives a core reset.
+Count the rising ``clk`` edges after the last one at which ``rst_n`` is
+sampled low. If no ring update flips the toggle and ``ring_rst_n`` stays high
+meanwhile, ``in_tready`` first rises in the first slot cycle 0 that begins at
+edge 11 or later.
 
 **Ring reset alone** (``ring_rst_n`` low). The shift and held registers return
 to their defaults, and ``ring_shift`` and ``ring_update`` are ignored. The core

@@ -272,11 +272,18 @@ Mutants and coverage
 
 Sign-off measures both on the top-level testbench. A mutant is one bit of an
 operator, condition, constant or register, inverted or stuck, or a lost
-reset. The bench must catch 26 of 30 mutants drawn over all modules, and 14
-of 20 more drawn in control logic. Coverage must reach 90% of the lines and
-of the branches of the RTL. CI runs the mutant check with the bench. The
-figures of these checks will be recorded in ``runs/`` with the run that makes
-them. No committed record holds them yet.
+reset. The bench must catch 85% of 30 mutants drawn over all modules and 70%
+of 20 drawn in control logic. Coverage must reach 90% of the lines and of the
+branches of the RTL. CI runs the mutant check with the bench.
+
+The last mutant run of the top caught 27 of 30 over all modules and 18 of 20
+in control logic (``runs/bench/01_mutants.rst``). Four survivors are
+unobservable at the ports and one is allowed by the specification, as that
+record explains. The tile's whole sign-off run measured 100% of lines and
+branches, and caught every mutant over all modules and 85% in control logic
+(``runs/mgm_tile/02_signoff.rst``). Its three control survivors (``kind``
+inverted, ``stage_b_valid`` stuck at 1 in the minimum register's enable, and
+``cost_valid_in`` never reset) have no stronger test yet.
 
 Design review findings
 ----------------------
@@ -366,4 +373,5 @@ What is not verified
   tile's run script offers with ``NETLIST`` but which was not run here.
 * Equivalence of the top level, and of the tile with ``scan_en`` high.
 * The SRAMs beyond the PDK's functional models.
-* The mutant and coverage figures, until their run record exists.
+* The copy of the ring configuration two core cycles early
+  (``u_config_sync.copy`` stuck at 1), which the specification allows.

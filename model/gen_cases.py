@@ -231,6 +231,12 @@ def config_change():
         if number >= len(changes) - 1:
             pair = with_high_cost_patch(pair)
         case.send(pair, inserts=inserts)
+
+    # Height 136 uses bit 7 of the field, so send ten of its rows. Results of
+    # rows 6 and 7 then need the pixels of rows 8 and 9, which a height of 8
+    # would leave out.
+    case.ring(p1=9, p2=27, threshold=170, width=64, height=136)
+    case.frame(64, 10)
     return case
 
 
@@ -330,9 +336,12 @@ def phase():
     case = Stimulus("phase")
     case.ring(p1=5, p2=35, threshold=200, width=64, height=8)
     case.frame(64, 8)
-    for divider_phase in (1, 2, 0):
+
+    # Hold the resets for 4, 5 and 6 cycles, so that the release falls in a
+    # different slot cycle of the new phase each time.
+    for number, divider_phase in enumerate((1, 2, 0)):
         case.wait(3 * (2 * 64 + 2) + 60)
-        case.core_reset(4, phase=divider_phase)
+        case.core_reset(4 + number, phase=divider_phase)
         case.frame(64, 8)
     return case
 
@@ -350,6 +359,11 @@ def odd_gap():
         idle = random_gaps(case.rng, 65, 8, chance=0.25, largest=1, rows=range(7))
         idle[0] = start
         case.frame(65, 8, idle=idle)
+
+    # Stretch row 6 past 16,384 slots, so that the flush rows wait for a line
+    # period that needs the upper bits of the period counter.
+    idle = {6 * 65 + column: 3300 for column in (10, 20, 30, 40, 50)}
+    case.frame(65, 8, idle=idle)
     return case
 
 

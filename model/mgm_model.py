@@ -301,17 +301,24 @@ def frame_results(frame, timed):
         check_last_row(frame)
         flush = flush_start(frame)
 
+    # A flush window after a long line lies too far from its own beat for the
+    # 16-bit offset, so it is timed from the frame's last beat instead.
     results = []
     for index in range(count):
         y, x = divmod(index, width)
+        beat = frame.beats[index]
         offset = 0
         window = window_time(frame, x, y, flush) if timed else None
-        reference = frame.times[index]
-        if window is not None and window[0] == reference[0]:
-            offset = 3 * (window[1] - reference[1])
-            if not 0 < offset < 65536:
-                offset = 0
-        results.append(Result(segment=frame.segment, beat=frame.beats[index], offset=offset,
+        if window is not None:
+            references = ((frame.times[index], frame.beats[index]),
+                          (frame.times[-1], frame.beats[-1]))
+            for reference, number in references:
+                distance = 3 * (window[1] - reference[1])
+                if window[0] == reference[0] and 0 < distance < 65536:
+                    beat = number
+                    offset = distance
+                    break
+        results.append(Result(segment=frame.segment, beat=beat, offset=offset,
                               tuser=index == 0, tlast=x == width - 1, tdata=int(tdata[y, x])))
     return results
 

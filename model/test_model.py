@@ -1,5 +1,6 @@
 # hussar-mgm reference model self-test
 
+import dataclasses
 import random
 import sys
 from pathlib import Path
@@ -232,6 +233,25 @@ def test_blanking_offsets():
     events = [ring] + frame_events(64, 8, 9, idle=2) + frame_events(64, 8, 10, idle=2)
     results = model.expected_results(events + [model.End()])
     assert {result.offset for result in results} == {3 * (2 * 66 + 2)}
+
+
+def test_long_line_offsets():
+    ring = model.Ring(model.Config(8, 32, 200, 64, 8).pack())
+    events = frame_events(64, 8, 11)
+
+    # stretch row 6 to a line period of 64 + 5 * 4000 slots
+    for column in (8, 16, 24, 32, 40):
+        events[6 * 64 + column] = dataclasses.replace(events[6 * 64 + column], idle=4000)
+    period = 64 + 5 * 4000
+    results = model.expected_results([ring] + events + [model.End()])
+
+    # Row 6 stays timed, from the last beat where its own lies before the
+    # long gaps. Row 7 lies beyond the offset's reach.
+    row = results[6 * 64:7 * 64]
+    assert all(result.offset for result in row)
+    assert [result.beat for result in row[:8]] == [511] * 8
+    assert [result.offset for result in row[:8]] == [3 * (period - 63 + x + 2) for x in range(8)]
+    assert {result.offset for result in results[7 * 64:]} == {0}
 
 
 def test_encoding():

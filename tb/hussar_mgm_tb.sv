@@ -14,6 +14,7 @@ module hussar_mgm_tb;
   localparam logic [39:0] RING_DEFAULT = {6'd8, 6'd32, 8'd200, 10'd640, 10'd400};
   localparam real RING_HALF_NS = 20.0;
   localparam real RING_START_NS = 13.7;
+  localparam int READY_DELAY = 11;
 
   localparam logic [3:0] OP_PIXEL = 4'd0;
   localparam logic [3:0] OP_RING = 4'd1;
@@ -93,6 +94,11 @@ module hussar_mgm_tb;
   logic transfer_seen = 1'b0;
   logic checks_on = 1'b0;
   logic [39:0] ring_shadow = RING_DEFAULT;
+  logic ring_announce = 1'b0;
+  int unsigned ring_busy_cycle = 0;
+  int unsigned release_cycle = 0;
+  logic awaiting_ready = 1'b0;
+  int ready_timed = 0;
 
   // track beats and results
   int segment = 0;
@@ -132,6 +138,7 @@ module hussar_mgm_tb;
     finished = 1'b1;
     $display("%s: %0d results checked, %0d dropped by core resets, %0d beats accepted, %0d cycles",
              test_name, next_result - dropped_count, dropped_count, beat_count, cycle);
+    $display("%s: %0d first in_tready rises timed after core resets", test_name, ready_timed);
     print_figures();
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -156,6 +163,9 @@ module hussar_mgm_tb;
     int file;
     longint estimate;
     logic [63:0] word;
+    int pixel_idle [640];
+    int pixels;
+    int line_idle;
 
     stimulus_path = {"tests/cases/", test_name, "/stim.hex"};
     expected_path = {"tests/cases/", test_name, "/expect.hex"};
@@ -192,8 +202,13 @@ module hussar_mgm_tb;
       fail("expected results do not fit the bench's array");
 
     // Size the watchdogs from the events, so a hang fails quickly. The
-    // allowance for each start of frame covers a stall behind a flush.
+    // allowance for each start of frame covers a stall behind a flush. The
+    // flush repeats the last line period twice, and a line period can hold
+    // the idle slots of up to 640 pixels, so the quiet limit covers twice
+    // the most idle slots found among 640 consecutive pixels.
     estimate = 1000 + 2 * WIDEST_WINDOW_CYCLES + DRAIN_CYCLES;
+    pixels = 0;
+    line_idle = 0;
     for (int index = 0; index < event_count; index++) begin
       word = stimulus[index];
       case (word[63:60])
@@ -201,8 +216,13 @@ module hussar_mgm_tb;
           estimate += 3 * (longint'(word[59:48]) + 1);
           if (word[17])
             estimate += WIDEST_WINDOW_CYCLES + 100;
-          if (6 * int'(word[59:48]) + WIDEST_WINDOW_CYCLES + 200 > quiet_limit)
-            quiet_limit = 6 * int'(word[59:48]) + WIDEST_WINDOW_CYCLES + 200;
+          line_idle += int'(word[59:48]);
+          if (pixels >= 640)
+            line_idle -= pixel_idle[pixels % 640];
+          pixel_idle[pixels % 640] = int'(word[59:48]);
+          pixels++;
+          if (6 * line_idle + WIDEST_WINDOW_CYCLES + 200 > quiet_limit)
+            quiet_limit = 6 * line_idle + WIDEST_WINDOW_CYCLES + 200;
         end
         OP_RING: estimate += longint'(46.0 * 2.0 * RING_HALF_NS / period_ns) + 10;
         OP_CORE_RESET: estimate += longint'(word[15:0]) + 100;
@@ -210,7 +230,7 @@ module hussar_mgm_tb;
         default: ;
       endcase
     end
-    estimate *= 2;
+    estimate = 2 * (estimate + quiet_limit);
     cycle_limit = (estimate > CYCLE_CAP) ? CYCLE_CAP : int'(estimate);
     $display("%s: %0d events, %0d expected results, watchdog at %0d cycles",
              test_name, event_count, result_count, cycle_limit);
@@ -280,6 +300,25 @@ module hussar_mgm_tb;
                        describe(out_tdata, out_tuser, out_tlast)));
     end
 
+    // Time the first in_tready after a core reset, in clk edges from the last
+    // edge that samples rst_n low. Only slot cycle 0 can carry in_tready, so
+    // the three-cycle window leaves exactly one legal cycle. A ring edge that
+    // flips the toggle near the release moves the rise, so that release is
+    // not timed.
+    if (checks_on && awaiting_ready && in_tready === 1'b1) begin
+      awaiting_ready = 1'b0;
+      if (ring_busy_cycle < release_cycle) begin
+        ready_timed++;
+        $display("%s: cycle %0d first in_tready, %0d cycles after the reset release", test_name,
+                 cycle, cycle - release_cycle);
+        if (cycle - release_cycle < READY_DELAY || cycle - release_cycle > READY_DELAY + 2)
+          fail($sformatf("in_tready first rose %0d cycles after the reset release, expected %0d to %0d",
+                         cycle - release_cycle, READY_DELAY, READY_DELAY + 2));
+      end else begin
+        $display("%s: cycle %0d first in_tready after a ring toggle, not timed", test_name, cycle);
+      end
+    end
+
     // record accepted beats
     if (transfer_seen) begin
       if (beat_count < MAX_EVENTS)
@@ -334,6 +373,18 @@ module hussar_mgm_tb;
       ring_shadow <= {ring_shadow[38:0], ring_in};
   end
 
+  // note ring edges that flip the update toggle
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_announce <= 1'b1;
+      ring_busy_cycle = cycle;
+    end else begin
+      if (ring_update || ring_announce)
+        ring_busy_cycle = cycle;
+      ring_announce <= 1'b0;
+    end
+  end
+
   always @(negedge ring_clk) begin
     if (checks_on && ring_rst_n && ring_out !== ring_shadow[39])
       fail($sformatf("ring_out is %b, bit 39 of the shift register is %b", ring_out,
@@ -380,6 +431,12 @@ module hussar_mgm_tb;
     next_cycle();
   endtask
 
+  task automatic release_core();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    awaiting_ready = 1'b1;
+  endtask
+
   task automatic reset_core(input int cycles, input int phase);
     $display("%s: cycle %0d core reset for %0d cycles, phase %0d", test_name, cycle, cycles,
              (phase == 3) ? phase_select : phase);
@@ -395,7 +452,7 @@ module hussar_mgm_tb;
     end
 
     repeat (cycles) next_cycle();
-    rst_n = 1'b1;
+    release_core();
   endtask
 
   task automatic reset_ring(input int cycles);
@@ -478,7 +535,7 @@ module hussar_mgm_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (8) next_cycle();
-    rst_n = 1'b1;
+    release_core();
     $display("%s: cycle %0d reset released, in_phase on divider cycle %0d",
              test_name, cycle, phase_select);
 
