@@ -37,7 +37,7 @@ yet been through a whole sign-off run. The open items stand in
 | DRC and LVS, tile | clean | clean | `runs/mgm_tile/02_signoff.rst` |
 | Register-file read paths, slow corner with OCV | >= 0 | 1.584 ns worst, 368 um longest net (placed) | `flow/mgm_tile/placement_run.rst` |
 | Line and branch coverage | 90% | 100% and 100% | `runs/mgm_tile/02_signoff.rst` |
-| Mutants caught, top testbench | 85% | 83.3% (25 of 30) | CI run, `signoff/pending` |
+| Mutants caught, top testbench | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | `runs/bench/01_mutants.rst` |
 | Lanes per tile | 16 to 24 | 16 | `runs/README.rst` |
 
 ## Using the repository
