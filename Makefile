@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 include tools/flow.mk
 include tools/top.mk
 include tools/equivalence.mk
+include tools/checks.mk
 
 .PHONY: all ci model cases bench signoff-early signoff-function tile-signoff top-signoff
 

@@ -14,6 +14,7 @@ level=${1:-tile}
 timer=${TIMER:-openroad}
 threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 tile_final=build/mgm_tile/final
 top_final=build/hussar_mgm/final
 tile_instances="u_tile_left u_tile_up u_tile_upleft u_tile_upright"
@@ -65,7 +66,9 @@ for corner in slow fast; do
         slow) cells=sg13g2_stdcell_slow_1p08V_125C; srams=slow_1p08V_125C ;;
         fast) cells=sg13g2_stdcell_fast_1p32V_m40C; srams=fast_1p32V_m55C ;;
     esac
-    export FLAT_LIBS="$kit/sg13g2_stdcell/lib/$cells.lib"
+    # Take the cells' Liberty from the flow's platform, which the layout and
+    # sign-off also read; the kit's newer revision times hold differently.
+    export FLAT_LIBS="$platform/lib/$cells.lib"
     if [ "$level" = top ]; then
         for size in 1024x64 1024x32; do
             FLAT_LIBS+=" $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$srams.lib"
