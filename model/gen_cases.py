@@ -21,6 +21,21 @@ DRAIN_CYCLES = 400
 
 # make synthetic stereo pairs
 
+def shifted(right, disparity, rng):
+    """Left image seen through a disparity map, with noise."""
+    left = []
+    for y, line in enumerate(right):
+        row = []
+        for x in range(len(line)):
+            source = x - disparity[y][x]
+            value = line[source] if source >= 0 else rng.getrandbits(8)
+            if rng.random() < 0.3:
+                value = min(255, max(0, value + rng.choice((-3, -2, -1, 1, 2, 3))))
+            row.append(value)
+        left.append(row)
+    return left
+
+
 def stereo_pair(width, height, rng):
     right = [[rng.getrandbits(8) for x in range(width)] for y in range(height)]
 
@@ -42,17 +57,7 @@ def stereo_pair(width, height, rng):
             for x in range(left_edge, min(width, left_edge + box_width)):
                 disparity[y][x] = value
 
-    # shift the right image and add noise
-    left = []
-    for y in range(height):
-        row = []
-        for x in range(width):
-            source = x - disparity[y][x]
-            value = right[y][source] if source >= 0 else rng.getrandbits(8)
-            if rng.random() < 0.3:
-                value = min(255, max(0, value + rng.choice((-3, -2, -1, 1, 2, 3))))
-            row.append(value)
-        left.append(row)
+    left = shifted(right, disparity, rng)
 
     # paste a flat patch into both images, which gives equal costs
     flat = rng.choice((0, 255, rng.getrandbits(8)))
@@ -62,6 +67,18 @@ def stereo_pair(width, height, rng):
         for x in range(patch_x, min(width, patch_x + 8)):
             left[y][x] = right[y][x] = flat
     return left, right
+
+
+def staircase_pair(width, height, rng, near=40, far=6, band=6):
+    """Diagonal bands of two disparities, edged along x + y.
+
+    A pixel on the lower edge of a near band has its left and upper
+    neighbours in the far band and its upper right one in the near band.
+    """
+    right = [[rng.getrandbits(8) for x in range(width)] for y in range(height)]
+    disparity = [[near if (x + y) // band % 2 else far for x in range(width)]
+                 for y in range(height)]
+    return shifted(right, disparity, rng), right
 
 
 # Found by a hill-climb search for a large summed cost. Placed at the top left
@@ -135,8 +152,8 @@ class Stimulus:
     def ring(self, p1, p2, threshold, width, height):
         self.events.append(self.ring_write(p1, p2, threshold, width, height))
 
-    def core_reset(self, cycles, phase=3):
-        self.events.append(model.CoreReset(cycles=cycles, phase=phase))
+    def core_reset(self, cycles, phase=3, test_mode=False):
+        self.events.append(model.CoreReset(cycles=cycles, phase=phase, test_mode=test_mode))
 
     def wait(self, cycles):
         self.events.append(model.Wait(cycles))
@@ -144,6 +161,10 @@ class Stimulus:
     def image(self, width, height):
         self.frames += 1
         return stereo_pair(width, height, random.Random(f"{self.name}:{self.frames}"))
+
+    def staircase(self, width, height):
+        self.frames += 1
+        return staircase_pair(width, height, random.Random(f"{self.name}:{self.frames}"))
 
     def send(self, pair, sof=True, count=None, idle=None, inserts=None):
         """Send a source image row by row, with tlast at the end of each source row."""
@@ -272,6 +293,12 @@ def core_reset():
     case.core_reset(3)
     case.send(case.image(20, 1), sof=False)
     case.frame(64, 8)
+
+    # Pulse the reset in test mode while the tiles compute. No clock edge sees
+    # it low, so a register that misses its reset keeps its value.
+    case.frame(64, 8, count=4 * 64 + 20)
+    case.core_reset(4, test_mode=True)
+    case.frame(64, 8)
     return case
 
 
@@ -329,6 +356,14 @@ def gaps():
     idle = random_gaps(rng, 64, 8, chance=0.2, largest=2, rows=range(1, 6))
     idle[0] = 0
     case.frame(64, 8, idle=idle)
+
+    # Leave an idle slot after every compute slot of a staircase image. The
+    # minimum register of the left and up paths must then keep its value
+    # through each gap, where the tile's stage B sees the next pixel's upper
+    # predecessor with the old pixel's costs.
+    case.ring(p1=10, p2=8, threshold=250, width=64, height=8)
+    idle = {y * 64 + x: 1 for y in range(8) for x in range(1, 64)}
+    case.send(case.staircase(64, 8), idle=idle)
     return case
 
 

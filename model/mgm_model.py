@@ -156,6 +156,7 @@ class Ring:
 class CoreReset:
     cycles: int
     phase: int = 3
+    test_mode: bool = False
 
 
 @dataclass(frozen=True)
@@ -180,7 +181,7 @@ def encode(event):
     if isinstance(event, Ring):
         return 1 << 60 | event.value
     if isinstance(event, CoreReset):
-        return 2 << 60 | event.phase << 20 | event.cycles
+        return 2 << 60 | int(event.test_mode) << 24 | event.phase << 20 | event.cycles
     if isinstance(event, RingReset):
         return 3 << 60 | event.cycles
     if isinstance(event, Wait):
@@ -198,7 +199,8 @@ def decode(word):
     if opcode == 1:
         return Ring(word & (1 << 40) - 1)
     if opcode == 2:
-        return CoreReset(cycles=word & 65535, phase=word >> 20 & 3)
+        return CoreReset(cycles=word & 65535, phase=word >> 20 & 3,
+                         test_mode=bool(word >> 24 & 1))
     if opcode == 3:
         return RingReset(word & 65535)
     if opcode == 4:
@@ -427,6 +429,9 @@ def expected_results(events, timed=True):
             ring = DEFAULT
             ring_reset = (slot or 0, event.cycles)
         elif isinstance(event, CoreReset):
+            if event.test_mode and event.cycles < 2:
+                raise ValueError("a reset in test mode must keep scan_mode high for two cycles, "
+                                 "until the synchronizers have refilled")
             if frame is not None and not frame.complete:
                 close(frame)
             frame = None

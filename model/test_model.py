@@ -227,6 +227,18 @@ def test_framing():
     assert {result.segment for result in results[:4 * 64]} == {0}
     assert {result.segment for result in results[-512:]} == {1}
 
+    # treat a reset in test mode alike, once the synchronizers can refill
+    events = ([ring] + frame_events(64, 8, 7)[:400] + [model.CoreReset(2, test_mode=True)]
+              + frame_events(64, 8, 8))
+    assert model.expected_results(events + [model.End()]) == results
+    events[401] = model.CoreReset(1, test_mode=True)
+    try:
+        model.expected_results(events + [model.End()])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a test-mode reset of one cycle was accepted")
+
 
 def test_blanking_offsets():
     ring = model.Ring(model.Config(8, 32, 200, 64, 8).pack())
@@ -257,6 +269,7 @@ def test_long_line_offsets():
 def test_encoding():
     events = [model.Pixel(left=1, right=2, tuser=True, tlast=False, idle=4095),
               model.Ring(model.DEFAULT.pack()), model.CoreReset(7, phase=2),
+              model.CoreReset(4, phase=3, test_mode=True),
               model.RingReset(9), model.Wait(123456), model.End()]
     for event in events:
         assert model.decode(model.encode(event)) == event

@@ -15,6 +15,7 @@ module hussar_mgm_tb;
   localparam real RING_HALF_NS = 20.0;
   localparam real RING_START_NS = 13.7;
   localparam int READY_DELAY = 11;
+  localparam real TEST_RESET_FRACTION = 0.4;
 
   localparam logic [3:0] OP_PIXEL = 4'd0;
   localparam logic [3:0] OP_RING = 4'd1;
@@ -437,9 +438,14 @@ module hussar_mgm_tb;
     awaiting_ready = 1'b1;
   endtask
 
-  task automatic reset_core(input int cycles, input int phase);
-    $display("%s: cycle %0d core reset for %0d cycles, phase %0d", test_name, cycle, cycles,
-             (phase == 3) ? phase_select : phase);
+  task automatic reset_core(input int cycles, input int phase, input bit test_mode);
+    if (test_mode)
+      $display("%s: cycle %0d core reset in test mode, scan_mode high for %0d cycles, phase %0d",
+               test_name, cycle, cycles, (phase == 3) ? phase_select : phase);
+    else
+      $display("%s: cycle %0d core reset for %0d cycles, phase %0d", test_name, cycle, cycles,
+               (phase == 3) ? phase_select : phase);
+    scan_mode = test_mode;
     rst_n = 1'b0;
     if (phase != 3)
       phase_select = phase;
@@ -451,8 +457,19 @@ module hussar_mgm_tb;
       dropped_count++;
     end
 
-    repeat (cycles) next_cycle();
-    release_core();
+    // In test mode the synchronizers pass rst_n straight through, so release
+    // it before the next clock edge. No edge then samples the reset low, and
+    // the first in_tready after it is not timed.
+    if (test_mode) begin
+      #(period_ns * TEST_RESET_FRACTION);
+      rst_n = 1'b1;
+      awaiting_ready = 1'b0;
+      repeat (cycles) next_cycle();
+      scan_mode = 1'b0;
+    end else begin
+      repeat (cycles) next_cycle();
+      release_core();
+    end
   endtask
 
   task automatic reset_ring(input int cycles);
@@ -476,7 +493,7 @@ module hussar_mgm_tb;
           pixels++;
         end
         OP_RING: write_ring(word[39:0]);
-        OP_CORE_RESET: reset_core(int'(word[15:0]), int'(word[21:20]));
+        OP_CORE_RESET: reset_core(int'(word[15:0]), int'(word[21:20]), word[24]);
         // Copy the count before forking, because the forked call reads its
         // arguments only after this loop has moved on to the next event.
         OP_RING_RESET: begin
