@@ -64,9 +64,9 @@ with these counts:
      - 1,920
      - 0
    * - config_change
-     - 3,720
-     - 3,720
-     - 2,924
+     - 4,360
+     - 4,232
+     - 3,436
      - 358
    * - ring_reset
      - 7,446
@@ -74,9 +74,9 @@ with these counts:
      - 2,572
      - 4
    * - core_reset
-     - 1,909
-     - 1,759
-     - 1,759
+     - 2,697
+     - 2,417
+     - 2,417
      - 0
    * - framing
      - 2,967
@@ -84,8 +84,8 @@ with these counts:
      - 2,322
      - 0
    * - gaps
-     - 2,048
-     - 2,048
+     - 2,560
+     - 2,560
      - 0
      - 0
    * - phase
@@ -94,9 +94,9 @@ with these counts:
      - 2,048
      - 0
    * - odd_gap
-     - 2,064
-     - 2,064
-     - 1,934
+     - 2,584
+     - 2,584
+     - 2,324
      - 0
 
 A timed result carries the offset from its own beat to its window time, and
@@ -160,7 +160,8 @@ largest latency and the spread of the latency over the timed results.
    * - config_change
      - mid-frame ring writes of P1, P2, threshold and size, values that
        are clamped, a 72 x 9 frame between 64-wide ones, a patch that sums
-       to 140 just above and at the threshold
+       to 140 just above and at the threshold, and a last frame of height
+       136 cut off after ten rows
      - 3.517
      - 20, spread 0
    * - ring_reset
@@ -171,7 +172,8 @@ largest latency and the spread of the latency over the timed results.
    * - core_reset
      - core reset in mid-frame with an ``in_phase`` change, start of frame
        in the first cycle after it, a second reset during a flush followed
-       by dropped pixels
+       by dropped pixels, and a test-mode reset shorter than a cycle in a
+       frame broken off at pixel (20, 4)
      - 3.014
      - 20, spread 0
    * - framing
@@ -182,16 +184,19 @@ largest latency and the spread of the latency over the timed results.
      - 20, spread 0
    * - gaps
      - random idle slots in rows, next frames in step with the flush and
-       pausing, one slot late, and ahead of the flush
+       pausing, one slot late, and ahead of the flush, then a 64 x 8 frame
+       of diagonal bands at disparities 40 and 6 with an idle slot before
+       every pixel
      - not printed
      - untimed
    * - phase
-     - all three phases of ``in_phase``, changed by core resets
+     - all three phases of ``in_phase``, changed by core resets held for
+       4, 5 and 6 cycles, with the first ``in_tready`` after each reset timed
      - 3.679
      - 20, spread 0
    * - odd_gap
      - one idle slot between rows (P = 65), then 65-wide frames with random
-       single idle slots
+       single idle slots, and a frame whose row 6 takes 16,565 slots
      - 3.710
      - 20, spread 0
 
@@ -281,9 +286,13 @@ in control logic (``runs/bench/01_mutants.rst``). Four survivors are
 unobservable at the ports and one is allowed by the specification, as that
 record explains. The tile's whole sign-off run measured 100% of lines and
 branches, and caught every mutant over all modules and 85% in control logic
-(``runs/mgm_tile/02_signoff.rst``). Its three control survivors (``kind``
-inverted, ``stage_b_valid`` stuck at 1 in the minimum register's enable, and
-``cost_valid_in`` never reset) have no stronger test yet.
+(``runs/mgm_tile/02_signoff.rst``). Two of its three control survivors now
+fail stronger runs (``gaps`` and ``core_reset``), which raised the tile's
+control figure to 19 of 20 (``runs/bench/02_tile_mutants.rst``). The third,
+``kind`` inverted in all four tiles, swaps the left and up roles and the two
+diagonal roles, whose paths the specification makes equal, so no result at
+the ports changes. The tile's unit test in ``tests/tile`` catches it, but
+sign-off does not run that test.
 
 Design review findings
 ----------------------
@@ -367,8 +376,9 @@ What is not verified
   runs the two clocks at fixed periods from a fixed start, so it sees only
   the phase relations that those periods produce, and the equivalence check
   covers only the tile, which has one clock.
-* The reset bypass with ``scan_mode`` high, and the shift of any chain in
-  simulation. No test pattern exists.
+* The reset bypass with ``scan_mode`` high beyond one short core reset in
+  ``core_reset``. The shift of every chain is simulated by ``tests/scan``
+  on the routed netlists, not in the testbench.
 * Gate-level simulation of the synthesized or routed netlists, which the
   tile's run script offers with ``NETLIST`` but which was not run here.
 * Equivalence of the top level, and of the tile with ``scan_en`` high.
