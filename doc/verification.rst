@@ -162,7 +162,7 @@ largest latency and the spread of the latency over the timed results.
        are clamped, a 72 x 9 frame between 64-wide ones, a patch that sums
        to 140 just above and at the threshold, and a last frame of height
        136 cut off after ten rows
-     - 3.517
+     - 3.484
      - 20, spread 0
    * - ring_reset
      - ring resets in mid-frame after one and after three writes, default
@@ -174,7 +174,7 @@ largest latency and the spread of the latency over the timed results.
        in the first cycle after it, a second reset during a flush followed
        by dropped pixels, and a test-mode reset shorter than a cycle in a
        frame broken off at pixel (20, 4)
-     - 3.014
+     - 3.013
      - 20, spread 0
    * - framing
      - pixels before the first start of frame, a long frame, frames
@@ -192,12 +192,12 @@ largest latency and the spread of the latency over the timed results.
    * - phase
      - all three phases of ``in_phase``, changed by core resets held for
        4, 5 and 6 cycles, with the first ``in_tready`` after each reset timed
-     - 3.679
+     - 3.681
      - 20, spread 0
    * - odd_gap
      - one idle slot between rows (P = 65), then 65-wide frames with random
        single idle slots, and a frame whose row 6 takes 16,565 slots
-     - 3.710
+     - 22.775
      - 20, spread 0
 
 The figures that sign-off reads come from the workload run. Its goals allow
