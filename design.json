@@ -50,7 +50,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/mgm_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist", "mgm_tile"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/hussar_mgm/config.mk", "sdc": ["constraints/hussar_mgm.sdc"]},
   "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},

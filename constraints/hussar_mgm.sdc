@@ -48,6 +48,11 @@ if {[info exists ::SIGNOFF_MODE]} {
     set test_value [dict get {func 0 shift 1} $mode]
     # scan_en is 0 in function and 1 while the chains shift.
     set_case_analysis $test_value [get_ports scan_en]
+} else {
+    # The flow leaves scan_en free on the core clock's budget. Its paths into
+    # the ring's flops would be timed against the common edge of two unrelated
+    # clocks, so they are cut. Both sign-off modes hold scan_en constant.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 # scan_mode passes both resets straight through their synchronizers, which
 # only the test modes want.

@@ -74,9 +74,20 @@ if {[catch {read_sdc [input_file [setting FLOW_SDC]]} message]} {
 }
 
 # Count unconstrained endpoints
-with_output_to_variable unconstrained {
+# A warning that the timer prints on the way names no endpoint, so it is shown
+# and set aside.
+with_output_to_variable report {
     set clean [check_setup -verbose -unconstrained_endpoints]
 }
+set unconstrained {}
+foreach line [split $report "\n"] {
+    if {[string match {\[WARNING *} $line]} {
+        puts "note: $line"
+    } else {
+        lappend unconstrained $line
+    }
+}
+set unconstrained [join $unconstrained "\n"]
 if {!$clean || [string trim $unconstrained] ne ""} {
     fail "constraints leave endpoints open:\n[string range $unconstrained 0 2000]"
 } else {
@@ -100,7 +111,7 @@ set cell_area 0.0
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isFiller] || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
@@ -108,7 +119,7 @@ set lowest [expr {[setting CORE_UTILIZATION] - 5.0}]
 if {$utilization < $lowest || $utilization > [setting FLOOR_MAX_UTILIZATION]} {
     fail [format "utilization %.1f%% lies outside %.0f%% to %s%%" $utilization $lowest $::env(FLOOR_MAX_UTILIZATION)]
 } else {
-    pass [format "utilization %.1f%% (%.0f um2 of cells in %.0f um2 of core)" $utilization $cell_area $core_area]
+    pass [format "utilization %.1f%% (%.0f um2 of cells and macros in %.0f um2 of core)" $utilization $cell_area $core_area]
 }
 
 # ---------------------------------------------------------------------------
@@ -478,7 +489,7 @@ if {$enable_term eq "NULL" || [$enable_term getNet] eq "NULL"} {
 set chained {}
 set lengths {}
 foreach chain [setting SCAN_CHAINS] {
-    lassign $chain scan_in scan_out
+    lassign $chain scan_in scan_out clock
     set in_term [$block findBTerm $scan_in]
     set out_term [$block findBTerm $scan_out]
     if {$in_term eq "NULL" || $out_term eq "NULL" || [$in_term getNet] eq "NULL"} {
@@ -515,24 +526,38 @@ foreach chain [setting SCAN_CHAINS] {
     if {!$ended} {
         fail "chain $scan_in stops after $length flops short of $scan_out"
     }
-    lappend lengths $length
+    dict lappend lengths $clock $length
     puts "      chain $scan_in -> $scan_out: $length flops"
 }
 if {[llength $scan_flops] > 0 && [dict size $chained] != [llength $scan_flops]} {
     fail "[dict size $chained] of [llength $scan_flops] scan flops are in chains"
 }
-if {[llength $lengths] == [llength $::env(SCAN_CHAINS)] && [llength $lengths] > 0} {
-    set share [expr {double([llength $scan_flops]) / [llength $lengths]}]
+
+# Balance the chains of each clock
+# The clock is the chain's third field, and chains of one clock share its
+# scan flops evenly.
+set walked 0
+dict for {clock clock_lengths} $lengths {
+    incr walked [llength $clock_lengths]
+}
+if {$walked == [llength $::env(SCAN_CHAINS)] && $walked > 0} {
     set balanced 1
-    foreach length $lengths {
-        if {abs($length - $share) > 0.1 * $share} {
-            set balanced 0
+    dict for {clock clock_lengths} $lengths {
+        set total 0
+        foreach length $clock_lengths {
+            incr total $length
+        }
+        set share [expr {double($total) / [llength $clock_lengths]}]
+        foreach length $clock_lengths {
+            if {abs($length - $share) > 0.1 * $share} {
+                set balanced 0
+                fail "chain lengths $clock_lengths of clock $clock are not balanced"
+                break
+            }
         }
     }
     if {$balanced} {
-        pass "[llength $lengths] chains hold [dict size $chained] flops"
-    } else {
-        fail "chain lengths $lengths are not balanced"
+        pass "$walked chains hold [dict size $chained] flops"
     }
 }
 

@@ -20,6 +20,13 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# the hardened tile, four copies, with the views its own flow wrote
+[[macro]]
+name = "mgm_tile"
+lef = "build/mgm_tile/views/mgm_tile.lef"
+gds = "build/mgm_tile/final/mgm_tile.gds"
+lib = { slow = "build/mgm_tile/views/mgm_tile_slow.lib", typical = "build/mgm_tile/views/mgm_tile_typ.lib", fast = "build/mgm_tile/views/mgm_tile_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

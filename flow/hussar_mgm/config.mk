@@ -10,29 +10,43 @@ PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/hussar_mgm/synth/hussar_mgm.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/hussar_mgm.sdc
+export FLOW_SDC = $(SDC_FILE)
 
-# SRAMs from the kit, and the tile's abstract once its flow has written one
+# SRAMs from the kit, and the tile's views once its flow has written them
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
-TILE_LEF_FOUND := $(firstword $(wildcard $(PROJECT_DIR)/build/mgm_tile/mgm_tile.lef \
-    $(PROJECT_DIR)/build/mgm_tile/*/results/ihp-sg13g2/mgm_tile/*/mgm_tile.lef))
-export TILE_VIEWS_DIR ?= $(if $(TILE_LEF_FOUND),$(patsubst %/,%,$(dir $(TILE_LEF_FOUND))),$(PROJECT_DIR)/build/hussar_mgm/placeholder)
+TILE_BUILD_DIR = $(PROJECT_DIR)/build/mgm_tile
+export TILE_VIEWS_DIR ?= $(if $(wildcard $(TILE_BUILD_DIR)/views/mgm_tile.lef),$(TILE_BUILD_DIR)/views,$(PROJECT_DIR)/build/hussar_mgm/placeholder)
+TILE_GDS = $(wildcard $(TILE_BUILD_DIR)/final/mgm_tile.gds)
 
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(TILE_VIEWS_DIR)/mgm_tile.lef
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(TILE_VIEWS_DIR)/mgm_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(TILE_VIEWS_DIR)/mgm_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(wildcard $(TILE_VIEWS_DIR)/mgm_tile_typ.lib)
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(wildcard $(TILE_VIEWS_DIR)/6_final.gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(TILE_GDS)
 export CORNERS = slow fast
 
-# Floorplan: macros count into the utilization
+# Floorplan
+# Cells, SRAMs and tiles count into the utilization, flops at the size of
+# their scan twins.
 export CORE_UTILIZATION = 52
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 20
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
+
+# Scan replacement, before the power grid
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export SCAN_ENABLE = scan_en
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                       sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+                       sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_DATA_PIN = SCD
+export SCAN_ENABLE_PIN = SCE
 
 # Macro and pin placement
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
@@ -44,18 +58,58 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_check.tcl
 
-# Placement
+# Repair
+# Keep drivers 20% under their capacitance limit. Without it, the flops that
+# drive the SRAMs' data pins across a tile came out up to 10% over the limit
+# once extracted at maximum RC.
+export CAP_MARGIN = 20
+
+# Placement and scan chains
+# Bits 0 to 7 of the scan ports belong to the tiles' own chains.
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = {scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} \
+                     {scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] clk} \
+                     {scan_in[12] scan_out[12] clk} {scan_in[13] scan_out[13] ring_clk}
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_NOT_LAST = first_stage|reset_sync.stages\W+0
 
 # Clock tree: the SRAMs' clock pins join the register tree, and the kit's
 # fanout limit of 8 holds for its leaves too
+# Timing is repaired after the tree, once the port budgets can count from the
+# mean clock arrival.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/sram_clock_detach.tcl
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/sram_clock_attach.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAMs' clock pins hang on branches of their own that switch this many ns
+# before the register leaves, which eases their read paths and the hold of
+# their inputs. A branch has a buffer every 250 um, and its slew at the slow
+# corner is held to 0.2 ns, near the 150 ps that sign-off allows at the
+# typical corner.
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_SLEW = 0.2
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_SPACING = 250
 
 # Leave 0.1 ns of hold margin, which the SRAMs' data inputs need after routing
 export HOLD_SLACK_MARGIN = 0.1
 
-# Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_keepouts.tcl
+# Global routing, with keep-outs and the tiles' antenna diodes
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+
+# Fill
+# Decap cells break rule M1.b next to some cells, so fill uses fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Floorplan targets
+export FLOOR_MAX_WIDTH = 5000
+export FLOOR_MAX_UTILIZATION = 60
+export FLOOR_PIN_SIDES = {in_* west} {out_* east} {* north}
+export FLOOR_PIN_CENTER = clk
+export FLOOR_MACROS = 18
+export FLOOR_MAX_FANOUT = 8
+export FLOOR_LIMITS = $(PROJECT_DIR)/signoff/hussar_mgm.limits.toml
 

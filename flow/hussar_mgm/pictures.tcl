@@ -8,6 +8,9 @@ read_def $::env(DEF_FILE)
 proc draw_pictures {stem} {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   set resolution [expr {$height / 1200.0}]
+  if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+  }
 
   # Draw macros, cells, pins and the supply grid
   gui::set_display_controls "*" visible false

@@ -1,0 +1,4 @@
+# Top preparation for global routing
+
+source [file join [file dirname [file normalize [info script]]] route_keepouts.tcl]
+source [file join [file dirname [file normalize [info script]]] tile_antennas.tcl]
