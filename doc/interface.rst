@@ -385,3 +385,9 @@ stay inside one clock domain:
      - top, ring clock
 
 In shift mode the tester drives ``clk`` and ``ring_clk`` at 25 MHz.
+
+The RTL ties ``scan_out`` low, and the layout drives each bit from the last
+flip-flop of its chain. In function mode ``scan_out`` therefore follows that
+flip-flop, and where the flip-flop has no reset the bit stays unknown in
+simulation until data reaches it. Sample ``scan_out`` only while
+``scan_en`` is high.

@@ -32,3 +32,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# The block places pixels by counting to the configured width and takes no
+# notice of end of line, as the interface's framing rules say.
+[[allow]]
+what = "unread_input"
+names = ["in_tlast"]
+reason = "pixels are placed by counting to the configured width; in_tlast is not used"

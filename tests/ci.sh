@@ -47,7 +47,9 @@ step function_top verdict build/signoff/ci_function_top run signoff/hussar_mgm.t
 step function_tile verdict build/signoff/ci_function_tile run signoff/mgm_tile.toml --only lock,design
 step tile_place make --no-print-directory tile-ci
 step tile_equivalence make --no-print-directory tile-equivalence
+step tile_layout make --no-print-directory tile-layout
 step top_synth make --no-print-directory top-synth
+step top_place make --no-print-directory top-ci
 step early_tile verdict build/signoff/ci_early_tile run signoff/mgm_tile.toml --early build/mgm_tile/placed.def
 step early_top verdict build/signoff/ci_early_top run signoff/hussar_mgm.toml --early build/hussar_mgm/synth/hussar_mgm.v
 
