@@ -51,7 +51,7 @@ step tile_layout make --no-print-directory tile-layout
 step top_synth make --no-print-directory top-synth
 step top_place make --no-print-directory top-ci
 step early_tile verdict build/signoff/ci_early_tile run signoff/mgm_tile.toml --early build/mgm_tile/placed.def
-step early_top verdict build/signoff/ci_early_top run signoff/hussar_mgm.toml --early build/hussar_mgm/synth/hussar_mgm.v
+step early_top verdict build/signoff/ci_early_top run signoff/hussar_mgm.toml --early build/hussar_mgm/3_place.def
 
 echo
 if [ $failed -gt 0 ]; then
