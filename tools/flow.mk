@@ -135,7 +135,7 @@ TILE_VIEWS = $(TILE_BUILD)/views
 TILE_VIEW_SOURCE ?= $(TILE_FINAL)/mgm_tile.odb
 TILE_VIEW_FILES = $(TILE_VIEWS)/mgm_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/mgm_tile_$(corner).lib)
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-layout \
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-layout tile-mode-sdc \
     tile-route-timing tile-layout-picture
 
 tile-cts: $(TILE_BUILD)/4_cts.def
@@ -205,14 +205,22 @@ $(TILE_FINAL)/mgm_tile.gds: $(TILE_FINAL)/mgm_tile.def
 
 # Abstract and one timing view a corner, each in a session of its own
 $(TILE_BUILD)/stamps/views: $(TILE_VIEW_SOURCE) FORCE
-	$(call stamp_inputs,$(TILE_VIEW_SOURCE) $(TILE_SDC) $(TILE_FLOW)/mgm_tile/views.tcl)
+	$(call stamp_inputs,$(TILE_VIEW_SOURCE) $(TILE_SDC) $(TILE_FLOW)/scripts/views.tcl)
 
 $(TILE_VIEWS)/mgm_tile_%.lib: $(TILE_BUILD)/stamps/views
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/mgm_tile/views.tcl \
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/scripts/views.tcl \
 	    ODB_FILE=$(TILE_VIEW_SOURCE) VIEW_CORNER=$* VIEWS_DIR=$(TILE_VIEWS) \
 	    RUN_LOG_NAME_STEM=views_$*
 
 $(TILE_VIEWS)/mgm_tile.lef: $(TILE_VIEWS)/mgm_tile_slow.lib
+
+# Constraints of each mode, resolved, for the hand-off
+$(TILE_VIEWS)/mgm_tile_%.sdc: $(TILE_FINAL)/mgm_tile.odb $(TILE_SDC) $(TILE_FLOW)/scripts/write_mode_sdc.tcl
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/scripts/write_mode_sdc.tcl \
+	    ODB_FILE=$< SDC_MODE=$* CONSTRAINTS=$(TILE_SDC) SDC_OUT=$@ \
+	    RUN_LOG_NAME_STEM=mode_sdc_$*
+
+tile-mode-sdc: $(TILE_VIEWS)/mgm_tile_func.sdc $(TILE_VIEWS)/mgm_tile_shift.sdc
 
 # Timing of the routed tile at both corners
 tile-route-timing: $(TILE_FINAL)/mgm_tile.odb

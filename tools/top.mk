@@ -175,6 +175,29 @@ $(TOP_FINAL)/hussar_mgm.gds: $(TOP_BUILD)/stamps/gds
 	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 
+# Abstract, one timing view a corner and the constraints of each mode
+# Each view is written in a session with its own corner alone.
+TOP_VIEWS = $(TOP_BUILD)/views
+
+$(TOP_BUILD)/stamps/views: $(TOP_FINAL)/hussar_mgm.odb FORCE
+	$(call stamp_inputs,$(TOP_FINAL)/hussar_mgm.odb $(TOP_SDC) $(TOP_PROJECT)/flow/scripts/views.tcl $(TOP_TILE_VIEWS))
+
+$(TOP_VIEWS)/hussar_mgm_%.lib: $(TOP_BUILD)/stamps/views
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/views.tcl \
+	    ODB_FILE=$(TOP_FINAL)/hussar_mgm.odb VIEW_CORNER=$* VIEWS_DIR=$(TOP_VIEWS) \
+	    RUN_LOG_NAME_STEM=views_$*
+
+$(TOP_VIEWS)/hussar_mgm.lef: $(TOP_VIEWS)/hussar_mgm_slow.lib
+
+$(TOP_VIEWS)/hussar_mgm_%.sdc: $(TOP_FINAL)/hussar_mgm.odb $(TOP_SDC) $(TOP_PROJECT)/flow/scripts/write_mode_sdc.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/write_mode_sdc.tcl \
+	    ODB_FILE=$< SDC_MODE=$* CONSTRAINTS=$(TOP_SDC) SDC_OUT=$@ \
+	    RUN_LOG_NAME_STEM=mode_sdc_$*
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/hussar_mgm.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/hussar_mgm_$(corner).lib) \
+    $(TOP_VIEWS)/hussar_mgm_func.sdc $(TOP_VIEWS)/hussar_mgm_shift.sdc
+
 # Timing on the global routes at both corners
 top-grt-timing: $(TOP_BUILD)/5_1_grt.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/mgm_tile/report_routed.tcl \
