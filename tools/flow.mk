@@ -135,7 +135,7 @@ TILE_VIEWS = $(TILE_BUILD)/views
 TILE_VIEW_SOURCE ?= $(TILE_FINAL)/mgm_tile.odb
 TILE_VIEW_FILES = $(TILE_VIEWS)/mgm_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/mgm_tile_$(corner).lib)
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-layout tile-mode-sdc \
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-layout tile-mode-sdc tile-clock \
     tile-route-timing tile-layout-picture
 
 tile-cts: $(TILE_BUILD)/4_cts.def
@@ -221,6 +221,12 @@ $(TILE_VIEWS)/mgm_tile_%.sdc: $(TILE_FINAL)/mgm_tile.odb $(TILE_SDC) $(TILE_FLOW
 	    RUN_LOG_NAME_STEM=mode_sdc_$*
 
 tile-mode-sdc: $(TILE_VIEWS)/mgm_tile_func.sdc $(TILE_VIEWS)/mgm_tile_shift.sdc
+
+# Clock skew and insertion delay of the routed tile
+tile-clock: $(TILE_FINAL)/mgm_tile.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/scripts/report_clock.tcl \
+	    ODB_FILE=$< REPORT_FILE=$(TILE_BUILD)/reports/clock_final.txt \
+	    RUN_LOG_NAME_STEM=report_clock_final
 
 # Timing of the routed tile at both corners
 tile-route-timing: $(TILE_FINAL)/mgm_tile.odb
