@@ -559,8 +559,8 @@ The static drop is budgeted at 1.5% per rail for the tile and 1.5% per rail
 for the top, 3% in all (``signoff/*.limits.toml``). The routed tile gave
 0.43% on ``VDD`` and 0.57% on ``VSS`` in the flow's vectorless estimate at
 25 mW, and 0.10% at sign-off with the workload's activity at 12.9 mW
-(``runs/mgm_tile/01_routed.rst``). The top's figure will be recorded with its
-routed run in ``runs/hussar_mgm/``.
+(``runs/mgm_tile/01_routed.rst``). The top's own drop at sign-off was
+0.15% (``runs/hussar_mgm/04_signoff.rst``).
 
 Sizes and margins
 -----------------
@@ -598,8 +598,9 @@ macro stack sets lower bounds of 3 x 336.46 + 2 x 100 + 495.18 + 150 =
 1,854.56 um on the core height and 416.64 + 3,195.04 + 100 = 3,711.68 um on
 the core width (line buffer, SRAM band, and 100 um for logic), both of which
 the area leaves room for. ``macro_place.tcl`` stops with an error if either
-is not met. The floorplan takes the cell area from the synthesized netlist,
-so the measured core will be recorded with the top's run.
+is not met. ``flow/hussar_mgm/floorplan.tcl`` takes the cell area from the
+synthesized netlist, with each flop at its scan twin's size, and gave a core
+of 4601.28 x 2302.02 um (``runs/hussar_mgm/01_floorplan.rst``).
 
 **Tile and column pitch.** The largest multiple of the 0.48 um site within
 773.76 + 30 um is 803.52 um, which leaves a gap of 29.76 um between tiles
@@ -645,3 +646,31 @@ met all paths, ports included, with 1.209 ns of setup slack at sign-off
 broadcast from one register to all four tiles, whose band is 3,184 um wide,
 so the farthest pins lie about 1.6 mm from the middle of the spine. Only the
 top's timing checks that side.
+
+Outline and RTL freeze
+----------------------
+
+The RTL was frozen at commit ``7d40217``, the last change to ``rtl/``. From
+then on a change to the RTL needs a reason from a report, a review or a
+failing test, and its commit message names that reason. The outlines below
+were measured on the layouts built from the frozen RTL and are fixed with
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Core area
+   * - ``hussar_mgm``
+     - 4641.60 x 2347.38 um
+     - 4601.28 x 2302.02 um
+     - 10.592 mm2
+   * - ``mgm_tile``
+     - 773.76 x 495.18 um
+     - 764.16 x 480.06 um
+     - 0.367 mm2
+
+The top's die is 10.896 mm2 and each tile's 0.383 mm2
+(``runs/hussar_mgm/01_floorplan.rst``, ``runs/mgm_tile/02_signoff.rst``).
