@@ -53,3 +53,36 @@ The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
 measured again on a rebuild from a clean build folder before the sign-off
 run.
+
+Lanes per tile
+--------------
+
+The tile was first synthesized with 16 lanes, and ``LANES`` was then to be
+set to the lane count whose tile comes nearest 16,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cells from synthesis
+     - Source
+   * - 16
+     - 11,370 (flat), 12,211 with the lane, register file, read port and
+       minimum modules kept
+     - ``make tile-synth``, flat and with ``TILE_KEEP_MODULES``
+   * - 24
+     - about 16,100 (flat), estimated
+     - the kept-hierarchy counts of 16 lanes, with the lanes (367 cells
+       each), the two read ports (2,011) and the three minimum trees
+       (1,590) taken 1.5 times, about 340 more cells for regrouping the
+       16-entry port chunks, and the same flat-to-kept ratio of 0.93
+
+By the synthesis counts, 24 lanes comes nearer 16,000 cells than 16 lanes.
+The 24-lane tile was not synthesized, because its RTL does not exist: the
+tile fixes ``LANES`` at 16, and 24 lanes need a schedule of two compute
+cycles per pixel with a regrouping of the 16-entry port chunks. The design
+keeps 16 lanes. Counted as placed cells, which include scan, the clock tree
+and repair, the 16-lane tile has 13,749 (``runs/mgm_tile/02_signoff.rst``)
+and a 24-lane tile would have about 19,500 at the same growth, so by that
+count 16 lanes is the nearer. The choice is open until a 24-lane tile is
+synthesized.
