@@ -11,6 +11,9 @@ the ports is specified in :doc:`interface`, and the internals in :doc:`plan`.
 Deliverables
 ------------
 
+``make handoff`` builds both levels and collects these views for each in
+``build/handoff/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -34,10 +37,13 @@ Deliverables
        have one model, and the tile's own ``mgm_tile.spef`` for a flat
        analysis
    * - SDC
-     - ``constraints/hussar_mgm.sdc``, one file for both modes, selected with
+     - ``hussar_mgm_func.sdc`` and ``hussar_mgm_shift.sdc``, written from the
+       routed top with every value resolved, and the source
+       ``constraints/hussar_mgm.sdc``, one file for both modes, selected with
        ``SIGNOFF_MODE`` set to ``func`` or ``shift``
 
-The SDC sources the sign-off's helper script for the procedure
+The written SDCs name the reference pins of the port delays and need no
+other file. The source SDC sources the sign-off's helper script for the procedure
 ``at_mean_arrival``, which references the port delays to the mean clock
 arrival at the block's registers. A chip flow without that script must
 replace the ``source`` line and the two calls with plain ``-clock clk`` and
