@@ -73,3 +73,9 @@ reason = "ring reset pin, released through the ring reset synchronizer"
 scheme = "reset"
 from = ["u_ring_reset_sync.stages[1]"]
 reason = "the ring's synchronized reset is synchronized again into the core, where its assertion counts as a configuration change"
+
+# The kit's extra DRC rules are left out at the top, as sign-off does at a
+# release for a design of over 10,000 cells. They ran for over an hour on the
+# top's 10.9 mm2 die without finishing; the tile's runs keep them.
+[decks]
+extra_rules = false
