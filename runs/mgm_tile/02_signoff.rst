@@ -53,8 +53,28 @@ the tile where it stands, in all four instances.
 
 Three control mutants survived and the check still passed: ``kind``
 inverted, ``stage_b_valid`` stuck at 1 in the minimum register's enable, and
-``cost_valid_in`` never reset. They are kept as open items of the tile's
-tests in ``doc/verification.rst``.
+``cost_valid_in`` never reset. The last two were answered by stronger runs
+afterwards (``runs/bench/02_tile_mutants.rst``).
+
+Second run, from a clean clone
+------------------------------
+
+The tile was built again with ``make layout`` in a clean clone at commit
+``968cf54``, after the stronger testbench runs of ``runs/bench/``, and a
+second whole run passed with the same layout figures. The record check held
+its 17 figures to ``runs/signoff.csv``, and the mutant check left only
+``kind`` inverted among the control survivors.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 181 s
+           note: survivor 97 (control): rtl/mgm_tile.sv:109: kind inverted
+   PASS  drc          3 of 3 items passed, 561 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mgm_tile: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+
+The lock check was not applicable in the clone, which has no lock folder
+beside it.
 
 Not checked
 -----------
