@@ -46,7 +46,7 @@ TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
 TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.sdc $(TILE_CONFIG) \
     $(addprefix $(PROJECT_ROOT)/flow/,mgm_tile/pins.tcl scripts/scan_stitch.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-timing tile-regfile \
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-timing tile-regfile tile-regfile-routed \
     tile-placed-def tile-picture tile-ci
 
 tile-synth: $(TILE_NETLIST)
@@ -115,6 +115,11 @@ tile-timing: $(TILE_BUILD)/3_place.odb
 tile-regfile: $(TILE_BUILD)/3_place.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_regfile.tcl \
 	    ODB_FILE=$< RUN_LOG_NAME_STEM=report_regfile
+
+# The same report on the routed tile, with extracted wires
+tile-regfile-routed: $(TILE_BUILD)/final/mgm_tile.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_regfile.tcl \
+	    ODB_FILE=$< RUN_LOG_NAME_STEM=report_regfile_routed
 
 $(TILE_BUILD)/placed.png: $(TILE_BUILD)/3_place.def $(PROJECT_ROOT)/flow/scripts/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
