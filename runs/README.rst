@@ -48,6 +48,42 @@ run that decided something has a record beside the table.
      - 0 edges
      - 0
      - 235,306 um2, 64.1%
+   * - hussar_mgm
+     - ``hussar_mgm/01_floorplan.rst``
+     - floorplan and global placement, ideal clocks
+     - 0.370
+     - 0
+     - not timed
+     - 0.0995
+     - not run
+     - 5,572,254 um2 with macros, 52.6%
+   * - hussar_mgm
+     - ``hussar_mgm/03_routed.rst``
+     - routed, extracted by the flow
+     - 0.525
+     - 0
+     - 0.048 (fast)
+     - 295 edges into the reserve, none over their tracks
+     - 0 (router)
+     - 5,610,112 um2 with macros, 53.0%
+   * - hussar_mgm
+     - ``hussar_mgm/04_signoff.rst``, first run
+     - whole sign-off run, stopped in DRC
+     - 0.446
+     - 0
+     - 0.034 (fast)
+     - as above
+     - not finished
+     - as above
+   * - hussar_mgm
+     - ``hussar_mgm/04_signoff.rst``, second run
+     - whole sign-off run, SIGNOFF PASS
+     - 0.446
+     - 0
+     - 0.034 (fast)
+     - as above
+     - 0
+     - 629,791 um2 of cells, 53.0% with macros
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were

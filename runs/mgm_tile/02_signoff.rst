@@ -50,6 +50,9 @@ the tile where it stands, in all four instances.
      - 100% and 100%
    * - Mutants caught, all and control
      - 100% and 85%
+   * - Register-file read paths on the routed tile, worst slack and longest
+       net (``make tile-regfile-routed``, extracted wires)
+     - 1.884 ns and 640.6 um
 
 Three control mutants survived and the check still passed: ``kind``
 inverted, ``stage_b_valid`` stuck at 1 in the minimum register's enable, and
