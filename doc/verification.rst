@@ -294,6 +294,12 @@ diagonal roles, whose paths the specification makes equal, so no result at
 the ports changes. The tile's unit test in ``tests/tile`` catches it, but
 sign-off does not run that test.
 
+Line and branch coverage of the RTL by the top-level testbench was 100% and
+99.7% in the top's whole sign-off run (``runs/hussar_mgm/04_signoff.rst``),
+and 100% and 100% for the tile's own modules
+(``runs/mgm_tile/02_signoff.rst``). CI measures it with the bench since the
+RTL freeze.
+
 Design review findings
 ----------------------
 
@@ -372,16 +378,19 @@ What is not verified
   undefined.
 * Heights above 400 and line periods near the 262,143-slot limit of the
   sequencer's counter.
-* The clock-domain crossing, beyond its constraints and review. The bench
-  runs the two clocks at fixed periods from a fixed start, so it sees only
-  the phase relations that those periods produce, and the equivalence check
-  covers only the tile, which has one clock.
+* The clock-domain crossing, beyond its constraints and the structure that
+  sign-off's crossings check passed. The bench runs the two clocks at fixed
+  periods from a fixed start, so it sees only the phase relations that those
+  periods produce.
 * The reset bypass with ``scan_mode`` high beyond one short core reset in
   ``core_reset``. The shift of every chain is simulated by ``tests/scan``
   on the routed netlists, not in the testbench.
-* Gate-level simulation of the synthesized or routed netlists, which the
-  tile's run script offers with ``NETLIST`` but which was not run here.
-* Equivalence of the top level, and of the tile with ``scan_en`` high.
+* Gate-level simulation with delays. Sign-off's gate-level runs of the
+  synthesized and final netlists (22 of 22 at each level) use no cell
+  delays.
+* Equivalence with ``scan_en`` high. Sign-off proved both levels' netlists
+  equal to the RTL with ``scan_en`` and ``scan_mode`` at 0, and the project's
+  own check does the same for the placed tile.
 * The SRAMs beyond the PDK's functional models.
 * The copy of the ring configuration two core cycles early
   (``u_config_sync.copy`` stuck at 1), which the specification allows.
