@@ -674,3 +674,40 @@ it.
 
 The top's die is 10.896 mm2 and each tile's 0.383 mm2
 (``runs/hussar_mgm/01_floorplan.rst``, ``runs/mgm_tile/02_signoff.rst``).
+
+The outline is now part of the limits. Each level's limits file bounds
+``die_area_um2`` by its die above (383,151 um2 for the tile and 10,895,600
+um2 for the top), so a layout whose outline grows fails sign-off.
+
+Lane count
+----------
+
+Each tile keeps 16 lanes. The requirements size the block at about 80,000
+placed cells for the four tiles and the top together. At 16 lanes the placed
+count over all levels is 86,668 (``runs/hussar_mgm/04_signoff.rst``). A
+24-lane tile is estimated at about 16,100 cells from synthesis
+(``runs/README.rst``), and at the growth from synthesis to placement measured
+on the 16-lane tile it would place about 19,500, so the whole block would
+have about 109,500 placed cells. Sixteen lanes therefore come nearest the
+required size, and 48 / 16 = 3 compute cycles per pixel match the input's
+slot exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Cells from synthesis
+     - Placed cells
+   * - ``mgm_tile`` (each of four)
+     - about 16,000
+     - 11,370
+     - 13,749
+   * - ``hussar_mgm`` (own cells)
+     - about 16,000
+     - 19,041
+     - 31,672
+   * - All levels
+     - about 80,000
+     -
+     - 86,668

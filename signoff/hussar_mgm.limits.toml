@@ -92,3 +92,8 @@ max = 24
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 4641.60 x 2347.38 um die
+[[goal]]
+figure = "die_area_um2"
+max = 10895600

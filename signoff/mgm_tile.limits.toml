@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline fixed at RTL freeze: 773.76 x 495.18 um die
+[[goal]]
+figure = "die_area_um2"
+max = 383151
