@@ -72,6 +72,7 @@ export SCAN_CHAINS = {scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} \
                      {scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] clk} \
                      {scan_in[12] scan_out[12] clk} {scan_in[13] scan_out[13] ring_clk}
 export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_RESET_PIN = RESET_B
 export SCAN_NOT_LAST = first_stage|reset_sync.stages\W+0
 
 # Clock tree: the SRAMs' clock pins join the register tree, and the kit's

@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}
 export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_RESET_PIN = RESET_B
 
 # Clock tree
 # The IHP Liberty limits fanout to 8, which binds the tree's leaves too.

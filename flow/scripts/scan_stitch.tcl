@@ -49,6 +49,86 @@ proc port_net {block name} {
     return $net
 }
 
+# Tell whether a net's value is known from reset on
+# A net is known when logic alone joins it to ports, tie cells and flops in
+# ::scan_known_flops. SRAMs and hardened blocks give unknown data until
+# written, so they count as unknown.
+proc net_known {net} {
+    if {$net eq "NULL"} { return 0 }
+    set name [$net getName]
+    if {[dict exists $::scan_net_state $name]} { return [dict get $::scan_net_state $name] }
+    dict set ::scan_net_state $name 1
+    set known 1
+    if {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            set known 0
+        } elseif {[[$driver getMaster] isBlock] || ![string match CORE* [[$driver getMaster] getType]]} {
+            set known 0
+        } elseif {[[$driver getMaster] isSequential]} {
+            set known [dict exists $::scan_known_flops [$driver getName]]
+        } else {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && ![net_known [$iterm getNet]]} {
+                    set known 0
+                    break
+                }
+            }
+        }
+    }
+    dict set ::scan_net_state $name $known
+    return $known
+}
+
+# Tell whether a flop's reset pin is driven by a tie cell
+proc reset_tied {inst} {
+    set net [[$inst findITerm $::env(SCAN_RESET_PIN)] getNet]
+    if {$net eq "NULL"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isInputSignal]} { return 0 }
+        }
+        return 1
+    }
+    return 0
+}
+
+# Find the scan flops whose value is known from reset on
+# Start from every flop with a reset and drop those whose data input depends
+# on an unknown source, until none is dropped.
+set ::scan_known_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters && ![reset_tied $inst]} {
+        dict set ::scan_known_flops [$inst getName] $inst
+    }
+}
+set reset_flops [dict size $::scan_known_flops]
+while 1 {
+    set ::scan_net_state [dict create]
+    set dropped {}
+    dict for {name inst} $::scan_known_flops {
+        if {![net_known [[$inst findITerm D] getNet]]} { lappend dropped $name }
+    }
+    if {[llength $dropped] == 0} break
+    foreach name $dropped { dict unset ::scan_known_flops $name }
+}
+puts "Scan stitch: [dict size $::scan_known_flops] of $reset_flops flops with reset are known from reset on"
+
+# Tell whether a flop may end a chain
+# The scan output then follows a value that reset defines, and a clock gate
+# could hold an unknown value on it, so the flop must be on the ungated clock.
+# A synchronizer's first stage must never drive a scan output.
+proc tail_allowed {inst} {
+    if {![dict exists $::scan_known_flops [$inst getName]]} { return 0 }
+    if {[info exists ::env(SCAN_NOT_LAST)] && [regexp -- $::env(SCAN_NOT_LAST) [$inst getName]]} { return 0 }
+    set clock_net [[$inst findITerm CLK] getNet]
+    return [expr {$clock_net ne "NULL" && [llength [$clock_net getBTerms]] > 0}]
+}
+
 # Group the chains by clock
 set chains_of {}
 foreach chain $::env(SCAN_CHAINS) {
@@ -104,6 +184,28 @@ dict for {clock chains} $chains_of {
             lappend keyed [list $column $key $x $y $inst]
         }
         set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+
+        # End the chain on the allowed flop nearest the serpentine's end
+        lassign [lindex $ordered end] end_column end_key end_x end_y
+        set tail_index -1
+        set tail_distance 0.0
+        for {set index 0} {$index < [llength $ordered]} {incr index} {
+            lassign [lindex $ordered $index] column key x y inst
+            if {![tail_allowed $inst]} continue
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$tail_index < 0 || $distance < $tail_distance} {
+                set tail_index $index
+                set tail_distance $distance
+            }
+        }
+        if {$tail_index < 0} {
+            error "scan stitch: no flop known from reset can end the chain to $scan_out"
+        }
+        set tail [lindex $ordered $tail_index]
+        set ordered [lreplace $ordered $tail_index $tail_index]
+        lappend ordered $tail
+        puts [format "Scan chain %s ends on %s, %.0f um from the serpentine's end" \
+            $scan_out [[lindex $tail 4] getName] $tail_distance]
 
         # Thread the chain through the flops
         set previous [port_net $block $scan_in]

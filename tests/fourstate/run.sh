@@ -2,7 +2,7 @@
 # Four-state simulation after reset
 #
 # Usage: tests/fourstate/run.sh
-# TOP=netlist (default) runs the synthesized top, TOP=rtl its RTL.
+# TOP=netlist (default) runs the routed top, TOP=rtl its RTL.
 # TILES=netlist (default) runs the routed tile in each tile instance, TILES=rtl its RTL.
 # TOP_NETLIST and TILE_NETLIST replace the netlists, for example by a faulty copy.
 
@@ -22,7 +22,7 @@ mkdir -p "$work"
 # Collect the design's views
 files=(tests/fourstate/fourstate_tb.sv)
 case $top_view in
-    netlist) files+=("${TOP_NETLIST:-build/hussar_mgm/synth/hussar_mgm.v}") ;;
+    netlist) files+=("${TOP_NETLIST:-build/hussar_mgm/final/hussar_mgm.v}") ;;
     rtl) files+=($(ls rtl/*.sv | grep -v '/mgm_tile')) ;;
     *) echo "fourstate: TOP must be netlist or rtl"; exit 2 ;;
 esac
