@@ -28,6 +28,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# The tile's own testbench checks each path kind against its reference, so it
+# tells the left and up kinds apart, which give equal costs at the top.
+[[extra_bench]]
+top = "tb_mgm_tile"
+files = ["tests/tile/tb_mgm_tile.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+kind=0 +width=8 +height=6 +frames=5 +gaps=1 +feed=1 +abandon=1 +seed=3",
+    "+kind=1 +width=7 +height=6 +frames=5 +gaps=1 +feed=0 +abandon=1 +seed=20",
+    "+kind=0 +width=16 +height=8 +frames=12 +gaps=1 +abandon=1 +seed=33",
+    "+kind=1 +width=3 +height=8 +frames=12 +gaps=1 +abandon=1 +seed=40",
+    "+kind=0 +width=8 +height=6 +frames=6 +feed=1 +stress=1 +seed=35",
+    "+kind=1 +width=8 +height=6 +frames=6 +feed=1 +stress=1 +seed=41",
+]
+
 # The power workload is the top's bench run through dut.u_tile_left, which
 # simulates the row buffers' and census feeder's SRAMs from their kit models.
 [[macro]]

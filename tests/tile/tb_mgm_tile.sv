@@ -403,8 +403,10 @@ module tb_mgm_tile;
     end
     if (errors == 0) begin
       $display("tile: PASS, %0d chunks checked", chunks_checked);
+      $display("BENCH PASS");
     end else begin
       $display("tile: FAIL, %0d errors in %0d chunks", errors, chunks_checked);
+      $display("BENCH FAIL");
     end
     $finish;
   end
