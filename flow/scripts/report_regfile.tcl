@@ -22,6 +22,10 @@ set ::clock_tree_built $routed
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Apply 5% on-chip variation, as sign-off does
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 # Extract a routed tile, estimate a placed one
 if {$routed} {
     set spef [file join [file dirname $::env(ODB_FILE)] regfile_report.spef]
@@ -87,3 +91,10 @@ puts [format "Register file of %s: %d storage registers, %d read paths timed" \
 puts [format "Worst read slack   %.3f ns (%s -> %s)" [get_property $worst slack] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 puts [format "Longest read net   %.1f um (%s)" $longest_length $longest]
+
+# Fail on a negative read slack
+if {[get_property $worst slack] < 0} {
+    puts "Register file: FAIL, read slack is negative"
+    exit 1
+}
+puts "Register file: PASS"
