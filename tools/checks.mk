@@ -51,19 +51,31 @@ fourstate-fault:
 	@grep -q '^0 passed, 1 failed' $(CHECKS_BUILD)/fourstate/fault/run.log
 	@echo "fourstate-fault: the missing reset was caught"
 
-# Flat timing, one session a corner and mode
+# Flat timing at sign-off's corners, one session a corner and mode
+FLAT_TIMING_BUILD ?= $(CHECKS_BUILD)/timing
+FLAT_TILE_SIGNOFF = $(abspath $(or $(TILE_SIGNOFF_DIR),$(CHECKS_BUILD)/mgm_tile/extracted))
+
 flat-timing-tile:
-	TIMER=$(CHECKS_TIMER) THREADS=$(THREADS) tests/timing/run_flat.sh tile
+	BUILD_DIR=$(FLAT_TIMING_BUILD) TIMER=$(CHECKS_TIMER) THREADS=$(THREADS) tests/timing/run_flat.sh tile
 
 flat-timing-top:
-	TIMER=$(CHECKS_TIMER) THREADS=$(THREADS) tests/timing/run_flat.sh top
+	BUILD_DIR=$(FLAT_TIMING_BUILD) TIMER=$(CHECKS_TIMER) THREADS=$(THREADS) tests/timing/run_flat.sh top
 
 # Drop the tile's parasitics, which the check must catch
 flat-timing-fault:
-	@mkdir -p $(CHECKS_BUILD)/timing/fault
-	-TILE_SPEF=$(CHECKS_BUILD)/timing/fault/absent.spef BUILD_DIR=$(CHECKS_BUILD)/timing/fault \
-	    TIMER=$(CHECKS_TIMER) THREADS=$(THREADS) tests/timing/run_flat.sh tile > $(CHECKS_BUILD)/timing/fault/run.log 2>&1
-	@cat $(CHECKS_BUILD)/timing/fault/run.log
-	@test "$$(grep -c '^flat: ERROR missing .*absent.spef' $(CHECKS_BUILD)/timing/fault/run.log)" -eq 4
-	@grep -q '^0 passed, 4 failed' $(CHECKS_BUILD)/timing/fault/run.log
+	@mkdir -p $(FLAT_TIMING_BUILD)/fault
+	-TILE_SIGNOFF_DIR=$(FLAT_TIMING_BUILD)/fault/absent TILE_NETLIST=$(FLAT_TILE_SIGNOFF)/layout/final.v \
+	    TILE_DEF=$(FLAT_TILE_SIGNOFF)/layout/final.def BUILD_DIR=$(FLAT_TIMING_BUILD)/fault \
+	    TIMER=$(CHECKS_TIMER) THREADS=$(THREADS) tests/timing/run_flat.sh tile > $(FLAT_TIMING_BUILD)/fault/run.log 2>&1
+	@cat $(FLAT_TIMING_BUILD)/fault/run.log
+	@test "$$(grep -c '^flat: ERROR missing .*/absent/parasitics/.*\.spef' $(FLAT_TIMING_BUILD)/fault/run.log)" -eq 4
+	@grep -q '^1 passed, 4 failed' $(FLAT_TIMING_BUILD)/fault/run.log
 	@echo "flat-timing-fault: the missing parasitics were caught"
+
+# Cell groups of a top database, with the changes since an earlier stage
+CELLS_ODB ?= $(CHECKS_BUILD)/hussar_mgm/final/hussar_mgm.odb
+CELLS_BASE_ODB ?= $(CHECKS_BUILD)/hussar_mgm/orfs/results/ihp-sg13g2/hussar_mgm/base/1_synth.odb
+.PHONY: cells-top
+cells-top:
+	CELLS_ODB=$(CELLS_ODB) CELLS_BASE_ODB=$(CELLS_BASE_ODB) CELLS_REPORT=$(CHECKS_BUILD)/cells/report.txt \
+	    $(CHECKS_TIMER) -exit -no_init -threads $(THREADS) flow/hussar_mgm/report_cells.tcl

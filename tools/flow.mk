@@ -46,7 +46,7 @@ TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
 TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.sdc $(TILE_CONFIG) \
     $(addprefix $(PROJECT_ROOT)/flow/,mgm_tile/pins.tcl scripts/scan_stitch.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-timing tile-regfile tile-regfile-routed \
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-timing tile-regfile tile-regfile-routed tile-check-built tile-regfile-built \
     tile-placed-def tile-picture tile-ci
 
 tile-synth: $(TILE_NETLIST)
@@ -124,6 +124,15 @@ tile-regfile-routed: $(TILE_BUILD)/final/mgm_tile.odb
 $(TILE_BUILD)/placed.png: $(TILE_BUILD)/3_place.def $(PROJECT_ROOT)/flow/scripts/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
 	    DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_EXE) -no_init -exit $(PROJECT_ROOT)/flow/scripts/save_picture.tcl
+
+# The same checks on the files as built, remaking nothing, for planted faults
+tile-check-built:
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_floorplan.tcl \
+	    CHECK_DEF=$(TILE_BUILD)/3_place.def RUN_LOG_NAME_STEM=check_floorplan
+
+tile-regfile-built:
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_regfile.tcl \
+	    ODB_FILE=$(TILE_BUILD)/final/mgm_tile.odb RUN_LOG_NAME_STEM=report_regfile_routed
 
 tile-ci: tile-place tile-check tile-timing tile-placed-def
 

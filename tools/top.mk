@@ -53,7 +53,7 @@ TOP_ORFS = $(if $(LAYOUT_EXE),,$(error laypnr is not on PATH))$(MAKE) --no-print
     SYNTH_NETLIST_FILES=$(TOP_LAYOUT_NETLIST) SDC_FILE=$(TOP_SDC) \
     TILE_VIEWS_DIR=$(patsubst %/,%,$(dir $(TOP_TILE_LEF)))
 
-.PHONY: top-placeholder top-floorplan top-place top-defs top-picture top-timing top-check \
+.PHONY: top-placeholder top-floorplan top-place top-defs top-picture top-timing top-check top-check-built \
     top-cts top-grt top-route top-final top-gds top-layout top-route-timing top-clock \
     top-layout-picture top-run-pictures top-ci top-grt-timing
 
@@ -114,6 +114,11 @@ $(TOP_BUILD)/3_place.sdc: $(TOP_BUILD)/3_place.odb
 top-check: $(TOP_BUILD)/3_place.def
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/check_floorplan.tcl \
 	    CHECK_DEF=$< RUN_LOG_NAME_STEM=check_floorplan
+
+# The same check on the DEF as built, remaking nothing, for planted faults
+top-check-built:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/check_floorplan.tcl \
+	    CHECK_DEF=$(TOP_BUILD)/3_place.def RUN_LOG_NAME_STEM=check_floorplan
 
 # Clock tree, with the SRAMs hung on it and timing repaired at both corners
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb FORCE
@@ -263,3 +268,12 @@ top-timing: $(TOP_BUILD)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_placed.tcl \
 	    ODB_FILE=$< REPORT_FILE=$(TOP_BUILD)/reports/placed_timing.txt \
 	    RUN_LOG_NAME_STEM=report_placed
+
+# ---------------------------------------------------------------------------
+# Read-back of the hand-off views in the timer and the placer
+# A run for the record, not part of CI.
+
+.PHONY: handoff-readback
+handoff-readback:
+	TIMER=$(or $(LAYOUT_EXE),laypnr) THREADS=$(THREADS) HANDOFF=$(or $(HANDOFF),build/handoff) \
+	    BUILD_DIR=$(or $(HANDOFF),build/handoff)_readback $(TOP_PROJECT)/flow/scripts/handoff_readback.sh
