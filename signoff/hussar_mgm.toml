@@ -74,6 +74,42 @@ scheme = "reset"
 from = ["u_ring_reset_sync.stages[1]"]
 reason = "the ring's synchronized reset is synchronized again into the core, where its assertion counts as a configuration change"
 
+# Planted faults of the project's own checks
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/scan/break_chain.py build/hussar_mgm/final/hussar_mgm.v build/hussar_mgm/final/hussar_mgm.v"
+command = "make --no-print-directory scan-top"
+says = "scan: FAIL"
+needs = ["build/hussar_mgm/final/hussar_mgm.v", "build/mgm_tile/final/mgm_tile.v"]
+
+[[fault]]
+name = "fourstate_reset_tied"
+build = "python3 tests/fourstate/tie_reset.py build/hussar_mgm/final/hussar_mgm.v build/hussar_mgm/final/hussar_mgm.v u_config_sync.primed"
+command = "make --no-print-directory fourstate"
+says = "unknown in"
+needs = ["build/hussar_mgm/final/hussar_mgm.v", "build/mgm_tile/final/mgm_tile.v"]
+
+[[fault]]
+name = "floorplan_pin_moved"
+build = "python3 tests/faults/move_pin.py build/hussar_mgm/3_place.def ring_in"
+command = "make --no-print-directory top-check-built"
+says = "is on the south edge"
+needs = ["build/hussar_mgm/3_place.def"]
+
+[[fault]]
+name = "flat_parasitics_missing"
+build = "rm build/hussar_mgm/extracted/parasitics/fast_1p32V_m40C.spef"
+command = "make --no-print-directory flat-timing-top"
+says = "flat: ERROR missing"
+release = true
+needs = ["build/hussar_mgm/extracted/parasitics/slow_1p08V_125C.spef",
+         "build/hussar_mgm/extracted/parasitics/fast_1p32V_m40C.spef",
+         "build/hussar_mgm/extracted/layout/final.v",
+         "build/mgm_tile/extracted/parasitics/slow_1p08V_125C.spef",
+         "build/mgm_tile/extracted/parasitics/fast_1p32V_m40C.spef",
+         "build/mgm_tile/extracted/layout/final.v",
+         "build/mgm_tile/extracted/layout/final.def"]
+
 # The kit's extra DRC rules are left out at the top, as sign-off does at a
 # release for a design of over 10,000 cells. They ran for over an hour on the
 # top's 10.9 mm2 die without finishing; the tile's runs keep them.

@@ -50,3 +50,35 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# Planted faults of the project's own checks
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/scan/break_chain.py build/mgm_tile/final/mgm_tile.v build/mgm_tile/final/mgm_tile.v"
+command = "make --no-print-directory scan-tile"
+says = "scan: FAIL"
+needs = ["build/mgm_tile/final/mgm_tile.v"]
+
+[[fault]]
+name = "floorplan_pin_moved"
+build = "python3 tests/faults/move_pin.py build/mgm_tile/3_place.def 'scan_in[0]'"
+command = "make --no-print-directory tile-check-built"
+says = "is on the south edge"
+needs = ["build/mgm_tile/3_place.def"]
+
+[[fault]]
+name = "regfile_fast_clock"
+patch = "tests/faults/regfile_fast_clock.patch"
+command = "make --no-print-directory tile-regfile-built"
+says = "Register file: FAIL"
+needs = ["build/mgm_tile/final/mgm_tile.odb"]
+
+[[fault]]
+name = "flat_parasitics_missing"
+build = "rm build/mgm_tile/extracted/parasitics/fast_1p32V_m40C.spef"
+command = "make --no-print-directory flat-timing-tile"
+says = "flat: ERROR missing"
+needs = ["build/mgm_tile/extracted/parasitics/slow_1p08V_125C.spef",
+         "build/mgm_tile/extracted/parasitics/fast_1p32V_m40C.spef",
+         "build/mgm_tile/extracted/layout/final.v",
+         "build/mgm_tile/extracted/layout/final.def"]
