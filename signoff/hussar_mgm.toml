@@ -101,7 +101,6 @@ name = "flat_parasitics_missing"
 build = "rm build/hussar_mgm/extracted/parasitics/fast_1p32V_m40C.spef"
 command = "make --no-print-directory flat-timing-top"
 says = "flat: ERROR missing"
-release = true
 needs = ["build/hussar_mgm/extracted/parasitics/slow_1p08V_125C.spef",
          "build/hussar_mgm/extracted/parasitics/fast_1p32V_m40C.spef",
          "build/hussar_mgm/extracted/layout/final.v",
