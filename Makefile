@@ -39,23 +39,74 @@ layout:
 	$(MAKE) tile-ci tile-layout
 	$(MAKE) top-ci top-layout
 
+# Sign-off's extraction of both levels, for the own checks and the hand-off
+.PHONY: extract
+extract:
+	tests/extract_parasitics.sh mgm_tile
+	tests/extract_parasitics.sh hussar_mgm
+
 # Whole sign-off of both levels and the project's own checks
+# SIGNOFF_FLAGS="--release --record" makes it the release run.
+SIGNOFF_FLAGS ?=
 signoff: layout
-	tests/run_signoff.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" tests/run_signoff.sh
 
 # Views for chip integration
-HANDOFF = build/handoff
+# The parasitics and netlists are those of sign-off's extraction (make extract).
+HANDOFF ?= build/handoff
+HANDOFF_TILE_SIGNOFF ?= build/mgm_tile/extracted
+HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm/extracted
+PYTHON_EXE ?= python3
 handoff: layout
 	$(MAKE) tile-mode-sdc top-views
-	mkdir -p $(HANDOFF)
-	cp build/hussar_mgm/final/hussar_mgm.gds build/hussar_mgm/final/hussar_mgm.v \
-	    build/hussar_mgm/final/hussar_mgm.spef build/hussar_mgm/views/hussar_mgm.lef \
-	    build/hussar_mgm/views/hussar_mgm_*.lib build/hussar_mgm/views/hussar_mgm_*.sdc $(HANDOFF)/
-	cp build/mgm_tile/final/mgm_tile.gds build/mgm_tile/final/mgm_tile.v \
-	    build/mgm_tile/final/mgm_tile.spef build/mgm_tile/views/mgm_tile.lef \
-	    build/mgm_tile/views/mgm_tile_*.lib build/mgm_tile/views/mgm_tile_*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	HANDOFF=$(HANDOFF) TILE_SIGNOFF=$(HANDOFF_TILE_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
+	    PYTHON_EXE=$(PYTHON_EXE) flow/scripts/handoff.sh
 
 # Continuous integration
 ci:
 	tests/ci.sh
+
+# Stricter antenna check
+ANTENNA_BUILD = build/antenna
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: antenna-strict antenna-strict-tile antenna-strict-fault
+
+antenna-strict:
+	BUILD_DIR=$(ANTENNA_BUILD) tests/antenna/run.sh
+
+antenna-strict-tile:
+	GDS=build/mgm_tile/final/mgm_tile.gds TOP_CELL=mgm_tile BUILD_DIR=$(ANTENNA_BUILD) tests/antenna/run.sh
+
+# Leave out the diodes beside the tiles, which the check must catch
+antenna-strict-fault:
+	@mkdir -p $(ANTENNA_BUILD)/fault
+	$(ANTENNA_PYTHON) tests/antenna/drop_diodes.py build/hussar_mgm/final/hussar_mgm.gds \
+	    build/hussar_mgm/final/hussar_mgm.def $(ANTENNA_BUILD)/fault/hussar_mgm.gds
+	-GDS=$(ANTENNA_BUILD)/fault/hussar_mgm.gds BUILD_DIR=$(ANTENNA_BUILD)/fault \
+	    tests/antenna/run.sh > $(ANTENNA_BUILD)/fault/run.log 2>&1
+	@cat $(ANTENNA_BUILD)/fault/run.log
+	@grep -q '^antenna: hussar_mgm FAIL, violations above' $(ANTENNA_BUILD)/fault/run.log
+	@grep -q '^0 passed, 1 failed' $(ANTENNA_BUILD)/fault/run.log
+	@echo "antenna-strict-fault: the missing diodes were caught"
+
+# Placed cells coloured by unit
+PICTURES_BUILD = build/pictures
+.PHONY: unit-pictures
+unit-pictures: runs/pictures/hussar_mgm_units.png runs/pictures/mgm_tile_units.png
+
+runs/pictures/mgm_tile_units.png: build/mgm_tile/final/mgm_tile.def flow/scripts/draw_units.py
+	@mkdir -p $(PICTURES_BUILD) $(@D)
+	$(PYTHON_EXE) flow/scripts/draw_units.py --design mgm_tile --def $< \
+	    --output $(PICTURES_BUILD)/$(@F) > $(PICTURES_BUILD)/mgm_tile_units.log 2>&1 \
+	    || { cat $(PICTURES_BUILD)/mgm_tile_units.log; exit 1; }
+	@grep -E "cells in units|wrote" $(PICTURES_BUILD)/mgm_tile_units.log
+	cp $(PICTURES_BUILD)/$(@F) $@
+
+runs/pictures/hussar_mgm_units.png: build/hussar_mgm/final/hussar_mgm.def build/mgm_tile/views/mgm_tile.lef flow/scripts/draw_units.py
+	@mkdir -p $(PICTURES_BUILD) $(@D)
+	$(PYTHON_EXE) flow/scripts/draw_units.py --design hussar_mgm --def $< --lef build/mgm_tile/views/mgm_tile.lef \
+	    --output $(PICTURES_BUILD)/$(@F) > $(PICTURES_BUILD)/hussar_mgm_units.log 2>&1 \
+	    || { cat $(PICTURES_BUILD)/hussar_mgm_units.log; exit 1; }
+	@grep -E "cells in units|wrote" $(PICTURES_BUILD)/hussar_mgm_units.log
+	cp $(PICTURES_BUILD)/$(@F) $@

@@ -3,102 +3,249 @@ Chip integration
 
 ``hussar_mgm`` is a hard macro with one supply domain, two clocks and two
 AXI4-Stream style ports. It sits between the rectifier, which feeds its west
-edge, and the post-filter, which takes its results on the east edge. It is
-configured through the SoC's serial configuration ring. This page lists what
-you need to place it, connect it and time it in the chip. The behaviour at
-the ports is specified in :doc:`interface`, and the internals in :doc:`plan`.
+edge, and the post-filter, which takes its results on the east edge, and it
+is configured through the SoC's serial configuration ring. Inside, four
+copies of the hardened tile ``mgm_tile`` and fourteen SRAMs are placed. This
+guide tells you how to place the block, connect it and time it in the chip.
+The behaviour at the ports is specified in :doc:`interface`.
 
-Deliverables
-------------
+Hand-off files
+--------------
 
-``make handoff`` builds both levels and collects these views for each in
-``build/handoff/``.
+``make handoff`` writes one folder for each level, ``build/handoff/mgm_tile/``
+and ``build/handoff/hussar_mgm/``. You need the tile's folder only for a flat
+analysis, because the top's views already contain the tiles. The script
+prints every file that it writes and stops if one is missing or empty. The
+parasitics and the netlist are taken from sign-off's own extraction of each
+level, which ``make extract`` keeps in ``build/LEVEL/extracted/`` (set with
+``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``), so the layout must not
+change between that extraction and the hand-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File (in ``hussar_mgm/``)
      - Content
-   * - LEF
-     - abstract of ``hussar_mgm`` with its outline, signal pins, and ``VDD``
-       and ``VSS`` pins on TopMetal2
-   * - GDS
-     - full layout, merged with the kit's standard cells, the SRAMs and the
-       four tiles
-   * - Liberty
-     - one timing model a corner, as for the tile: ``slow_1p08V_125C``,
-       ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (the SRAMs inside are timed
-       with the PDK's ``fast_1p32V_m55C`` view, their only fast corner)
-   * - Netlist
-     - routed Verilog netlist without fill cells, with the tiles and SRAMs as
-       instances
-   * - SPEF
-     - parasitics of the top at nominal RC, since the kit's extraction rules
-       have one model, and the tile's own ``mgm_tile.spef`` for a flat
-       analysis
-   * - SDC
-     - ``hussar_mgm_func.sdc`` and ``hussar_mgm_shift.sdc``, written from the
-       routed top with every value resolved, and the source
-       ``constraints/hussar_mgm.sdc``, one file for both modes, selected with
-       ``SIGNOFF_MODE`` set to ``func`` or ``shift``
+     - Made by
+     - Corner
+   * - ``hussar_mgm.gds``
+     - full layout, merged with the kit's cells, the 14 SRAMs and the four
+       tiles
+     - GDS merge in KLayout (``make top-gds``)
+     - none
+   * - ``hussar_mgm.lef``
+     - abstract with outline, signal pins, supply pins and obstructions
+     - the router's abstract writer (``flow/scripts/views.tcl``)
+     - written in the slow session
+   * - ``hussar_mgm_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model, one a corner, each written in a session with its own
+       corner alone
+     - the timer (``flow/scripts/views.tcl``, ``make top-views``)
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+   * - ``hussar_mgm.v``
+     - routed netlist with the tiles and SRAMs as instances and the antenna
+       diodes, without fill cells
+     - sign-off's export of the routed database, from which the SPEF was
+       extracted (``make extract``)
+     - none
+   * - ``hussar_mgm_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
+       ``_fast_1p32V_m40C.spef``
+     - parasitics of the top, tiles excluded
+     - sign-off's extraction
+     - one a corner
+   * - ``hussar_mgm_func.sdc``, ``hussar_mgm_shift.sdc``
+     - constraints of each mode with every value resolved
+     - the timer (``flow/scripts/write_mode_sdc.tcl``)
+     - none
 
-The written SDCs name the reference pins of the port delays and need no
-other file. The source SDC sources the sign-off's helper script for the procedure
-``at_mean_arrival``, which references the port delays to the mean clock
-arrival at the block's registers. A chip flow without that script must
-replace the ``source`` line and the two calls with plain ``-clock clk`` and
-``-clock ring_clk`` options, and then account for the block's clock latency
-itself. The SDC stops with an error if one of the crossing registers that it
-names cannot be found, so that a renamed register cannot lose its bound
-without notice.
+The tile's folder holds the same set under the name ``mgm_tile``. The tile
+holds no SRAM, and its netlist is flat.
 
-Pins
-----
+Note the following points before you use the files:
 
-All pins lie on the west, east and north edges. The south edge has none.
+* The SRAMs inside are timed in the fast view with the kit's
+  ``fast_1p32V_m55C`` model, their only fast corner.
+* The kit's extraction rules are nominal only. The slow and fast SPEF files
+  hold the nominal values and scale the capacitance through their header
+  (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), and resistance is nominal at
+  every corner. Your reader must honour a unit that is not 1.
+* The netlist and the SPEF come from the same export of the routed
+  database, so their net names agree, antenna diodes included.
+* The SDC files name the block's own registers and pins, so they apply to
+  ``hussar_mgm.v`` and not to the Liberty model. They read no other file.
+
+``make handoff-readback`` reads every Liberty view, abstract, netlist,
+constraint file and SPEF back in the timer and the placer. It is run for a
+release, not in CI.
+
+Outline and pins
+----------------
+
+The die is 4641.60 um by 2347.38 um, and the core is 4601.28 um by
+2302.02 um (``runs/hussar_mgm/04_signoff.rst``). The block has 78 signal
+pins on the west, east and north edges. The south edge has none. The pins of
+the two streams sit at the middle of their edges on a 4.2 um pitch, and the
+north pins lie on pitches of 9.6 um and 4.8 um. The exact positions are in
+the LEF.
+
+The budgets below are the time outside the block, counted from the mean
+arrival of the clock at the block's registers (not from the ``clk`` pin), as
+``constraints/hussar_mgm.sdc`` sets them and ``signoff/hussar_mgm.toml``
+checks them. Each input is taken as driven by an ``sg13g2_buf_2``, and each
+output as loaded with 20 fF. Every minimum (hold) budget is 0.0 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pins
+   * - Ports
+     - Dir
      - Edge
      - Layer
-   * - ``in_tdata``, ``in_tvalid``, ``in_tuser``, ``in_tlast``, ``in_phase``,
-       ``in_tready``
-     - west, middle
+     - Clock
+     - Outside the block (max)
+   * - ``in_tdata[15:0]``, ``in_tvalid``, ``in_tuser``, ``in_tlast``,
+       ``in_phase``
+     - in
+     - west
      - Metal3
-   * - ``out_tdata``, ``out_tvalid``, ``out_tuser``, ``out_tlast``
-     - east, middle
+     - ``clk``
+     - 4.0 ns input delay
+   * - ``in_tready``
+     - out
+     - west
      - Metal3
-   * - ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``
+     - ``clk``
+     - 4.0 ns output delay
+   * - ``out_tdata[15:0]``, ``out_tvalid``, ``out_tuser``, ``out_tlast``
+     - out
+     - east
+     - Metal3
+     - ``clk``
+     - 4.4 ns output delay
+   * - ``clk``
+     - in
      - north, middle
      - Metal4
-   * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``,
-       ``ring_update``, ``ring_out``, ``scan_in[13:8]``, ``scan_out[13:8]``
+     - 
+     - 9.8 ns period (40 ns in shift mode)
+   * - ``rst_n``
+     - in
+     - north, middle
+     - Metal4
+     - none
+     - 9.8 ns maximum delay to the synchronizer, no hold check
+   * - ``scan_mode``
+     - in
+     - north, middle
+     - Metal4
+     - none
+     - static, 0 in function mode
+   * - ``scan_en``
+     - in
+     - north, middle
+     - Metal4
+     - ``clk``
+     - half the period (4.9 ns, or 20 ns in shift mode)
+   * - ``ring_clk``
+     - in
      - north, west part
      - Metal4
+     - 
+     - 40 ns period
+   * - ``ring_rst_n``
+     - in
+     - north, west part
+     - Metal4
+     - none
+     - 9.8 ns maximum delay to the synchronizer, no hold check
+   * - ``ring_in``, ``ring_shift``, ``ring_update``
+     - in
+     - north, west part
+     - Metal4
+     - ``ring_clk``
+     - 20.0 ns input delay
+   * - ``ring_out``
+     - out
+     - north, west part
+     - Metal4
+     - ``ring_clk``
+     - 20.0 ns output delay
+   * - ``scan_in[12:8]``, ``scan_out[12:8]``
+     - in, out
+     - north, west part
+     - Metal4
+     - ``clk``
+     - half the period (4.9 ns, or 20 ns in shift mode)
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - in, out
+     - north, west part
+     - Metal4
+     - ``ring_clk``
+     - 20.0 ns
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
      - north, above the tile that owns each pair
      - Metal4
+     - ``clk``
+     - half the period (4.9 ns, or 20 ns in shift mode)
 
-The exact pin positions are in the LEF. Their layers and pitches are listed
-in :doc:`plan`.
+The clocks have 0.3 ns of setup and 0.05 ns of hold uncertainty, and the
+timing is derated by 5% late and 5% early.
+
+Keep-outs
+---------
+
+The abstract obstructs the whole outline on every layer from Metal1 to
+TopMetal2, and the block routes its own signals and supplies on TopMetal2,
+the top layer of the kit. You cannot route any signal or supply across the
+block, so plan the chip's channels around it. Reach each pin from outside
+the outline on the pin's own layer.
 
 Supplies
 --------
 
 The block has one domain, ``VDD`` at 1.2 V nominal and ``VSS``. There is no
 power switch, no level shifter and no isolation. The SRAMs' array supply
-(``VDDARRAY!``) is tied to ``VDD`` inside. The supplies run on a core ring
-and on straps of TopMetal1 and TopMetal2, and the pins are the TopMetal2
-shapes. TopMetal2 is the top layer of the PDK and the block routes on it, so
-the chip cannot route signals or supplies across the block. The chip's grid
-must reach the block's TopMetal2 pins at its boundary. Where exactly they can
-be reached will be shown by the top's LEF.
+(``VDDARRAY!``) is tied to ``VDD`` inside.
 
-The static drop inside the block is budgeted at 3% per rail at its pins,
-1.5% for the top and 1.5% for the tiles. The drop of the chip grid up to the
-block's pins comes on top of that and belongs to the chip's budget.
+The grid inside is built as follows (``flow/hussar_mgm/pdn.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - Metal1
+     - cell rails
+   * - Metal5
+     - straps over the SRAMs (2 um wide, 20 um pitch) across their Metal4
+       supply pins, and the tiles' own supply straps, both joined to
+       TopMetal1
+   * - TopMetal1
+     - core ring (5 um) and straps (3 um wide, 60 um pitch)
+   * - TopMetal2
+     - core ring (5 um) and straps (4 um wide, 60 um pitch), the block's
+       supply pins
+
+The supply pins are the TopMetal2 shapes alone: 40 shapes of ``VDD`` and 41
+of ``VSS``, running east to west across the block, with each ``VSS`` strap
+30 um above a ``VDD`` strap. The Metal5 and TopMetal1 parts of the grid are
+not pins and cannot be reached from outside. Your grid must join the
+TopMetal2 straps, for example by continuing them in line at the west and
+east edges.
+
+The static drop is limited to 3% per rail. Sign-off holds each level of
+the block to 1.5% per rail (``signoff/hussar_mgm.limits.toml`` and
+``signoff/mgm_tile.limits.toml``), with ideal supplies at that level's pins.
+It measured 0.149% at the top (``runs/hussar_mgm/04_signoff.rst``) and
+0.104% in the tile (``runs/mgm_tile/02_signoff.rst``), about 0.25% in all.
+Both figures are estimates, because the SRAMs enter the analysis through
+their abstracts. The drop of your grid up to the block's TopMetal2 pins adds
+to the block's own. Budget 1.5% per rail for it: the block's measured drop
+then leaves more than 1.2% of margin within the 3%. Note that the two
+levels' limits, taken at their full 1.5% each, would leave no share to the
+chip, so the block's measured figures, not its limits, are what make that
+budget hold.
 
 Clocks
 ------
@@ -119,89 +266,48 @@ Clocks
      - 40 ns (25 MHz)
      - the configuration ring's clock, asynchronous to ``clk``
 
-``clk`` must be the same clock that the divider of the pixel clock runs on,
-because ``in_phase`` marks its cycles relative to the pixel clock. The block
-has its own clock trees, and the SRAMs' clock pins are part of them. The port
-budgets below count from the mean arrival of the clock at the block's
-registers, not from the ``clk`` pin. The chip's clock tree must therefore
-balance the ``clk`` pin against the registers of the rectifier and the
-post-filter, taking the insertion delay inside the block from its Liberty
-model.
-
-Resets and test mode
---------------------
-
-``rst_n`` and ``ring_rst_n`` are active low. Each can be asserted at any time,
-without a clock, and each is released through a synchronizer on its own
-clock. You can reset the core alone, for example after the pixel clock
-divider has been restarted, and the configuration in the ring is kept. You
-can reset the ring alone, and the next start of frame then takes the default
-configuration. The exact rules are in :doc:`interface`.
-
-In function mode, tie ``scan_mode``, ``scan_en`` and ``scan_in`` low. In
-test mode, the tester drives ``scan_mode`` high, which makes both reset pins
-act directly on the registers, and drives ``scan_en`` high while the chains
-shift.
-
-Port timing
------------
-
-The budgets below are the time outside the block, as set by
-``constraints/hussar_mgm.sdc``. Each input is taken as driven by an
-``sg13g2_buf_2``, and each output as loaded with 20 fF.
+The block has its own clock trees, and the SRAMs' clock pins are part of
+them. The Liberty models state the insertion delay of each clock as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so your clock tree
+can balance the ``clk`` pin against the registers of the rectifier and the
+post-filter. Sign-off measured these figures on the routed top
+(``runs/hussar_mgm/03_routed.rst``, clocks group of
+``build/signoff/top_clocks_1``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Outside the block (max)
-     - Hold (min)
-   * - ``in_tdata``, ``in_tvalid``, ``in_tuser``, ``in_tlast``, ``in_phase``
-     - ``clk``
-     - 4.0 ns input delay
-     - 0.0 ns
-   * - ``in_tready``
-     - ``clk``
-     - 4.0 ns output delay
-     - 0.0 ns
-   * - ``out_tdata``, ``out_tvalid``, ``out_tuser``, ``out_tlast``
-     - ``clk``
-     - 4.4 ns output delay
-     - 0.0 ns
-   * - ``ring_in``, ``ring_shift``, ``ring_update``
-     - ``ring_clk``
-     - 20.0 ns input delay
-     - 0.0 ns
-   * - ``ring_out``
-     - ``ring_clk``
-     - 20.0 ns output delay
-     - 0.0 ns
-   * - ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
-     - ``clk``
-     - half the period (4.9 ns, or 20 ns in shift mode)
-     - 0.0 ns
-   * - ``scan_in[13]``, ``scan_out[13]``
-     - ``ring_clk``
-     - 20.0 ns
-     - 0.0 ns
-   * - ``rst_n``, ``ring_rst_n``
-     - none
-     - 9.8 ns maximum delay to the synchronizers
-     - no check
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Mean arrival of ``clk`` at the registers
+     - 2.460 ns
+     - 1.540 ns
+     - 1.024 ns
+   * - Mean arrival of ``ring_clk`` at the registers
+     - 0.829 ns
+     - 0.539 ns
+     - 0.375 ns
+   * - Skew of the port registers of ``clk``
+     - 0.065 ns
+     - 0.053 ns
+     - 0.043 ns
 
-The clocks have 0.3 ns of setup and 0.05 ns of hold uncertainty, and the
-timing is derated by 5% late and 5% early.
+The skew over all registers of ``clk`` is 0.217 ns at the slow corner, and
+the largest clock slew is 60 ps at the typical corner. The arrival at a
+tile's registers adds the latency of the tile's own view to the arrival at
+its pin, so it is an estimate (``runs/hussar_mgm/02_clock_tree.rst``).
 
 West stream and ``in_phase``
 ----------------------------
 
-The rectifier runs on the 34 MHz pixel clock and offers at most one pixel pair
-per pixel period. ``in_phase`` must be high in the core cycle that ends on a
-rising edge of the pixel clock, as the divider of that clock sees it. The
-block locks its three-cycle slot grid to the first such cycle after each core
-reset and ignores ``in_phase`` from then on, so the divider must never change
-its phase unless you reset the core with it.
+``clk`` must be the same clock that the divider of the pixel clock runs on.
+``in_phase`` must be high in the core cycle that ends on a rising edge of the
+pixel clock, as the divider sees it. After each core reset the block locks
+its three-cycle slot grid to the first such cycle and ignores ``in_phase``
+from then on. The divider must therefore never change its phase unless you
+reset the core with it.
 
 ``in_tready`` is a register output that can be high only in slot cycle 0,
 the core cycle that ends on the pixel-clock edge. The rectifier samples it at
@@ -212,33 +318,150 @@ East stream without TREADY
 --------------------------
 
 The east stream has no ready signal, and the block cannot be stalled. Each
-result is valid for exactly one core cycle, and results come at most once per
-three core cycles, always in slot cycle 2. The post-filter must therefore
-sample the east stream on ``clk`` and accept every beat. A receiver that runs
-on the pixel clock would miss results. Between results, ``out_tdata``,
-``out_tuser`` and ``out_tlast`` are zero.
+result is valid for exactly one core cycle, and results come at most once
+per three core cycles. The post-filter must sample the east stream on
+``clk`` and accept every beat, because a receiver that runs on the pixel
+clock would miss results. Between results, ``out_tdata``, ``out_tuser``
+and ``out_tlast`` are zero.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low. Each can be asserted at any
+time, without a clock, and each is released through a synchronizer on its
+own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every core register returns to reset and results in flight are lost.
+       The configuration in the ring survives. After the release the block
+       locks to ``in_phase`` again and copies the held configuration.
+       Without a ring update or ring reset meanwhile, ``in_tready`` first
+       rises in the first slot cycle 0 that begins at the 11th rising
+       ``clk`` edge after the last edge that samples ``rst_n`` low, or
+       later.
+   * - ``ring_rst_n`` alone
+     - The ring's shift and held registers return to their defaults, and
+       ``ring_shift`` and ``ring_update`` are ignored while it is low. The
+       core takes the defaults within four core cycles, the frame in
+       progress keeps its configuration, and the next start of frame uses
+       the defaults unless a new update has been made.
+
+Wait for the release of ``ring_rst_n`` before you write the ring. The exact
+rules are in :doc:`interface`.
 
 Configuration ring
 ------------------
 
 The block is one 40-bit stage of the SoC's configuration ring. ``ring_in``
-comes from the previous block and ``ring_out`` goes to the next. To write a
-configuration, the ring master does the following:
+comes from the previous block and ``ring_out``, bit 39 of the shift
+register, goes to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Default
+     - Range taken
+   * - [39:34]
+     - P1
+     - 8
+     - 0..63
+   * - [33:28]
+     - P2
+     - 32
+     - values above 39 are taken as 39
+   * - [27:20]
+     - threshold
+     - 200
+     - 0..255
+   * - [19:10]
+     - width
+     - 640
+     - below 64 taken as 64, above 640 taken as 640
+   * - [9:0]
+     - height
+     - 400
+     - below 8 taken as 8
+
+To write a configuration, the ring master does the following:
 
 #. Hold ``ring_shift`` high for as many ``ring_clk`` cycles as the ring has
    bits, sending each stage's word most significant bit first, so that this
    block's 40 bits end up in its shift register.
 #. Pulse ``ring_update`` high for one ``ring_clk`` cycle. The block copies
    its shift register into its held register.
-#. Offer the start of frame that is to use the new configuration no earlier
-   than :doc:`interface` allows (see Configuration there).
+#. Offer the start of frame that is to use the new configuration at least 8
+   core cycles after the ``ring_clk`` edge that carried ``ring_update``.
 
-The master can check a write by shifting the ring once more and comparing
-what comes back, because ``ring_out`` is bit 39 of the shift register and
-shifting leaves the held register unchanged. The field layout, defaults and
-clamping are given in :doc:`interface`. During a ring reset the block
-ignores ``ring_shift`` and ``ring_update``, so wait for the release before
-you write.
+You can check a write by shifting the ring once more and comparing what comes
+back, because shifting leaves the held register unchanged.
+
+Test mode and scan chains
+-------------------------
+
+In function mode, tie ``scan_mode``, ``scan_en`` and ``scan_in`` low, and
+ignore ``scan_out``. The block has 14 scan chains, each within one clock
+domain. The lengths below were traced and shifted in the routed netlists
+(``runs/checks/01_scan_fourstate_flat.rst``, ``tests/scan/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chain
+     - Clock
+     - Length (flops)
+   * - [0], [1]
+     - ``u_tile_left``
+     - ``clk``
+     - 958, 959
+   * - [2], [3]
+     - ``u_tile_up``
+     - ``clk``
+     - 958, 959
+   * - [4], [5]
+     - ``u_tile_upleft``
+     - ``clk``
+     - 958, 959
+   * - [6], [7]
+     - ``u_tile_upright``
+     - ``clk``
+     - 958, 959
+   * - [8] to [12]
+     - top
+     - ``clk``
+     - 1,250, then 1,251 each
+   * - [13]
+     - top
+     - ``ring_clk``
+     - 84
+
+To shift the chains, drive ``scan_mode`` high, which makes both reset pins
+act directly on the registers, and run ``clk`` and ``ring_clk`` at 25 MHz
+(the ``shift`` constraints). Hold ``scan_en`` high for at least 1,251 cycles
+to load or unload the longest chain. In function mode each ``scan_out``
+follows the last flop of its chain. Every chain ends on a flop whose value
+reset defines, so ``scan_out`` is never unknown after reset, but it toggles
+with the design and carries no meaning there.
+
+Antennas
+--------
+
+The router cannot trust the antenna model of the tile's abstract, so the top
+places an ``sg13g2_antennanp`` diode beside each tile input and each gate
+that a tile drives (``flow/hussar_mgm/tile_antennas.tcl``). The router adds
+diodes and jumpers where its own check finds a violation. The top's LEF
+carries antenna areas for its pins, which your router should read.
+Sign-off's antenna check passed in the whole runs of both levels
+(``runs/mgm_tile/02_signoff.rst``, ``runs/hussar_mgm/04_signoff.rst``). The
+result of the stricter antenna check of the top's GDS
+(``make antenna-strict``) will be added here.
 
 What is not delivered
 ---------------------
@@ -254,9 +477,7 @@ without it:
 * a timing model for any mode other than ``func`` and ``shift``, such as
   scan capture at speed
 
-The closure status of each view and check is kept in the README. The tile
-has been routed and its views written (``runs/mgm_tile/01_routed.rst``). The
-top's views come from its routed run, which will be recorded in
-``runs/hussar_mgm/``. Until that record exists, the top's LEF, GDS, Liberty,
-netlist and SPEF are not available, its chains are not stitched, and the
-block is not signed off.
+Both levels passed a whole sign-off run (``runs/mgm_tile/02_signoff.rst``,
+``runs/hussar_mgm/04_signoff.rst``). The kit's extra DRC rules were not run
+on the top, and DRC and LVS of the top took the tiles and SRAMs as black
+boxes.

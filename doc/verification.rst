@@ -291,8 +291,12 @@ fail stronger runs (``gaps`` and ``core_reset``), which raised the tile's
 control figure to 19 of 20 (``runs/bench/02_tile_mutants.rst``). The third,
 ``kind`` inverted in all four tiles, swaps the left and up roles and the two
 diagonal roles, whose paths the specification makes equal, so no result at
-the ports changes. The tile's unit test in ``tests/tile`` catches it, but
-sign-off does not run that test.
+the ports changes. The tile's unit testbench in ``tests/tile`` catches it,
+and the tile's sign-off configuration now runs that testbench as an extra
+bench with six of its cases. With it, the tile's mutant check catches 30 of
+30 over all modules and 20 of 20 in control logic, while the top's testbench
+alone, which is what binds at a release, still catches 19 of 20 in control
+logic (``runs/mgm_tile/03_signoff.rst``).
 
 Line and branch coverage of the RTL by the top-level testbench was 100% and
 99.7% in the top's whole sign-off run (``runs/hussar_mgm/04_signoff.rst``),
