@@ -70,7 +70,7 @@ ci:
 ANTENNA_BUILD = build/antenna
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: antenna-strict antenna-strict-tile antenna-strict-fault
+.PHONY: antenna-strict antenna-strict-tile antenna-strict-fault antenna-drop-tile-diodes
 
 antenna-strict:
 	BUILD_DIR=$(ANTENNA_BUILD) tests/antenna/run.sh
@@ -89,6 +89,11 @@ antenna-strict-fault:
 	@grep -q '^antenna: hussar_mgm FAIL, violations above' $(ANTENNA_BUILD)/fault/run.log
 	@grep -q '^0 passed, 1 failed' $(ANTENNA_BUILD)/fault/run.log
 	@echo "antenna-strict-fault: the missing diodes were caught"
+
+# Drop the router's diodes from the tile's GDS in place, for the planted fault
+antenna-drop-tile-diodes:
+	$(ANTENNA_PYTHON) tests/antenna/drop_diodes.py build/mgm_tile/final/mgm_tile.gds \
+	    build/mgm_tile/final/mgm_tile.def build/mgm_tile/final/mgm_tile.gds --top mgm_tile --prefix ANTENNA_
 
 # Placed cells coloured by unit
 PICTURES_BUILD = build/pictures

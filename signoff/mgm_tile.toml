@@ -82,3 +82,12 @@ needs = ["build/mgm_tile/extracted/parasitics/slow_1p08V_125C.spef",
          "build/mgm_tile/extracted/parasitics/fast_1p32V_m40C.spef",
          "build/mgm_tile/extracted/layout/final.v",
          "build/mgm_tile/extracted/layout/final.def"]
+
+# The stricter antenna deck takes about six minutes on the tile's GDS
+[[fault]]
+name = "antenna_diodes_dropped"
+build = "make --no-print-directory antenna-drop-tile-diodes"
+command = "make --no-print-directory antenna-strict-tile"
+says = "violations above the allowed ratio"
+release = true
+needs = ["build/mgm_tile/final/mgm_tile.gds", "build/mgm_tile/final/mgm_tile.def"]
