@@ -702,12 +702,17 @@ slot exactly.
    * - ``mgm_tile`` (each of four)
      - about 16,000
      - 11,370
-     - 13,749
+     - 14,010
    * - ``hussar_mgm`` (own cells)
      - about 16,000
      - 19,041
-     - 31,672
+     - 31,321
    * - All levels
      - about 80,000
      -
-     - 86,668
+     - 87,361
+
+The placed counts are those of the release run
+(``runs/release/01_release.rst``). The layout before the last scan stitch
+change placed 13,749 cells in each tile and 31,672 in the top, 86,668 in
+all, and the estimate above rests on those.
