@@ -18,15 +18,15 @@ hussar_mgm,wire_length_um,4.14434e+06
 mgm_tile,bench_cycles_per_pixel,3
 mgm_tile,bench_latency_cycles,20
 mgm_tile,bench_latency_spread_cycles,0
-mgm_tile,cell_area_um2,235306
+mgm_tile,cell_area_um2,237314
 mgm_tile,core_area_um2,366843
 mgm_tile,die_area_um2,383150
 mgm_tile,excepted_endpoints,0
 mgm_tile,exceptions,1
-mgm_tile,hold_slack_ns,0.045776
+mgm_tile,hold_slack_ns,0.064013
 mgm_tile,period_ns,9.8
-mgm_tile,power_mw,12.9015
-mgm_tile,setup_slack_ns,1.20882
+mgm_tile,power_mw,13.0886
+mgm_tile,setup_slack_ns,1.28568
 mgm_tile,synth_cells,11370
 mgm_tile,timed_endpoints,8240
-mgm_tile,wire_length_um,748567
+mgm_tile,wire_length_um,750264
