@@ -2,16 +2,16 @@ name,figure,value
 hussar_mgm,bench_cycles_per_pixel,3
 hussar_mgm,bench_latency_cycles,20
 hussar_mgm,bench_latency_spread_cycles,0
-hussar_mgm,cell_area_um2,629791
+hussar_mgm,cell_area_um2,627374
 hussar_mgm,core_area_um2,1.05922e+07
 hussar_mgm,die_area_um2,1.08956e+07
 hussar_mgm,excepted_endpoints,1962
 hussar_mgm,exceptions,10
-hussar_mgm,hold_slack_ns,0.033823
+hussar_mgm,hold_slack_ns,0.030393
 hussar_mgm,max_delays_ns,9.8
 hussar_mgm,period_ns,9.8
-hussar_mgm,power_mw,185.19
-hussar_mgm,setup_slack_ns,0.446462
+hussar_mgm,power_mw,186.357
+hussar_mgm,setup_slack_ns,0.509305
 hussar_mgm,synth_cells,19041
 hussar_mgm,timed_endpoints,30872
 hussar_mgm,wire_length_um,4.14434e+06
