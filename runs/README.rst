@@ -84,6 +84,43 @@ run that decided something has a record beside the table.
      - as above
      - 0
      - 629,791 um2 of cells, 53.0% with macros
+   * - mgm_tile
+     - ``mgm_tile/03_signoff.rst``, working tree
+     - whole sign-off run after the scan stitch change, SIGNOFF PASS
+     - 1.286
+     - 0
+     - 0.064 (fast)
+     - 0 edges
+     - 0, extra rules included
+     - 237,314 um2, 64.7%
+   * - mgm_tile
+     - ``release/01_release.rst``, clean clone of ``622e227``
+     - release run, SIGNOFF PASS
+     - 1.286
+     - 0
+     - 0.064 (fast)
+     - 0 edges
+     - 0
+     - 237,314 um2, 64.7%
+   * - hussar_mgm
+     - ``hussar_mgm/06_signoff.rst``, working tree
+     - whole sign-off run after the scan stitch change, stopped after LVS
+       with every check so far passed, to free memory for the release run
+     - not recorded
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - hussar_mgm
+     - ``release/01_release.rst``, clean clone of ``622e227``
+     - release run, SIGNOFF FAIL on ``record`` alone
+     - 0.509
+     - 0
+     - 0.030 (fast)
+     - 270 edges in the global router's report
+     - 0
+     - 627,374 um2 of cells, 52.9% with macros
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
@@ -113,12 +150,12 @@ set to the lane count whose tile comes nearest 16,000 cells.
        (1,590) taken 1.5 times, about 340 more cells for regrouping the
        16-entry port chunks, and the same flat-to-kept ratio of 0.93
 
-By the synthesis counts, 24 lanes comes nearer 16,000 cells than 16 lanes.
-The 24-lane tile was not synthesized, because its RTL does not exist: the
-tile fixes ``LANES`` at 16, and 24 lanes need a schedule of two compute
-cycles per pixel with a regrouping of the 16-entry port chunks. The design
-keeps 16 lanes. Counted as placed cells, which include scan, the clock tree
-and repair, the 16-lane tile has 13,749 (``runs/mgm_tile/02_signoff.rst``)
-and a 24-lane tile would have about 19,500 at the same growth, so by that
-count 16 lanes is the nearer. The choice is open until a 24-lane tile is
-synthesized.
+By the synthesis counts, 24 lanes would come nearer 16,000 cells than 16
+lanes. The requirements also size the block at about 80,000 placed cells for
+the four tiles and the top. Counted as placed cells, which include scan, the
+clock tree and repair, the 16-lane design has 86,668 over all levels
+(``hussar_mgm/04_signoff.rst``), and 24-lane tiles at the same growth from
+synthesis to placement would give about 109,500. Sixteen lanes therefore
+come nearest the required size, and the design keeps them. The 24-lane tile
+was not synthesized, because the tile's RTL fixes the 16-lane schedule. The
+decision is recorded in ``doc/plan.rst``.
