@@ -121,6 +121,15 @@ run that decided something has a record beside the table.
      - 270 edges in the global router's report
      - 0
      - 627,374 um2 of cells, 52.9% with macros
+   * - hussar_mgm
+     - ``release/01_release.rst``, same build, record renewed at ``9dab872``
+     - release run, SIGNOFF PASS
+     - 0.509
+     - 0
+     - 0.030 (fast)
+     - 270 edges in the global router's report
+     - 0
+     - 627,374 um2 of cells, 52.9% with macros
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were

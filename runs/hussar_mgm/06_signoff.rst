@@ -43,8 +43,19 @@ The second run was started in the same clone on the same build, with
 ``signoff run signoff/hussar_mgm.toml --release``, while the recording run
 of the two checks was still going. The renewed ``runs/signoff.csv`` was
 committed as ``9dab872`` before the second run reached its record check, and
-that commit differs from ``622e227`` in this file alone. Its result is not
-yet recorded here.
+that commit differs from ``622e227`` in this file alone. It took 107
+minutes and passed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6364 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 40 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hussar_mgm: 31 passed; not applicable: lock, frozen, rebuilt
+
+Every other figure of the second run equals that of the first.
 
 Figures
 -------

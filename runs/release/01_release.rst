@@ -41,8 +41,8 @@ Verdicts
      - SIGNOFF FAIL on ``record`` alone, 30 passed
      - 7,079 s
    * - ``hussar_mgm`` release run after the record was renewed
-     - not yet recorded
-     - 
+     - SIGNOFF PASS, 31 passed, at ``9dab872``
+     - about 107 min
    * - Scan shift, tile and top
      - pass, pass (2 and 14 chains)
      - 1 s, 6 s

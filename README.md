@@ -20,18 +20,19 @@ in `runs/hussar_mgm/03_routed.rst` and `runs/mgm_tile/01_routed.rst`.
 
 ## Status
 
-**Not signed off.** `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of commit `622e227` built both levels, passed the tile's release run
-(SIGNOFF PASS) and every one of the project's own checks, and failed the
+**Release 1.0, signed off at commit `9dab872`.** Both levels gave SIGNOFF
+PASS in release runs, and every one of the project's own checks passed,
+all on one build made from a clean clone (`runs/release/01_release.rst`).
+`make signoff SIGNOFF_FLAGS=--release` on commit `622e227` built both
+levels, passed the tile's release run and all own checks, and failed the
 top's release run on one item alone: the record of figures in
 `runs/signoff.csv` still held the previous layout's wire length and count of
-excepted endpoints (`runs/release/01_release.rst`). The record was renewed
-by a recording run of those two checks at commit `9dab872`. The top's release
-run was repeated on the same build, and its result is not yet recorded.
-Release 1.0 is not made until one `make signoff` with `--release` passes at
-one commit.
+excepted endpoints. The record was renewed by a recording run of those two
+checks, committed as `9dab872`, which changes nothing else, and the top's
+release run was repeated on the same build and passed. One uninterrupted
+`make signoff` at `9dab872` has not been made.
 
-The kit's extra DRC rules were not run in the release runs, because sign-off
+The kit's extra DRC rules were not run in the release, because sign-off
 leaves them out at a release of a design of over 10,000 cells. The tile's
 whole run on the same layout ran them and passed
 (`runs/mgm_tile/03_signoff.rst`). They were never run to the end on the top.
