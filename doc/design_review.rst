@@ -11,6 +11,7 @@ recorded in runs/. A second reading of the plan later gave five more cases
 .. list-table::
    :header-rows: 1
    :widths: 4 28 6 28 18 16
+
    * - No.
      - Failing case
      - Severity
@@ -81,17 +82,24 @@ recorded in runs/. A second reading of the plan later gave five more cases
      - low
      - Top cells are estimated at about 0.43 mm2 and the core at about
        11.5 mm2, with five core-clock chains in the top, 14 in all.
-     - first synthesis counts in runs/, scan shift simulation
-     - 19,059 top cells from synthesis, 14 chains shift in ``tests/scan``
+     - synthesis counts of the top (``runs/hussar_mgm/05_cells.rst``,
+       ``runs/hussar_mgm/01_floorplan.rst``), scan shift simulation
+       (``runs/checks/02_closure_checks.rst``)
+     - 19,041 standard cells and 6,338 flops from synthesis, a core of
+       4601.28 x 2302.02 um at 52%, and 14 chains shift in the release run
        (five of 1,250 to 1,251 flops on ``clk``)
    * - 9
      - The gaps between SRAM columns cannot carry the outer SRAM's 141 signals.
      - low
      - The outer SRAM's buses cross the inner SRAM on TopMetal1, with the
        top's TopMetal1 straps spaced to leave them room.
-     - the top's global route with no overflow, congestion map in runs/
+     - the top's routed layout (``runs/hussar_mgm/03_routed.rst``), and the
+       count of free TopMetal1 tracks in ``flow/hussar_mgm/pdn_check.tcl``,
+       which stops the layout below 141
      - no gcell edge over its tracks, 295 edges into the router's reserve,
-       detailed routing clean (``runs/hussar_mgm/03_routed.rst``)
+       detailed routing clean. No congestion map is committed, and the
+       record gives the router's counts and pictures of the placed and
+       routed top.
    * - R2-1
      - The slot grid has no link to the 34 MHz pixel clock's phase, so in two
        phases of three the rectifier never sees in_tready and the block

@@ -76,17 +76,19 @@ Note the following points before you use the files:
 
 ``make handoff-readback`` reads every Liberty view, abstract, netlist,
 constraint file and SPEF back in the timer and the placer. It is run for a
-release, not in CI.
+release, not in CI, and in the release it read every view without a failure
+(``runs/release/01_release.rst``).
 
 Outline and pins
 ----------------
 
 The die is 4641.60 um by 2347.38 um, and the core is 4601.28 um by
-2302.02 um (``runs/hussar_mgm/04_signoff.rst``). The block has 78 signal
-pins on the west, east and north edges. The south edge has none. The pins of
-the two streams sit at the middle of their edges on a 4.2 um pitch, and the
-north pins lie on pitches of 9.6 um and 4.8 um. The exact positions are in
-the LEF.
+2302.02 um (``runs/hussar_mgm/06_signoff.rst``). The block has 78 signal
+pins on the west, east and north edges, as the read-back of the release's
+views counted them (``runs/release/01_release.rst``). The south edge has
+none. The pins of the two streams sit at the middle of their edges on a
+4.2 um pitch, and the north pins lie on pitches of 9.6 um and 4.8 um. The
+exact positions are in the LEF.
 
 The budgets below are the time outside the block, counted from the mean
 arrival of the clock at the block's registers (not from the ``clk`` pin), as
@@ -227,25 +229,48 @@ The grid inside is built as follows (``flow/hussar_mgm/pdn.tcl``):
      - core ring (5 um) and straps (4 um wide, 60 um pitch), the block's
        supply pins
 
-The supply pins are the TopMetal2 shapes alone: 40 shapes of ``VDD`` and 41
-of ``VSS``, running east to west across the block, with each ``VSS`` strap
-30 um above a ``VDD`` strap. The Metal5 and TopMetal1 parts of the grid are
-not pins and cannot be reached from outside. Your grid must join the
-TopMetal2 straps, for example by continuing them in line at the west and
-east edges.
+The supply pins are the TopMetal2 shapes alone, 40 shapes of ``VDD`` and
+41 of ``VSS`` in the release's abstract (``runs/release/01_release.rst``).
+They run east to west across the block, with each ``VSS`` strap 30 um above
+a ``VDD`` strap, and end just inside the west and east edges. The Metal5 and
+TopMetal1 parts of the grid are not pins and cannot be reached from outside.
+Your grid must join the TopMetal2 straps, for example by continuing them in
+line at the west and east edges.
 
-The static drop is limited to 3% per rail. Sign-off holds each level of
-the block to 1.5% per rail (``signoff/hussar_mgm.limits.toml`` and
-``signoff/mgm_tile.limits.toml``), with ideal supplies at that level's pins.
-It measured 0.149% at the top (``runs/hussar_mgm/04_signoff.rst``) and
-0.104% in the tile (``runs/mgm_tile/02_signoff.rst``), about 0.25% in all.
-Both figures are estimates, because the SRAMs enter the analysis through
-their abstracts. The drop of your grid up to the block's TopMetal2 pins adds
-to the block's own. Budget 1.5% per rail for it: the block's measured drop
-then leaves more than 1.2% of margin within the 3%. Note that the two
-levels' limits, taken at their full 1.5% each, would leave no share to the
-chip, so the block's measured figures, not its limits, are what make that
-budget hold.
+The requirements limit the static drop to 3% per rail, counted from the
+block's TopMetal2 supply pins down to every cell inside, the tiles' cells
+included. Sign-off shares this budget between the two levels and holds each
+level to its share with ideal supplies at that level's own pins
+(``signoff/hussar_mgm.limits.toml`` and ``signoff/mgm_tile.limits.toml``).
+The measured figures are those of the release runs
+(``runs/release/01_release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Drop counted from
+     - Limit per rail
+     - Measured
+     - Run
+   * - ``hussar_mgm``
+     - the block's TopMetal2 pins
+     - 1.5%
+     - 0.151%
+     - release run after the record was renewed
+       (``runs/hussar_mgm/06_signoff.rst``)
+   * - ``mgm_tile``
+     - the tile's Metal5 pins
+     - 1.5%
+     - 0.092%
+     - release run (``runs/mgm_tile/03_signoff.rst``)
+
+From the block's pins to a cell in a tile the two levels add up to about
+0.24%. Both figures are estimates, because the SRAMs enter the analysis
+through their abstracts. The SoC's grid above the block's pins is not part
+of this budget. Your grid must join every ``VDD`` and ``VSS`` strap at the
+west and east edges, because the analysis held every TopMetal2 pin shape at
+the ideal supply.
 
 Clocks
 ------
@@ -270,9 +295,9 @@ The block has its own clock trees, and the SRAMs' clock pins are part of
 them. The Liberty models state the insertion delay of each clock as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so your clock tree
 can balance the ``clk`` pin against the registers of the rectifier and the
-post-filter. Sign-off measured these figures on the routed top
-(``runs/hussar_mgm/03_routed.rst``, clocks group of
-``build/signoff/top_clocks_1``):
+post-filter. Sign-off measured these figures in function mode in the
+top's release run after the record was renewed
+(``runs/hussar_mgm/06_signoff.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -282,22 +307,23 @@ post-filter. Sign-off measured these figures on the routed top
      - typical
      - fast
    * - Mean arrival of ``clk`` at the registers
-     - 2.460 ns
-     - 1.540 ns
-     - 1.024 ns
+     - 2.708 ns
+     - 1.707 ns
+     - 1.156 ns
    * - Mean arrival of ``ring_clk`` at the registers
-     - 0.829 ns
-     - 0.539 ns
-     - 0.375 ns
+     - 0.872 ns
+     - 0.551 ns
+     - 0.378 ns
    * - Skew of the port registers of ``clk``
-     - 0.065 ns
-     - 0.053 ns
-     - 0.043 ns
+     - 0.120 ns
+     - 0.085 ns
+     - 0.064 ns
 
-The skew over all registers of ``clk`` is 0.217 ns at the slow corner, and
-the largest clock slew is 60 ps at the typical corner. The arrival at a
-tile's registers adds the latency of the tile's own view to the arrival at
-its pin, so it is an estimate (``runs/hussar_mgm/02_clock_tree.rst``).
+The arrivals are means over the top's own registers. The skew over all
+registers of ``clk`` is 0.344 ns at the slow corner, and the largest clock
+slew is 64 ps at the typical corner. The arrival at a tile's registers adds
+the latency of the tile's own view to the arrival at its pin, so it is an
+estimate.
 
 West stream and ``in_phase``
 ----------------------------
@@ -408,7 +434,8 @@ Test mode and scan chains
 In function mode, tie ``scan_mode``, ``scan_en`` and ``scan_in`` low, and
 ignore ``scan_out``. The block has 14 scan chains, each within one clock
 domain. The lengths below were traced and shifted in the routed netlists
-(``runs/checks/01_scan_fourstate_flat.rst``, ``tests/scan/README.rst``).
+in the release run (``runs/checks/02_closure_checks.rst``,
+``tests/scan/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -458,10 +485,12 @@ places an ``sg13g2_antennanp`` diode beside each tile input and each gate
 that a tile drives (``flow/hussar_mgm/tile_antennas.tcl``). The router adds
 diodes and jumpers where its own check finds a violation. The top's LEF
 carries antenna areas for its pins, which your router should read.
-Sign-off's antenna check passed in the whole runs of both levels
-(``runs/mgm_tile/02_signoff.rst``, ``runs/hussar_mgm/04_signoff.rst``). The
-result of the stricter antenna check of the top's GDS
-(``make antenna-strict``) will be added here.
+Sign-off's antenna check passed in the release runs of both levels
+(``runs/mgm_tile/03_signoff.rst``, ``runs/hussar_mgm/06_signoff.rst``). The
+stricter antenna check (``make antenna-strict``) found no violation on the
+top's GDS, with the tiles and SRAMs inside, nor on the tile's GDS in the
+release run (``runs/release/01_release.rst``,
+``runs/checks/02_closure_checks.rst``).
 
 What is not delivered
 ---------------------
@@ -477,7 +506,8 @@ without it:
 * a timing model for any mode other than ``func`` and ``shift``, such as
   scan capture at speed
 
-Both levels passed a whole sign-off run (``runs/mgm_tile/02_signoff.rst``,
-``runs/hussar_mgm/04_signoff.rst``). The kit's extra DRC rules were not run
-on the top, and DRC and LVS of the top took the tiles and SRAMs as black
-boxes.
+Both levels passed their release runs (``runs/release/01_release.rst``,
+``runs/mgm_tile/03_signoff.rst``, ``runs/hussar_mgm/06_signoff.rst``). The
+release runs left out the kit's extra DRC rules. The tile's whole run on the
+same layout ran them and passed, but they were never run to the end on the
+top. DRC and LVS of the top took the tiles and SRAMs as black boxes.

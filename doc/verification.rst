@@ -269,8 +269,9 @@ drives them from the chains, and ``scan_en`` is held at 0. Only a proof
 passes. ``make tile-equivalence-fault`` changes the first ``sg13g2_nand2_1``
 of the netlist into an ``sg13g2_nor2_1`` and passes only if the check then
 finds a difference, which shows that the check can fail. CI runs the first
-target. The result of either target is not recorded in a committed run, and
-the check was not run for this page.
+target. On the released tile's placement the first target proved all 148
+compare points equal, and the second found the difference that the changed
+gate makes (``runs/checks/03_tile_equivalence.rst``).
 
 Mutants and coverage
 --------------------
@@ -337,12 +338,16 @@ Each finding of :doc:`design_review` is held by the tests below.
      - ``workload``, ``wide``, tile runs with path kind 1
      - passed
    * - 8
-     - synthesis counts of the top, scan shift simulation
-     - open, no committed record
+     - synthesis counts of the top (``runs/hussar_mgm/05_cells.rst``,
+       ``runs/hussar_mgm/01_floorplan.rst``), scan shift simulation
+       (``runs/checks/02_closure_checks.rst``)
+     - passed, 19,041 standard cells and 6,338 flops, 14 chains
    * - 9
-     - the top's global route without overflow, and the TopMetal1 track
-       count in ``flow/hussar_mgm/pdn_check.tcl``
-     - open, no committed record
+     - the top's routed layout (``runs/hussar_mgm/03_routed.rst``), and the
+       count of free TopMetal1 tracks in ``flow/hussar_mgm/pdn_check.tcl``,
+       which stops the layout below 141
+     - passed, no gcell edge over its tracks, 295 edges into the router's
+       reserve, detailed routing clean. No congestion map is committed.
    * - R2-1
      - ``phase``, ``core_reset``
      - passed

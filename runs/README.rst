@@ -130,6 +130,15 @@ run that decided something has a record beside the table.
      - 270 edges in the global router's report
      - 0
      - 627,374 um2 of cells, 52.9% with macros
+   * - mgm_tile
+     - ``checks/03_tile_equivalence.rst``, clone of the release
+     - released placement proved equal to the RTL, planted gate change caught
+     - not timed
+     - 
+     - 
+     - 
+     - not run
+     - 
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were

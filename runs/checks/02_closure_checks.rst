@@ -53,6 +53,22 @@ on ``chunk_in[0]`` and ``cost_valid_in``.
      - caught
      - caught (``in_tready`` unknown)
 
+The trace of the top in the release run (``build/signoff/scan_top.log``)
+gives these lengths, and chains 2 to 7, in the other three tiles, repeat
+958 and 959. Every chain's measured delay equalled its length.
+
+.. code-block:: text
+
+   trace: chain  0 scan_in[0] -> scan_out[0]: 958 flops
+   trace: chain  1 scan_in[1] -> scan_out[1]: 959 flops
+   trace: chain  8 scan_in[8] -> scan_out[8]: 1250 flops
+   trace: chain  9 scan_in[9] -> scan_out[9]: 1251 flops
+   trace: chain 10 scan_in[10] -> scan_out[10]: 1251 flops
+   trace: chain 11 scan_in[11] -> scan_out[11]: 1251 flops
+   trace: chain 12 scan_in[12] -> scan_out[12]: 1251 flops
+   trace: chain 13 scan_in[13] -> scan_out[13]: 84 flops
+   trace: 14006 scan flops, 14006 on chains, 0 flops without scan
+
 The ``fourstate`` row of ``signoff/pending`` was removed, and the file is
 empty.
 

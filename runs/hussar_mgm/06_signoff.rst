@@ -78,6 +78,9 @@ Figures
    * - Clock latency, skew, port skew of ``clk``
      - 2.460 ns mean arrival
      - 2.708, 0.344, 0.120 ns
+   * - Die, core
+     - 4641.60 x 2347.38 um, 4601.28 x 2302.02 um
+     - the same
    * - Placed cells, cell area
      - 31,672, 629,791 um2
      - 31,321, 627,374 um2
@@ -96,6 +99,39 @@ Figures
    * - Die area against the frozen outline
      - not a limit
      - 10,895,599 um2, at most 10,895,600
+
+The clocks check of the second run gave these figures in function mode
+(``build/signoff/hussar_mgm_release2/report.json``). The arrivals are means
+over the top's own registers, and the port skew is taken over the registers
+at the block's ports (66 on ``clk``, 82 on ``ring_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - slow
+     - typical
+     - fast
+   * - Mean arrival of ``clk``
+     - 2.708
+     - 1.707
+     - 1.156
+   * - Mean arrival of ``ring_clk``
+     - 0.872
+     - 0.551
+     - 0.378
+   * - Port skew of ``clk``
+     - 0.120
+     - 0.085
+     - 0.064
+   * - Port skew of ``ring_clk``
+     - 0.058
+     - 0.038
+     - 0.025
+
+The skew over all 6,254 registers of ``clk`` is 0.344 ns at the slow corner
+(``timing/func/slow_1p08V_125C/sta.tsv`` of the same run), and the largest
+clock slew is 63.76 ps at the typical corner.
 
 The four planted faults of the top (scan chain, four states, floorplan pin,
 flat-timing parasitics) were caught in both runs.
