@@ -34,6 +34,9 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
 
 ECO_LAYOUT = $(ECO_BUILD)/layout
 
+# Hold margin of the paths that the ECO makes, in ns, as the flow's HOLD_SLACK_MARGIN
+ECO_HOLD_MARGIN ?= 0.1
+
 # The ECO's runs keep their logs apart from the 1.0 top's, whose stitch
 # records the scan check reads.
 ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(ECO_BUILD)/orfs
@@ -49,13 +52,14 @@ $(ECO_BUILD)/patch.tcl: $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_SCRIPTS)/netlist_pat
 	@grep -v "^  " $(ECO_BUILD)/patch.log
 
 $(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/patch.tcl $(ECO_START) FORCE
-	$(call stamp_inputs,$(ECO_BUILD)/patch.tcl $(ECO_START) $(TOP_FINAL)/hussar_mgm.sdc $(ECO_SCRIPTS)/eco.tcl $(TOP_CONFIG))
+	$(call stamp_inputs,$(ECO_BUILD)/patch.tcl $(ECO_START) $(TOP_FINAL)/hussar_mgm.sdc $(ECO_SCRIPTS)/eco.tcl $(TOP_CONFIG),$(ECO_HOLD_MARGIN))
 
 $(ECO_LAYOUT)/6_fill.odb: $(ECO_BUILD)/stamps/layout
 	@echo "Applying the ECO to the routed hussar_mgm"
 	@mkdir -p $(@D)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl ODB_FILE=$(ECO_START) ECO_SDC=$(TOP_FINAL)/hussar_mgm.sdc \
-	    ECO_PATCH=$(ECO_BUILD)/patch.tcl ECO_DIR=$(ECO_LAYOUT) ECO_BUFFER=sg13g2_buf_2 RUN_LOG_NAME_STEM=eco \
+	    ECO_PATCH=$(ECO_BUILD)/patch.tcl ECO_DIR=$(ECO_LAYOUT) ECO_BUFFER=sg13g2_buf_2 \
+	    ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=eco \
 	    > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
 	@grep "^eco:\|^Scan chain" $(ECO_LAYOUT)/eco.log
 
@@ -139,3 +143,14 @@ $(ECO_VIEWS)/hussar_mgm_%.sdc: $(ECO_FINAL)/hussar_mgm.odb $(TOP_SDC) $(TOP_PROJ
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)/hussar_mgm.lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/hussar_mgm_$(corner).lib) \
     $(ECO_VIEWS)/hussar_mgm_func.sdc $(ECO_VIEWS)/hussar_mgm_shift.sdc
+
+# Picture of the new cells in the routed top
+ECO_PICTURE = $(PROJECT_ROOT)/runs/hussar_mgm/eco_cells.png
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/hussar_mgm.def $(ECO_SCRIPTS)/picture.tcl
+	@mkdir -p $(ECO_BUILD)/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_STEM=$(ECO_BUILD)/images/eco_cells \
+	    LEF_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	        $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ECO_LEFS)" \
+	    $(PICTURE_EXE) -no_init -exit $(ECO_SCRIPTS)/picture.tcl
+	cp $(ECO_BUILD)/images/eco_cells.png $(ECO_PICTURE)
