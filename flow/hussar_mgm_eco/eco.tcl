@@ -560,41 +560,133 @@ foreach entry $later {
 }
 write_db $out_dir/3_buffer.odb
 
-# Route only the nets that changed
-set changed_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {![dict exists $start_wires [$net getName]] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
-        lappend changed_nets $net
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+# Route the nets whose pins changed, and repair their antennas
+proc route_changed {out_dir} {
+    global start_wires start_cells touched
+    set block [ord::get_db_block]
+    set changed_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $start_wires [$net getName]] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
             lappend changed_nets $net
-            break
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+                lappend changed_nets $net
+                break
+            }
+        }
+    }
+    foreach net [lsort -unique $changed_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength [lsort -unique $changed_nets]] nets to route"
+    global_route -end_incremental
+    write_db $out_dir/4_global_route.odb
+
+    detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 -verbose 1
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas]
+        puts "eco: antenna round $round, $violations violations"
+        if {$violations == 0} break
+        repair_antennas
+        detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 -verbose 1
+    }
+    write_db $out_dir/5_route.odb
+}
+
+# Time the routed result on extracted wires
+proc time_routed {out_dir} {
+    set spef $out_dir/5_route.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    set worst {}
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack -max -corner [sta::find_corner $corner]]
+        set hold [sta::worst_slack -min -corner [sta::find_corner $corner]]
+        puts [format "eco: %s corner, worst setup slack %.3f ns, hold %.3f ns" $corner $setup $hold]
+        lappend worst $setup $hold
+    }
+    return $worst
+}
+
+# The pins whose paths the ECO made or changed
+set endpoints {}
+foreach inst $added_registers {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+            lappend endpoints "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
 }
-foreach net [lsort -unique $changed_nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+foreach entry $eco_reconnect {
+    lappend endpoints "[lindex $entry 0]/[lindex $entry 1]"
+}
+lappend endpoints "[[$next_scan_in getInst] getName]/[[$next_scan_in getMTerm] getName]"
+
+route_changed $out_dir
+set worst [time_routed $out_dir]
+
+# Delay the ECO's own paths that miss the hold margin
+# Only the pins that the ECO made or moved are repaired, one delay cell each
+# in front of the pin, because the 1.0 layout met hold everywhere else.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set short {}
+foreach name $endpoints {
+    set slack [get_property [get_pins $name] slack_min]
+    if {$slack < $hold_margin} {
+        lappend short $name
+        puts [format "eco: %s misses the hold margin, slack %.3f ns" $name $slack]
     }
 }
-puts "eco: [llength [lsort -unique $changed_nets]] nets to route"
-global_route -end_incremental
-write_db $out_dir/4_global_route.odb
+if {[llength $short] > 0} {
+    global_route -start_incremental
+    set index 0
+    foreach name $short {
+        incr index
+        regexp {^(.*)/([^/]+)$} $name -> inst_name pin
+        set location [[find_inst $inst_name] getLocation]
+        insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [list $name] \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        puts "eco: a delay cell named eco_hold_$index and a number delays $name"
+    }
 
-detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 -verbose 1
+    # Legalize the delay cells among the locked cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 
-# Repair antennas on the new wires
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    puts "eco: antenna round $round, $violations violations"
-    if {$violations == 0} break
-    repair_antennas
-    detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 -verbose 1
+    route_changed $out_dir
+    set worst [time_routed $out_dir]
+    foreach name $short {
+        puts [format "eco: %s hold slack now %.3f ns" $name [get_property [get_pins $name] slack_min]]
+    }
 }
-write_db $out_dir/5_route.odb
+
+# Stop on any miss, which this stage does not repair further
+foreach slack $worst {
+    if {$slack < 0} {
+        error "eco: timing missed on the routed result"
+    }
+}
+set new_outputs [get_pins -quiet {eco_*/Y eco_*/X u_selector.next_column*/Q}]
+report_checks -through $new_outputs -path_delay max -format end -group_path_count 10
+report_checks -through $new_outputs -path_delay min -format end -group_path_count 10
+report_checks -to [get_pins $endpoints] -path_delay min -format end -group_path_count 30
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
@@ -602,18 +694,5 @@ check_placement
 global_connect
 write_db $out_dir/6_fill.odb
 write_sdc $out_dir/6_fill.sdc
-puts "eco: [expr {[llength [$block getInsts]]}] cells at the end"
-
-# Time the routed result on extracted wires
-set spef $out_dir/6_fill.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-foreach corner {slow fast} {
-    puts [format "eco: %s corner, worst setup slack %.3f ns, hold %.3f ns" $corner \
-        [sta::worst_slack -max -corner [sta::find_corner $corner]] [sta::worst_slack -min -corner [sta::find_corner $corner]]]
-}
-set new_outputs [get_pins -quiet {eco_*/Y eco_*/X u_selector.next_column*/Q}]
-report_checks -through $new_outputs -path_delay max -format end -group_path_count 10
-report_checks -through $new_outputs -path_delay min -format end -group_path_count 10
-report_checks -to [get_pins -quiet {u_selector.next_column*/* u_selector.first_result*/SCD}] -path_delay min -format end -group_path_count 20
+set new_cells [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER" ? [continue] : [$inst getName]}}]
+puts "eco: [llength $new_cells] new cells at the end: [lsort $new_cells]"
