@@ -97,9 +97,9 @@ recorded in runs/. A second reading of the plan later gave five more cases
        count of free TopMetal1 tracks in ``flow/hussar_mgm/pdn_check.tcl``,
        which stops the layout below 141
      - no gcell edge over its tracks, 295 edges into the router's reserve,
-       detailed routing clean. No congestion map is committed, and the
-       record gives the router's counts and pictures of the placed and
-       routed top.
+       detailed routing clean. The released top's estimated congestion
+       map (``runs/hussar_mgm/routed_congestion.png``) shows the crowding
+       along the north edges of the tiles, under the SRAM buses.
    * - R2-1
      - The slot grid has no link to the 34 MHz pixel clock's phase, so in two
        phases of three the rectifier never sees in_tready and the block

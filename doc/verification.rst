@@ -343,11 +343,12 @@ Each finding of :doc:`design_review` is held by the tests below.
        (``runs/checks/02_closure_checks.rst``)
      - passed, 19,041 standard cells and 6,338 flops, 14 chains
    * - 9
-     - the top's routed layout (``runs/hussar_mgm/03_routed.rst``), and the
-       count of free TopMetal1 tracks in ``flow/hussar_mgm/pdn_check.tcl``,
-       which stops the layout below 141
+     - the top's routed layout (``runs/hussar_mgm/03_routed.rst``) and its
+       congestion map, and the count of free TopMetal1 tracks in
+       ``flow/hussar_mgm/pdn_check.tcl``, which stops the layout below 141
      - passed, no gcell edge over its tracks, 295 edges into the router's
-       reserve, detailed routing clean. No congestion map is committed.
+       reserve, detailed routing clean. The released top's estimated
+       congestion map is ``runs/hussar_mgm/routed_congestion.png``.
    * - R2-1
      - ``phase``, ``core_reset``
      - passed

@@ -136,6 +136,16 @@ clock slew is 63.76 ps at the typical corner.
 The four planted faults of the top (scan chain, four states, floorplan pin,
 flat-timing parasitics) were caught in both runs.
 
+Congestion
+----------
+
+``routed_congestion.png`` beside this record is the estimated congestion
+(RUDY) of the released top's final DEF, drawn by ``make top-run-pictures``.
+The wires crowd along the north edges of the four tiles, where the row
+buffers' buses meet the tiles' pins, and over the census feeder and cost
+unit west of the tiles. The router's own figures of this layout are in
+``03_routed.rst``.
+
 What was not run
 ----------------
 
