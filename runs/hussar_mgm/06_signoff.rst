@@ -143,8 +143,7 @@ Congestion
 (RUDY) of the released top's final DEF, drawn by ``make top-run-pictures``.
 The wires crowd along the north edges of the four tiles, where the row
 buffers' buses meet the tiles' pins, and over the census feeder and cost
-unit west of the tiles. The router's own figures of this layout are in
-``03_routed.rst``.
+unit west of the tiles.
 
 What was not run
 ----------------
