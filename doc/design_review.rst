@@ -161,3 +161,82 @@ Changes after the review
        fixed times halves the long bus and keeps the tile's register-file
        fill on a fixed schedule.
      - all bit-exact tests
+
+Release 1.1 ECO
+---------------
+
+The ECO request for release 1.1 sends a result whose chosen disparity exceeds
+its column x as code 63 (the outside rule in :doc:`interface`). The review of
+the ECO request read it against the requirements, the released interface, the
+plan, the selector and the sequencer, and worked cases through them. Its four
+findings concern the test plan and the sign-off set-up, and the request was
+fixed for each before the work started. The tests named here are those of the
+patched copy that ``make eco-bench`` builds (cases in build/eco/src/tests/cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 28 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E-1
+     - After a core reset the first result is pixel (0, 0). All its
+       predecessors lie outside the image, so every d > 0 costs 24 in all four
+       paths (sum 96) against at most 8 live census bits at d = 0. The rule
+       cannot fire there, so a test that requires a change at that pixel fails
+       on correct RTL and proves nothing on the old RTL.
+     - high
+     - The first result after each reset is checked to be unchanged, and the
+       case that is meant to fire goes into the first frame after the reset.
+     - test ``outside``, which prints the first result after the initial, the
+       core and the ring reset, and the generator, which refuses a case that
+       changes pixel (0, 0)
+     - passed, three first results unchanged. No firing frame could be built
+       (E-2), so the frames after each reset hold results at d = x instead
+   * - E-2
+     - The request asked for low costs carried from the east and from above.
+       There is no east path, and the left and up paths see only columns 0 to
+       x, where every d > x costs 24. Only the two diagonal paths carry real
+       costs to d > x, so column 0 and row 0 never fire and the chosen d never
+       exceeds x + y.
+     - medium
+     - A real match at disparity D from column D eastward in the rows above
+       the target, the target at 1 <= x < D and y >= D - x, a texture whose
+       census disagrees with the right image at the target, and a high P2.
+       The firing pixels are picked from the model, and the specification
+       states where the rule can fire.
+     - test ``outside`` at widths 64 (D = 16) and 640 (D = 47), the model's
+       sweep of 120 frames, and the generator's check of every case
+     - open. The model fires the rule in neither scene, nor in any frame of
+       the sweep. Column 0 and row 0 never fired and d <= x + y held on every
+       result. The rule fires only on hand-made costs that no stereo pair
+       tried gives (:doc:`verification`)
+   * - E-3
+     - A result that the rule changes has every path cost at 24 or more, so a
+       sum of at least 96. Below a threshold of 96 the threshold rule already
+       sends 63, and a combined case made by lowering the threshold reports no
+       change.
+     - low
+     - The threshold is kept at 96 or above where a change is required, and
+       in the combined case the results where both rules hold are counted
+       apart from those that the rule alone changed.
+     - test ``outside`` at thresholds 255 and 96, the plan file of each case,
+       and the generator, which refuses a change below a sum of 96
+     - passed for the threshold of 96 and the separate counts. No result is
+       changed (E-2), so the model plans 0 of each and the testbench counts
+       the same
+   * - E-4
+     - The lock rule was read as requiring a locked limits file of the
+       configuration's own name, so ``hussar_mgm_eco`` including
+       ``hussar_mgm.limits.toml`` would fail the lock check at the release.
+     - medium (not confirmed)
+     - The ECO's configuration keeps its own name and includes the locked top
+       limits. A variant of the ``hussar_mgm`` configuration through
+       ``[vars]`` is the fallback if the check fails.
+     - ``signoff run signoff/hussar_mgm_eco.toml --only lock``
+     - passed (PASS lock 1 of 1 items passed), so a configuration named
+       ``hussar_mgm_eco`` that includes the locked top limits is accepted

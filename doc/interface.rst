@@ -223,6 +223,29 @@ disparity field is the lowest d at which S reaches that minimum. When the
 minimum exceeds the threshold, the disparity field is 63 and the cost field
 still holds the minimum.
 
+**Outside rule.** From release 1.1, a result whose chosen disparity d (the
+lowest d at the minimum, as above) is greater than its column x is also sent
+with disparity field 63, because its match lies outside the right image. The
+cost field still holds the minimum. Column x is the result's place in its row,
+0 at the west border, at every configured width. Either rule gives code 63.
+Release 1.0 did not apply this rule and sent d.
+
+The rule can change a result only where all of these hold:
+
+* 1 <= x <= 46 and y >= 1, so pixel (0, 0), the first result of every
+  frame, is never changed
+* x < d <= x + y
+* the minimum of S is at least 96
+
+The left and up paths see only columns 0 to x, where every d > x costs 24, so
+only the two diagonal paths can carry a lower cost at d > x from the rows
+above. Every path costs at least 24 at such a d, which gives the bound of 96.
+With a threshold below 96 the threshold rule therefore already gives 63
+wherever the outside rule could. Note that a chosen d > x also needs the
+costs west of the result to be the highest that the census allows at every
+d <= x. No stereo pair that has been tried makes the rule act (see
+:doc:`verification`).
+
 Output stream and latency
 -------------------------
 

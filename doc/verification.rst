@@ -404,3 +404,119 @@ What is not verified
 * The SRAMs beyond the PDK's functional models.
 * The copy of the ring configuration two core cycles early
   (``u_config_sync.copy`` stuck at 1), which the specification allows.
+
+Release 1.1 ECO tests
+---------------------
+
+The outside rule of release 1.1 (:doc:`interface`) is tested on a patched copy
+of the sources, so the released model, cases and testbench stay as they are.
+``make eco-source`` applies the patches in ``eco/`` to a copy in
+``build/eco/src`` and regenerates the cases there, and ``make eco-bench`` runs
+the patched testbench on the patched RTL in that copy. Sign-off runs the same
+testbench from the project's root with ``+cases=build/eco/src/tests/cases``.
+
+The patched model applies the rule in its selection. Each expected result
+carries bit 18 when the outside rule alone gives code 63 and bit 19 when both
+rules do, and each case has an ``outside.hex`` with the number of each and a
+flag for a case that is built to fire the rule (``model/README.rst``). The
+eleven released cases come out word for word as released. The generator
+refuses a case in which the rule changes a result in column 0 or row 0 or one
+whose sum is below 96, in which any chosen d exceeds x + y, or which is built
+to fire and changes nothing.
+
+The patched testbench prints one line for each frame, with its results, the
+results that the rule changed, those where both rules held, and those whose
+disparity equals their column (at d = x, the largest that the rule lets
+through). At the end it prints ``FIGURE outside_changed``,
+``FIGURE outside_both`` and ``FIGURE outside_limit``, and the first pixel
+(0, 0) result after each reset. A run fails when its counts differ from the
+case's plan (results that a core reset drops are counted from their expected
+words), when a case built to fire changes no result, or when a result marked
+as changed is pixel (0, 0). Without the model, it also follows the column
+from ``out_tuser`` and ``out_tlast`` and fails on any result whose disparity
+field, other than 63, exceeds its column.
+
+The twelfth run, ``outside``, holds the review's scenes (64 wide unless
+stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Drives
+     - Changed
+     - At d = x
+   * - 1
+     - 64 x 24, a real match at disparity 16 from column 16 eastward beside a
+       band whose census is the complement of the right image's, P1 4, P2 39,
+       threshold 255
+     - 0
+     - 0
+   * - 2
+     - 64 x 8, every left pixel up to column 50 matches the right image's
+       column 0, so that d = x in every column from 1 to 47
+     - 0
+     - 376
+   * - 3
+     - frame 1 again at threshold 96
+     - 0
+     - 0
+   * - 4
+     - a natural pair, threshold 120
+     - 0
+     - 3
+   * - 5, 6
+     - the frame of frame 2, cut by a core reset after pixel (19, 5), then
+       the first frame after the reset
+     - 0
+     - 151, 376
+   * - 7, 8
+     - the same, abandoned after pixel (29, 4), then a new frame
+     - 0
+     - 121, 376
+   * - 9, 10
+     - the same with a ring reset in row 3, then the default 640 x 400 frame,
+       abandoned after six rows
+     - 0
+     - 376, 188
+   * - 11
+     - 640 x 8, the scene of frame 1 at disparity 47
+     - 0
+     - 0
+
+The model's self-test adds three checks. ``test_outside_select`` applies both
+rules to hand-made results. ``test_outside_sweep`` runs 120 frames of
+92,160 results (random pairs, shifted pairs, the review's scene at random
+disparities, and pairs of two to eight grey levels) at random P1 and P2, and
+asserts that column 0 and row 0 never fire, that d <= x + y, and that every
+changed result sums to 96 or more. No result of the sweep is changed.
+``test_outside_on_ideal_costs`` feeds hand-made costs to the aggregation: a
+band at the largest cost that the census allows at every disparity, next to
+an exact match at d = 16 from column 16. The rule then fires at column 15
+only, in more than ten rows, with sums of 96 or more.
+
+Weaknesses
+~~~~~~~~~~
+
+* No case makes the rule act, so the cases at widths 64 and 640 do not fire
+  it, and no case is built to fire. The review's scene at both widths, the
+  sweep and the searches recorded in ``runs/bench/03_eco_bench.rst`` found no
+  stereo pair on which the chosen d exceeds x. For the straight paths to let
+  d > x win, every cost west of the result must be the census maximum at
+  every d <= x, which needs one census code across the right image's band.
+  A match next to that band then repeats at every disparity that lands in
+  the band, so the diagonal paths cannot single out d > x. The rule fires
+  only on the hand-made costs of ``test_outside_on_ideal_costs``.
+* As a result the patched testbench passes on the release 1.0 RTL, and
+  ``make eco-bench-released`` fails. The testbench checks only the rule's
+  limit: 1,967 results of ``outside`` and 215 of the other runs are at
+  d = x and would turn to 63 if the column were one lower.
+* A column that runs ahead of x changes no result on any stimulus tested,
+  because no chosen d exceeds x. A missed restart after end of line, at a
+  start of frame or at a core reset is therefore not seen at the ports
+  (hand changes of the selector in ``runs/bench/03_eco_bench.rst``). A column
+  that falls behind x is seen at once.
+* Coverage (100% of lines, 99.7% of branches) and the mutant check (27 of 30,
+  18 of 20 in control logic) keep the released bars, with the released
+  survivors listed under Mutants and coverage. No mutant of the draw fell in
+  the new column logic.

@@ -139,6 +139,17 @@ run that decided something has a record beside the table.
      - 
      - not run
      - 
+   * - hussar_mgm
+     - ``bench/03_eco_bench.rst``, patched copy in ``build/eco/src``
+     - release 1.1 testbench, 12 of 12 runs passed on the patched RTL and on
+       the 1.0 RTL, coverage 100% of lines and 99.7% of branches, mutants 27
+       of 30 and 18 of 20 in control
+     - not timed
+     - 
+     - 
+     - 
+     - not run
+     - 
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were

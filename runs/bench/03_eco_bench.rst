@@ -1,0 +1,204 @@
+Release 1.1 testbench on the patched copy
+=========================================
+
+The patched testbench was run with ``make eco-bench`` on the patched RTL in
+``build/eco/src``, once more with ``make eco-bench-released`` on the released
+1.0 RTL with the same patched cases, and through sign-off with
+``signoff run signoff/hussar_mgm_eco.toml --only design,bench,coverage,mutants``.
+The patches were ``eco/01_rtl.patch`` (the outside rule in the selector),
+``eco/02_model.patch`` and ``eco/03_bench.patch``.
+
+Patched RTL
+-----------
+
+Every run passed. No run changed a result by the outside rule, because no
+case makes the chosen disparity exceed the column (see below). The last column
+counts the results whose disparity equals their column, which a column one
+lower than x would turn into code 63.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Changed by the rule
+     - Both rules
+     - At d = x
+     - Time (s)
+   * - workload
+     - pass
+     - 0
+     - 0
+     - 21
+     - 0.3
+   * - odd_width
+     - pass
+     - 0
+     - 0
+     - 14
+     - 0.1
+   * - wide
+     - pass
+     - 0
+     - 0
+     - 6
+     - 0.8
+   * - blanking
+     - pass
+     - 0
+     - 0
+     - 29
+     - 0.2
+   * - config_change
+     - pass
+     - 0
+     - 0
+     - 31
+     - 0.3
+   * - ring_reset
+     - pass
+     - 0
+     - 0
+     - 25
+     - 0.6
+   * - core_reset
+     - pass
+     - 0
+     - 0
+     - 2
+     - 0.2
+   * - framing
+     - pass
+     - 0
+     - 0
+     - 41
+     - 0.2
+   * - gaps
+     - pass
+     - 0
+     - 0
+     - 15
+     - 0.3
+   * - phase
+     - pass
+     - 0
+     - 0
+     - 20
+     - 0.2
+   * - odd_gap
+     - pass
+     - 0
+     - 0
+     - 11
+     - 3.0
+   * - outside
+     - pass
+     - 0
+     - 0
+     - 1,967
+     - 1.2
+
+The runs took 7.6 s together, after a build of about 25 s. In sign-off the
+bench group took 49.5 s with its build, and every run ended in BENCH PASS.
+The ``outside`` run printed its three first results after a reset, all
+pixel (0, 0) with disparity 0::
+
+   outside: cycle 611 first result after the initial reset, pixel (0, 0) tdata 2000 (disparity 0, cost 32) tuser 1 tlast 0
+   outside: cycle 14483 first result after the core reset, pixel (0, 0) tdata 0000 (disparity 0, cost 0) tuser 1 tlast 0
+   outside: cycle 23786 first result after the ring reset, pixel (0, 0) tdata 0000 (disparity 0, cost 0) tuser 1 tlast 0
+   outside: outside rule changed 0 results (0 more dropped by core resets, 0 planned), both rules held on 0 (0 dropped, 0 planned), 3 first results after resets unchanged
+
+Released RTL
+------------
+
+``make eco-bench-released`` must pass only when the patched testbench fails on
+the 1.0 RTL. It failed, because every run passed::
+
+   outside        PASS    1.2 s outside_changed=0 outside_both=0 outside_limit=1967 ...
+   12 passed, 0 failed
+   eco-bench-released: the patched bench passed on the released RTL
+
+The cause is that no case makes the rule act, so both RTL versions give the
+same results on every case. The review's scene (a real match at disparity D
+from column D eastward, a band west of it whose census is the complement of
+the right image's at every disparity, P2 39) was built at widths 64 (D = 16)
+and 640 (D = 47), and the model chose d <= x on every result. The model's
+sweep of 120 frames found no change either. A further search, whose scripts
+were not committed, ran 58,162 frames of 64 columns and 12 to 32 rows
+(78,292,480 results) of random pairs, shifted pairs, staircases, pairs of few
+grey levels and variants of the review's scene with noise, at P1 from 0 to 63
+and P2 from 8 to 39. No result was changed. The best margin, the lowest sum at
+d <= x less the lowest sum at d > x, was 0, a tie that the lowest d wins, and
+only at P1 0. Local searches that changed single pixels of the scene to raise
+that margin stopped at 0 (P1 0) and -4 (P1 1).
+
+With hand-made costs the rule does fire (``test_outside_on_ideal_costs`` in
+the model): a band at the largest cost that the census allows at every
+disparity, next to an exact match at d = 16. A stereo pair cannot give both.
+The band needs one census code across the right image's band, and the left
+image's copy of that band then matches at every disparity that lands in it,
+so nothing singles out d > x.
+
+Column logic
+------------
+
+To see what the testbench can still catch in the new logic, six changes of
+the patched selector were run by hand with the patched testbench. These
+copies were not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Runs failing
+     - Seen
+   * - ``best_disparity >= column``
+     - 12 of 12
+     - yes, every result at d = x turns to 63
+   * - the column never counts up
+     - 12 of 12
+     - yes
+   * - the column counts by 2 (wraps at 64)
+     - 12 of 12
+     - yes
+   * - no saturation at 63 (wraps at 64)
+     - 6 of 12, the runs with rows wider than 64
+     - yes
+   * - no restart after end of line
+     - 0 of 12
+     - no, the column only runs ahead of x
+   * - no restart at a start of frame
+     - 0 of 12
+     - no, the column only runs ahead of x
+
+A column that runs ahead of x can only stop the rule from acting, and the
+rule never acts on these cases, so neither missing restart is seen at the
+ports. The restart at a core reset is not seen either, because the first
+result after a core reset always carries a start of frame.
+
+Coverage and mutants
+--------------------
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 64 s
+   lines: 100 % (at least 90), 811 of 811 covered
+   branches: 99.669 % (at least 90), 301 of 302 covered; not mgm_sequencer.sv:394 (else)
+   PASS  mutants      2 of 2 items passed, 432 s
+   all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Both keep the released bars. The uncovered branch and the five survivors are
+those of the released top (``01_mutants.rst``): ``u_census_feeder.view_left``
+bit 187, ``u_sequencer.extra_compute``, ``u_tile_upleft.stage_b_chunk`` bit 2,
+``u_config_sync.copy`` and ``update && !flush_active`` in ``arming``. No
+mutant of this draw fell in the new column logic.
+
+Not met or not checked
+----------------------
+
+* No case fires the outside rule at width 64 or 640, so no case is built to
+  fire, and the patched testbench does not fail on the 1.0 RTL.
+* The restarts of the column after end of line, at a start of frame and at a
+  core reset are not seen at the ports.
+* Mutants were drawn once, with the default seed.
