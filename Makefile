@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/equivalence.mk
 include tools/checks.mk
+include tools/eco.mk
 
 .PHONY: all ci model cases bench signoff-early signoff-function layout signoff handoff
 
@@ -23,6 +24,27 @@ cases:
 # Testbench on the RTL in the simulator
 bench:
 	tests/run_bench.sh
+
+# Release 1.1 testbench on the patched copy in build/eco/src
+# eco-bench-released passes only when the patched bench fails on the released RTL.
+ECO_BENCH_BUILD = $(PROJECT_ROOT)/build/eco/bench
+RELEASED_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+
+.PHONY: eco-source eco-bench eco-bench-released
+
+eco-source: $(ECO_BUILD)/design.json
+
+eco-bench: eco-source
+	cd build/eco/src && BUILD_DIR=$(ECO_BENCH_BUILD) tests/run_bench.sh
+
+eco-bench-released: eco-source
+	@mkdir -p $(ECO_BENCH_BUILD)_released
+	cd build/eco/src && RTL="$(addprefix $(PROJECT_ROOT)/,$(RELEASED_RTL))" \
+	    BUILD_DIR=$(ECO_BENCH_BUILD)_released tests/run_bench.sh 2>&1 | tee $(ECO_BENCH_BUILD)_released/summary.log
+	@if grep -q '^[0-9]* passed, 0 failed' $(ECO_BENCH_BUILD)_released/summary.log; then \
+	    echo "eco-bench-released: the patched bench passed on the released RTL"; exit 1; fi
+	@echo "eco-bench-released: the patched bench failed on the released RTL in these runs:"
+	@grep -E '^[a-z_]+ +FAIL' $(ECO_BENCH_BUILD)_released/summary.log
 
 # Sign-off checks that need no layout
 signoff-function:
@@ -44,22 +66,26 @@ layout:
 extract:
 	tests/extract_parasitics.sh mgm_tile
 	tests/extract_parasitics.sh hussar_mgm
+	tests/extract_parasitics.sh hussar_mgm_eco
 
-# Whole sign-off of both levels and the project's own checks
-# SIGNOFF_FLAGS="--release --record" makes it the release run.
+# Whole sign-off of the tile and of the top after its ECO, and the project's own checks
+# SIGNOFF_FLAGS=--release makes both runs release runs.
 SIGNOFF_FLAGS ?=
 signoff: layout
+	$(MAKE) eco-layout
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" tests/run_signoff.sh
 
 # Views for chip integration
 # The parasitics and netlists are those of sign-off's extraction (make extract).
 HANDOFF ?= build/handoff
 HANDOFF_TILE_SIGNOFF ?= build/mgm_tile/extracted
-HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm/extracted
+HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm_eco/extracted
 PYTHON_EXE ?= python3
+# The top's views are those of the release 1.1 top, after its ECO.
 handoff: layout
-	$(MAKE) tile-mode-sdc top-views
+	$(MAKE) eco-layout tile-mode-sdc eco-views
 	HANDOFF=$(HANDOFF) TILE_SIGNOFF=$(HANDOFF_TILE_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
+	    TOP_FINAL=build/eco/final TOP_VIEWS=build/eco/views \
 	    PYTHON_EXE=$(PYTHON_EXE) flow/scripts/handoff.sh
 
 # Continuous integration

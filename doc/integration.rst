@@ -9,6 +9,25 @@ copies of the hardened tile ``mgm_tile`` and fourteen SRAMs are placed. This
 guide tells you how to place the block, connect it and time it in the chip.
 The behaviour at the ports is specified in :doc:`interface`.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 sends a result whose chosen disparity exceeds its column with
+disparity code 63, as :doc:`interface` states. It was made as an ECO on the
+routed release 1.0 top (``flow/hussar_mgm_eco/README.rst``,
+``runs/hussar_mgm/07_eco.rst``). For you the following changes:
+
+* The ports, their pins and pin order, the outline, the supply pins, the
+  keep-outs and the clock and port budgets are those of release 1.0. The
+  tiles and their views are unchanged.
+* The top's GDS, netlist, SPEF, Liberty views and abstract are new files.
+  The top gained 47 cells beside the selector (40 gates, six flops and one
+  clock inverter) and lost six gates, and no other cell moved.
+* Scan chain 11 (``scan_in[11]`` to ``scan_out[11]``) is six flops longer,
+  1,257 in all, so a pattern set for release 1.0 must be regenerated.
+* Release 1.0's files must not be mixed with release 1.1's, because the
+  netlist and the parasitics of the top differ.
+
 Hand-off files
 --------------
 
@@ -434,8 +453,7 @@ Test mode and scan chains
 In function mode, tie ``scan_mode``, ``scan_en`` and ``scan_in`` low, and
 ignore ``scan_out``. The block has 14 scan chains, each within one clock
 domain. The lengths below were traced and shifted in the routed netlists
-in the release run (``runs/checks/02_closure_checks.rst``,
-``tests/scan/README.rst``).
+of release 1.1 (``runs/hussar_mgm/07_eco.rst``, ``tests/scan/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +481,7 @@ in the release run (``runs/checks/02_closure_checks.rst``,
    * - [8] to [12]
      - top
      - ``clk``
-     - 1,250, then 1,251 each
+     - 1,250, 1,251, 1,251, 1,257 and 1,251
    * - [13]
      - top
      - ``ring_clk``
@@ -471,7 +489,7 @@ in the release run (``runs/checks/02_closure_checks.rst``,
 
 To shift the chains, drive ``scan_mode`` high, which makes both reset pins
 act directly on the registers, and run ``clk`` and ``ring_clk`` at 25 MHz
-(the ``shift`` constraints). Hold ``scan_en`` high for at least 1,251 cycles
+(the ``shift`` constraints). Hold ``scan_en`` high for at least 1,257 cycles
 to load or unload the longest chain. In function mode each ``scan_out``
 follows the last flop of its chain. Every chain ends on a flop whose value
 reset defines, so ``scan_out`` is never unknown after reset, but it toggles

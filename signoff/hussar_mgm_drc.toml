@@ -3,13 +3,18 @@ include = "signoff/hussar_mgm.limits.toml"
 name = "hussar_mgm_drc"
 design = "design.json"
 
-# The extra rules run on one core and take hours on the 10.9 mm2 die.
+# The extra rules run on one core each and take hours on the 10.9 mm2 die.
 patience = 20
+
+# The released 1.0 top by default; -D layout=build/eco/final for the top
+# after its ECO
+[vars]
+layout = "build/hussar_mgm/final"
 
 [files]
 synth = "build/hussar_mgm/synth/hussar_mgm.v"
-def = "build/hussar_mgm/final/hussar_mgm.def"
-gds = "build/hussar_mgm/final/hussar_mgm.gds"
+def = "$layout/hussar_mgm.def"
+gds = "$layout/hussar_mgm.gds"
 
 [[mode]]
 name = "func"
