@@ -141,3 +141,16 @@ runs/pictures/hussar_mgm_units.png: build/hussar_mgm/final/hussar_mgm.def build/
 	    || { cat $(PICTURES_BUILD)/hussar_mgm_units.log; exit 1; }
 	@grep -E "cells in units|wrote" $(PICTURES_BUILD)/hussar_mgm_units.log
 	cp $(PICTURES_BUILD)/$(@F) $@
+
+# Annealing search for a pair that fires the outside rule, outside CI
+SEARCH_SECONDS ?= 1200
+SEARCH_BUILD = build/eco/search
+.PHONY: eco-search
+eco-search: eco-source
+	@mkdir -p $(SEARCH_BUILD)
+	for shape in "1 12 10 8" "2 14 12 4" "3 10 9 16" "4 12 10 3"; do \
+	    set -- $$shape; \
+	    (cd $(SEARCH_BUILD) && $(PYTHON) $(PROJECT_ROOT)/eco/search_outside.py --source $(PROJECT_ROOT)/build/eco/src \
+	        --seed $$1 --width $$2 --height $$3 --levels $$4 --seconds $(SEARCH_SECONDS) > seed_$$1.log 2>&1) & \
+	done; wait
+	@tail -qn1 $(SEARCH_BUILD)/seed_*.log

@@ -500,8 +500,10 @@ Weaknesses
 
 * No case makes the rule act, so the cases at widths 64 and 640 do not fire
   it, and no case is built to fire. The review's scene at both widths, the
-  sweep and the searches recorded in ``runs/bench/03_eco_bench.rst`` found no
-  stereo pair on which the chosen d exceeds x. For the straight paths to let
+  sweep, the searches recorded in ``runs/bench/03_eco_bench.rst`` and the
+  annealing search over images that need not be a stereo pair
+  (``make eco-search``) found no input on which the chosen d exceeds x. The
+  best margin reached was a tie, which the lowest d wins. For the straight paths to let
   d > x win, every cost west of the result must be the census maximum at
   every d <= x, which needs one census code across the right image's band.
   A match next to that band then repeats at every disparity that lands in

@@ -132,6 +132,18 @@ d <= x less the lowest sum at d > x, was 0, a tie that the lowest d wins, and
 only at P1 0. Local searches that changed single pixels of the scene to raise
 that margin stopped at 0 (P1 0) and -4 (P1 1).
 
+``make eco-search`` (``eco/search_outside.py``) then annealed left and right
+images that need not be a stereo pair, pixel by pixel in 3 to 16 grey levels,
+together with P1 and P2, to raise the same margin at any pixel of frames of
+10 to 14 columns and 9 to 12 rows. Four seeds ran for 1,200 s each (40,888
+to 67,746 steps). Every seed stopped at a margin of 0, a tie, three of them
+at P1 0 and P2 1 and one at P1 63 and P2 1::
+
+   search: 56806 steps, best margin 0 at (3, 4), P1 0, P2 1
+   search: 40888 steps, best margin 0 at (3, 7), P1 0, P2 1
+   search: 67746 steps, best margin 0 at (2, 4), P1 0, P2 1
+   search: 53261 steps, best margin 0 at (3, 6), P1 63, P2 1
+
 With hand-made costs the rule does fire (``test_outside_on_ideal_costs`` in
 the model): a band at the largest cost that the census allows at every
 disparity, next to an exact match at d = 16. A stereo pair cannot give both.
