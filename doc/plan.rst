@@ -656,6 +656,13 @@ failing test, and its commit message names that reason. The outlines below
 were measured on the layouts built from the frozen RTL and are fixed with
 it.
 
+Release 1.1 changes the selector by an ECO, and ``rtl/`` stays frozen. The
+change is the patch ``eco/01_rtl.patch``, which the build applies to a copy,
+and the layout is changed by a script on the routed release 1.0 top
+(``flow/hussar_mgm_eco/README.rst``). The new count of results in a row sits
+in the threshold stage of the selector, at h + 16, and needs no stage of its
+own, so the latency table above holds for release 1.1 too.
+
 .. list-table::
    :header-rows: 1
 
