@@ -154,3 +154,13 @@ eco-search: eco-source
 	        --seed $$1 --width $$2 --height $$3 --levels $$4 --seconds $(SEARCH_SECONDS) > seed_$$1.log 2>&1) & \
 	done; wait
 	@tail -qn1 $(SEARCH_BUILD)/seed_*.log
+
+# Minimum-area markers of the kit's extra DRC rules, measured on the real GDS
+DRC_AREA_GDS ?= build/hussar_mgm/final/hussar_mgm.gds
+DRC_AREA_RULE ?= M4.d
+DRC_AREA_LAYER ?= 50/0
+.PHONY: drc-area-markers
+drc-area-markers:
+	@test -n "$(DRC_AREA_REPORT)" || { echo "drc-area-markers: set DRC_AREA_REPORT"; exit 2; }
+	$(PYTHON_EXE) tests/drc/area_markers.py --gds $(DRC_AREA_GDS) --cell hussar_mgm \
+	    --report $(DRC_AREA_REPORT) --rule $(DRC_AREA_RULE) --layer $(DRC_AREA_LAYER)
