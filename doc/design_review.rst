@@ -212,9 +212,11 @@ patched copy that ``make eco-bench`` builds (cases in build/eco/src/tests/cases)
      - test ``outside`` at widths 64 (D = 16) and 640 (D = 47), the model's
        sweep of 120 frames, and the generator's check of every case
      - open. The model fires the rule in neither scene, nor in any frame of
-       the sweep. Column 0 and row 0 never fired and d <= x + y held on every
-       result. The rule fires only on hand-made costs that no stereo pair
-       tried gives (:doc:`verification`)
+       the sweep, nor in the annealing search over images that need not be
+       a stereo pair (``make eco-search``), whose best margin was a tie.
+       Column 0 and row 0 never fired and d <= x + y held on every result.
+       The rule fires only on hand-made costs (:doc:`verification`). The miss
+       stands in ``signoff/pending``
    * - E-3
      - A result that the rule changes has every path cost at 24 or more, so a
        sum of at least 96. Below a threshold of 96 the threshold rule already
