@@ -41,8 +41,9 @@ needs = ["build/hussar_mgm/extracted/parasitics/slow_1p08V_125C.spef",
          "build/mgm_tile/extracted/layout/final.v",
          "build/mgm_tile/extracted/layout/final.def"]
 
-# The kit's extra DRC rules are left out at the top, as sign-off does at a
-# release for a design of over 10,000 cells. They ran for over an hour on the
-# top's 10.9 mm2 die without finishing; the tile's runs keep them.
+# The kit's extra DRC rules are left out of the top's whole runs, as sign-off
+# does at a release of over 10,000 cells, because their slowest decks run for
+# more than four hours on one core each on the 10.9 mm2 die. They run alone
+# with signoff/hussar_mgm_drc.toml; the tile's runs keep them.
 [decks]
 extra_rules = false

@@ -69,5 +69,7 @@ needs = ["build/hussar_mgm_eco/extracted/parasitics/slow_1p08V_125C.spef",
          "build/mgm_tile/extracted/layout/final.v",
          "build/mgm_tile/extracted/layout/final.def"]
 
+# The kit's extra DRC rules are left out, as in the 1.0 top's runs, for
+# their length; they run alone with signoff/hussar_mgm_drc.toml.
 [decks]
 extra_rules = false

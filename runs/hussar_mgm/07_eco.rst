@@ -96,8 +96,8 @@ Before and after
 ----------------
 
 Sign-off figures of the released top are from its release run
-(``06_signoff.rst``), and those of the ECO from the recording run
-``build/signoff/eco_record`` and the layout run ``build/signoff/eco_layout1``.
+(``06_signoff.rst``), and those of release 1.1 from its release run
+(``runs/release/02_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +107,10 @@ Sign-off figures of the released top are from its release run
      - Release 1.1
    * - Cells added, removed, resized, moved
      - 
-     - ECO_CELLS
+     - 47, 6, 0, 0
    * - Nets rerouted
      - 
-     - ECO_NETS
+     - 86
    * - Placed cells of the top
      - 31,321
      - 31,362
@@ -131,10 +131,10 @@ Sign-off figures of the released top are from its release run
      - 4,159,270 um
    * - DRC, main rules
      - clean
-     - ECO_DRC
+     - clean
    * - LVS
      - clean
-     - ECO_LVS
+     - clean
 
 The worst setup path is an SRAM read path, as in release 1.0, and the worst
 hold is an SRAM data input at the fast corner. Neither runs through the new
@@ -156,7 +156,9 @@ Frozen check
            note: placement: frozen.except allows 6 changes
            note: clock_tree: frozen.except allows 7 changes
 
-The six placement changes are the removed gates of the old compare, and the
+These lines are from the layout run ``build/signoff/eco_layout1`` with
+``-v``, and the release run of the same layout passed the check as well. The
+six placement changes are the removed gates of the old compare, and the
 seven clock-tree changes are the six new registers and their leaf driver,
 each listed with its reason in ``signoff/hussar_mgm_eco.toml``.
 
@@ -187,4 +189,4 @@ No input was found that makes the outside rule change a result
 (``runs/bench/03_eco_bench.rst``), so the new compare is proved equal to its
 synthesis by sign-off's equivalence check and exercised at its limit, but no
 test sees it change a result. The kit's extra DRC rules were not run on the
-patched top.
+patched top; they ran on the released 1.0 top (``08_drc_extra.rst``).

@@ -1,0 +1,109 @@
+The kit's extra DRC rules on the released top
+=============================================
+
+Sign-off leaves the kit's extra DRC rules out of a release of a design over
+10,000 cells, and the top's whole runs leave them out for their length
+(``[decks] extra_rules = false`` in ``signoff/hussar_mgm.toml``). They were
+run once on their own, on the released 1.0 top in the clean clone of
+``9dab872``, with the configuration ``signoff/hussar_mgm_drc.toml`` (the
+top's limits, files and macros, ``patience = 20``)::
+
+   signoff run signoff/hussar_mgm_drc.toml --only drc --out build/signoff/top_drc_extra
+
+The tile's GDS and the SRAMs were taken as sign-off takes them: the kit's
+SRAMs as black boxes, and the tile, which passed its own run with these
+rules, with its wires but without its via cells.
+
+Parts and results
+-----------------
+
+Sign-off splits the extra rules into six decks, each on one core and four at
+a time, and also runs the main rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Time
+     - Markers
+   * - ``extra1``
+     - LU.a
+     - 9,554 s
+     - 0
+   * - ``extra2``
+     - LU.d
+     - 3,881 s
+     - 0
+   * - ``extra3``
+     - LU.d1
+     - 3,328 s
+     - 0
+   * - ``extra5``
+     - 88 rules of metal area, enclosure, slots and fill
+     - 1,446 s
+     - 4, all M4.d
+   * - ``extra4``
+     - LU.c, LU.c1
+     - over 16,000 s, not ended
+     - not known
+   * - ``extra0``
+     - 179 rules of the front end (Activ, Cont, gate, fill and more)
+     - over 11,500 s, stopped for memory; started again
+     - not known
+
+The run did not end by itself. At 3 h 12 min the kernel stopped ``extra0``
+for memory, while the release run of release 1.1 checked its own DRC and
+LVS beside it, and sign-off's driver of this run, with its main-rule decks,
+was then stopped to keep that release run alive. The main rules had passed
+on the same GDS in the top's release run (``06_signoff.rst``).
+``extra4`` was left running alone, and ``extra0`` was started again alone
+with the command line that sign-off had written for it (``extra0.log.cmd``),
+on the same checked GDS. Neither had ended when this record was written, at
+4 h 28 min and 1 h 7 min of running, so the deck has not finished on the
+top and stands in ``signoff/pending``.
+
+The M4.d markers
+----------------
+
+The four M4.d markers (minimum Metal4 area, 0.144 um2) lie one in each tile,
+at the same place, 2.8 um inside its north edge:
+
+.. code-block:: text
+
+   'M4.d' ['polygon: (2134.94,949.1;2134.94,949.765;2135.14,949.765;2135.14,949.1)']
+   'M4.d' ['polygon: (1331.42,949.1;1331.42,949.765;1331.62,949.765;1331.62,949.1)']
+   'M4.d' ['polygon: (3741.98,949.1;3741.98,949.765;3742.18,949.765;3742.18,949.1)']
+   'M4.d' ['polygon: (2938.46,949.1;2938.46,949.765;2938.66,949.765;2938.66,949.1)']
+
+Each is a short Metal4 jog of the tile between a Via3 and a Via4. In the
+tile's GDS the Via4's Metal4 enclosure extends the jog, and the merged shape
+measures 0.1449 um2. Sign-off's checked copy of the top keeps the tile's
+wires but not its via cells, so the jog measures 0.1330 um2 there. The tile's
+own run with these rules passed on its GDS. The project's check
+``tests/drc/area_markers.py`` measures each marker again on the top's merged
+GDS, where the tiles are drawn whole:
+
+.. code-block:: text
+
+   area: 4 markers of M4.d, limit 0.144 um2, in .../top_drc_extra/drc/extra5.lyrdb
+   area: pass marker at (2134.940, 949.100): merged polygon 0.1449 um2
+   area: pass marker at (1331.420, 949.100): merged polygon 0.1449 um2
+   area: pass marker at (3741.980, 949.100): merged polygon 0.1449 um2
+   area: pass marker at (2938.460, 949.100): merged polygon 0.1449 um2
+   area: 4 passed, 0 failed
+
+On sign-off's checked copy the same check fails, as it must::
+
+   area: FAIL marker at (2938.460, 949.100): merged polygon 0.1330 um2
+   area: 0 passed, 4 failed
+
+The markers come from the checked copy, not from the flow, so nothing was
+changed in the flow. They stand in ``signoff/pending`` as a fault of the
+command, with this check in their place.
+
+What was not run
+----------------
+
+The extra rules were not run on the top after its ECO, whose changes lie
+within 70 um of the selector and use the same cells and routing rules.

@@ -20,51 +20,71 @@ in `runs/hussar_mgm/03_routed.rst` and `runs/mgm_tile/01_routed.rst`.
 
 ## Status
 
-**Release 1.0, signed off at commit `9dab872`.** Both levels gave SIGNOFF
-PASS in release runs, and every one of the project's own checks passed,
-all on one build made from a clean clone (`runs/release/01_release.rst`).
-`make signoff SIGNOFF_FLAGS=--release` on commit `622e227` built both
-levels, passed the tile's release run and all own checks, and failed the
-top's release run on one item alone: the record of figures in
-`runs/signoff.csv` still held the previous layout's wire length and count of
-excepted endpoints. The record was renewed by a recording run of those two
-checks, committed as `9dab872`, which changes nothing else, and the top's
-release run was repeated on the same build and passed. One uninterrupted
-`make signoff` at `9dab872` has not been made.
+**Release 1.1, signed off at commit `20476c2`.** `make signoff
+SIGNOFF_FLAGS=--release` ran once, uninterrupted, in a clean clone of that
+commit: it built both levels from the RTL, applied the ECO to the routed top,
+and gave SIGNOFF PASS for the tile (`mgm_tile`, 29 passed) and for the top
+after its ECO (`hussar_mgm_eco`, 32 passed), and every one of the
+project's own checks passed (`runs/release/02_release.rst`).
 
-The kit's extra DRC rules were not run in the release, because sign-off
-leaves them out at a release of a design of over 10,000 cells. The tile's
-whole run on the same layout ran them and passed
-(`runs/mgm_tile/03_signoff.rst`). They were never run to the end on the top.
+Release 1.1 differs from release 1.0 in one rule: a result whose chosen
+disparity exceeds its column is sent with code 63 (`doc/interface.rst`). The
+change is an ECO on the routed 1.0 top, made by the patches in `eco/` and the
+layout stage in `flow/hussar_mgm_eco/`, which added 47 cells beside the
+selector, removed 6 and moved none (`runs/hussar_mgm/07_eco.rst`). Ports,
+pins, outline, tiles and timing budgets are those of release 1.0, and scan
+chain 11 is six flops longer. The 1.0 top's configuration
+(`signoff/hussar_mgm.toml`) stays, and `make layout` still rebuilds its
+database byte for byte. Release 1.0, signed off at commit `9dab872`, is
+recorded in `runs/release/01_release.rst`.
 
-The RTL is frozen at commit `7d40217`, and the outlines are part of the
-limits: the top's die is 4641.60 x 2347.38 um and each tile's 773.76 x
-495.18 um.
+Two open items stand in `signoff/pending`, in three rows:
+
+* No input was found that makes the new rule change a result, so no test
+  case fires it and the patched testbench also passes on the 1.0 RTL. The
+  best margin reached by every search was a tie, which the lowest disparity
+  wins (`runs/bench/03_eco_bench.rst`). The rule is proved equal to its
+  synthesis by sign-off and checked by the testbench at its limit.
+* The kit's extra DRC rules did not finish on the top. Sign-off leaves them
+  out of a release of over 10,000 cells, and the top's whole runs leave them
+  out for their length. Their own run on the released 1.0 top
+  (`signoff/hussar_mgm_drc.toml`) ended four of its six decks: three
+  latch-up decks clean, and the metal deck with four Metal4 area markers
+  inside the tiles, which come from sign-off's copy of the tiles without
+  their vias and measure within the rule on the real GDS (a `tool:` row, with
+  `make drc-area-markers` in its place). The latch-up deck LU.c and the 179
+  front-end rules ran for over four and three hours on one core each without
+  ending (`runs/hussar_mgm/08_drc_extra.rst`). The tile's whole run keeps
+  the extra rules and passed them.
+
+The RTL is frozen at commit `7d40217`, and release 1.1 changes it only by
+patch. The outlines are part of the limits: the top's die is 4641.60 x
+2347.38 um and each tile's 773.76 x 495.18 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 9.8 ns | 1.286 ns, 0.509 ns | `runs/release/01_release.rst` |
-| Hold at the fast corner: tile, top | >= 0 | 0.064 ns, 0.030 ns | `runs/release/01_release.rst` |
-| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.503 ns (top, slow, func), 0.030 ns (top, fast, shift) | `runs/checks/02_closure_checks.rst` |
-| Register-file read paths per tile, slow corner with OCV | >= 0 | 1.909 ns worst in each of the four tiles, 682.1 um longest net | `runs/checks/02_closure_checks.rst` |
-| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/01_release.rst`, bench |
+| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 9.8 ns | 1.286 ns, 0.515 ns | `runs/release/02_release.rst` |
+| Hold at the fast corner: tile, top | >= 0 | 0.064 ns, 0.030 ns | `runs/release/02_release.rst` |
+| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.509 ns (top, slow, func), 0.030 ns (top, fast, shift) | `runs/release/02_release.rst` |
+| Register-file read paths per tile, slow corner with OCV | >= 0 | 1.909 ns worst in each of the four tiles, 682.1 um longest net | `runs/release/02_release.rst` |
+| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/02_release.rst`, bench |
 | Latency beyond 2 lines + 2 pixel times | <= 24 cycles, fixed | 20, spread 0 | same |
-| Results bit-exact against the model | every result | 11 of 11 runs pass | same |
-| Static IR drop: tile, top | <= 1.5% each | 0.092%, 0.151% | `runs/release/01_release.rst` |
+| Results bit-exact against the model | every result | 12 of 12 runs pass | same |
+| Static IR drop: tile, top | <= 1.5% each | 0.092%, 0.151% | `runs/release/02_release.rst` |
 | Starting utilization: tile, top | 58%, 52% | 58%, 52.0% | `flow/mgm_tile/placement_run.rst`, `runs/hussar_mgm/01_floorplan.rst` |
 | Channels between tiles | <= 30 um | 29.76 um | `runs/hussar_mgm/01_floorplan.rst` |
-| Die area: tile, top | 383,151 um2, 10,895,600 um2 | 383,150 um2, 10,895,599 um2 | `runs/release/01_release.rst` |
-| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/01_release.rst` |
-| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/01_release.rst` |
-| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/01_release.rst` |
-| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile, top bench alone); 90%, 90% (top) | `runs/release/01_release.rst` |
-| Scan chains shift through | every chain | 14 of 14, 14,006 flops | `runs/release/01_release.rst` |
-| No control output unknown after reset | none | none, `scan_out` included | `runs/release/01_release.rst` |
-| Placed cells, all levels | about 80,000 | 87,361 (31,321 top, 14,010 per tile) | `runs/release/01_release.rst` |
+| Die area: tile, top | 383,151 um2, 10,895,600 um2 | 383,150 um2, 10,895,599 um2 | `runs/release/02_release.rst` |
+| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/02_release.rst` |
+| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/02_release.rst` |
+| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/02_release.rst` |
+| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/02_release.rst` |
+| Scan chains shift through | every chain | 14 of 14, 14,012 flops | `runs/release/02_release.rst` |
+| No control output unknown after reset | none | none, `scan_out` included | `runs/release/02_release.rst` |
+| ECO: cells added, cells moved, nets rerouted | <= 150, 0, <= 120 | 47, 0, 86 | `runs/hussar_mgm/07_eco.rst` |
+| Placed cells, all levels | about 80,000 | 87,402 (31,362 top, 14,010 per tile) | `runs/release/02_release.rst` |
 | Lanes per tile | 16 to 24 | 16 | `doc/plan.rst` |
 
-Nothing stands in `signoff/pending`. Weaknesses of the tests that remain are
-listed in `doc/verification.rst`.
+Weaknesses of the tests that remain are listed in `doc/verification.rst`.
 
 ## Using the repository
 
@@ -77,14 +97,17 @@ runs `signoff run --only lock,design,bench,mutants,coverage` on the top and
 `--only lock,design` on the tile, takes the tile through placement with its
 floorplan and scan check, proves the placed tile equal to its RTL, routes the
 tile and writes its views, synthesizes and places the top with the same
-check, and runs `signoff run --early` on both placed levels. It took 10
-minutes from a clean clone.
+check, applies the ECO's patches and derives its logic patch, runs
+`--only lock,design,bench` on the ECO's configuration, and runs `signoff run
+--early` on both placed levels. It took 460 s from a clean clone.
 
 | Target | Result |
 |---|---|
-| `make bench` | the top-level testbench on the RTL, 11 runs |
-| `make layout` | both levels from RTL to GDS, the tile first |
-| `make signoff` | `make layout`, sign-off's extraction of both levels, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
+| `make bench` | the top-level testbench on the released RTL, 11 runs |
+| `make eco-bench` | the patched testbench on the patched RTL of release 1.1, 12 runs |
+| `make layout` | the tile and the release 1.0 top from RTL to GDS |
+| `make eco-layout` | the release 1.1 ECO on the routed 1.0 top, to GDS (`flow/hussar_mgm_eco/README.rst`) |
+| `make signoff` | `make layout` and `make eco-layout`, sign-off's extraction, a whole sign-off run of the tile and of the top after its ECO, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for each level in `build/handoff/LEVEL/` |
 | `make handoff-readback` | the hand-off views read back in the timer and the placer |
 | `make unit-pictures` | the pictures of the placed levels coloured by unit |
