@@ -95,16 +95,19 @@ Note the following points before you use the files:
 
 ``make handoff-readback`` reads every Liberty view, abstract, netlist,
 constraint file and SPEF back in the timer and the placer. It is run for a
-release, not in CI, and in the release it read every view without a failure
-(``runs/release/01_release.rst``).
+release, not in CI, and in release 1.1 it read every view of the patched
+top and of the tile without a failure, 10 checks passed
+(``runs/release/02_release.rst``).
 
 Outline and pins
 ----------------
 
 The die is 4641.60 um by 2347.38 um, and the core is 4601.28 um by
 2302.02 um (``runs/hussar_mgm/06_signoff.rst``). The block has 78 signal
-pins on the west, east and north edges, as the read-back of the release's
-views counted them (``runs/release/01_release.rst``). The south edge has
+pins on the west, east and north edges, as the read-back of release 1.0's
+views counted them (``runs/release/01_release.rst``). The ECO of release 1.1
+changed no port, pin, pin order or outline: the frozen check found no change
+of any of them (``runs/hussar_mgm/07_eco.rst``). The south edge has
 none. The pins of the two streams sit at the middle of their edges on a
 4.2 um pitch, and the north pins lie on pitches of 9.6 um and 4.8 um. The
 exact positions are in the LEF.
@@ -249,7 +252,8 @@ The grid inside is built as follows (``flow/hussar_mgm/pdn.tcl``):
        supply pins
 
 The supply pins are the TopMetal2 shapes alone, 40 shapes of ``VDD`` and
-41 of ``VSS`` in the release's abstract (``runs/release/01_release.rst``).
+41 of ``VSS`` in release 1.0's abstract (``runs/release/01_release.rst``),
+which the ECO of release 1.1 left as they were.
 They run east to west across the block, with each ``VSS`` strap 30 um above
 a ``VDD`` strap, and end just inside the west and east edges. The Metal5 and
 TopMetal1 parts of the grid are not pins and cannot be reached from outside.
@@ -261,8 +265,8 @@ block's TopMetal2 supply pins down to every cell inside, the tiles' cells
 included. Sign-off shares this budget between the two levels and holds each
 level to its share with ideal supplies at that level's own pins
 (``signoff/hussar_mgm.limits.toml`` and ``signoff/mgm_tile.limits.toml``).
-The measured figures are those of the release runs
-(``runs/release/01_release.rst``).
+The measured figures are those of the release 1.1 runs
+(``runs/release/02_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +280,13 @@ The measured figures are those of the release runs
      - the block's TopMetal2 pins
      - 1.5%
      - 0.151%
-     - release run after the record was renewed
-       (``runs/hussar_mgm/06_signoff.rst``)
+     - release 1.1 run of the patched top
+       (``runs/release/02_release.rst``)
    * - ``mgm_tile``
      - the tile's Metal5 pins
      - 1.5%
      - 0.092%
-     - release run (``runs/mgm_tile/03_signoff.rst``)
+     - release 1.1 run (``runs/release/02_release.rst``)
 
 From the block's pins to a cell in a tile the two levels add up to about
 0.24%. Both figures are estimates, because the SRAMs enter the analysis
@@ -315,8 +319,8 @@ them. The Liberty models state the insertion delay of each clock as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so your clock tree
 can balance the ``clk`` pin against the registers of the rectifier and the
 post-filter. Sign-off measured these figures in function mode in the
-top's release run after the record was renewed
-(``runs/hussar_mgm/06_signoff.rst``):
+release run of release 1.1 (``runs/release/02_release.rst``, clocks group
+of the top's report):
 
 .. list-table::
    :header-rows: 1
@@ -326,23 +330,25 @@ top's release run after the record was renewed
      - typical
      - fast
    * - Mean arrival of ``clk`` at the registers
-     - 2.708 ns
-     - 1.707 ns
+     - 2.711 ns
+     - 1.708 ns
      - 1.156 ns
    * - Mean arrival of ``ring_clk`` at the registers
      - 0.872 ns
      - 0.551 ns
      - 0.378 ns
    * - Skew of the port registers of ``clk``
-     - 0.120 ns
-     - 0.085 ns
-     - 0.064 ns
+     - 0.122 ns
+     - 0.086 ns
+     - 0.065 ns
 
-The arrivals are means over the top's own registers. The skew over all
-registers of ``clk`` is 0.344 ns at the slow corner, and the largest clock
-slew is 64 ps at the typical corner. The arrival at a tile's registers adds
-the latency of the tile's own view to the arrival at its pin, so it is an
-estimate.
+The arrivals are means over the top's own registers. The skew over all 6,260
+registers of ``clk`` is 0.487 ns at the slow corner, against 0.344 ns in
+release 1.0, and the largest clock slew is 77 ps at the typical corner,
+against 64 ps. Both grew at the ``first_result`` registers, whose branch
+also drives the ECO's new clock leaf (``runs/hussar_mgm/07_eco.rst``). The
+arrival at a tile's registers adds the latency of the tile's own view to the
+arrival at its pin, so it is an estimate.
 
 West stream and ``in_phase``
 ----------------------------
@@ -503,12 +509,12 @@ places an ``sg13g2_antennanp`` diode beside each tile input and each gate
 that a tile drives (``flow/hussar_mgm/tile_antennas.tcl``). The router adds
 diodes and jumpers where its own check finds a violation. The top's LEF
 carries antenna areas for its pins, which your router should read.
-Sign-off's antenna check passed in the release runs of both levels
-(``runs/mgm_tile/03_signoff.rst``, ``runs/hussar_mgm/06_signoff.rst``). The
-stricter antenna check (``make antenna-strict``) found no violation on the
-top's GDS, with the tiles and SRAMs inside, nor on the tile's GDS in the
-release run (``runs/release/01_release.rst``,
-``runs/checks/02_closure_checks.rst``).
+Sign-off's antenna check passed in the release 1.1 runs of both levels
+(``runs/release/02_release.rst``). In the same release the stricter antenna
+check found no violation on the patched top's GDS, with the tiles and SRAMs
+inside (``make eco-antenna-strict``), nor on the tile's GDS
+(``make antenna-strict-tile``); its failure on a bad input is recorded in
+``runs/checks/02_closure_checks.rst``.
 
 What is not delivered
 ---------------------
@@ -524,8 +530,11 @@ without it:
 * a timing model for any mode other than ``func`` and ``shift``, such as
   scan capture at speed
 
-Both levels passed their release runs (``runs/release/01_release.rst``,
-``runs/mgm_tile/03_signoff.rst``, ``runs/hussar_mgm/06_signoff.rst``). The
-release runs left out the kit's extra DRC rules. The tile's whole run on the
-same layout ran them and passed, but they were never run to the end on the
-top. DRC and LVS of the top took the tiles and SRAMs as black boxes.
+Both levels passed their release 1.1 runs (``runs/release/02_release.rst``).
+The release runs left out the kit's extra DRC rules, as sign-off does at a
+release of over 10,000 cells. The tile's whole run on the same layout ran
+them and passed (``runs/mgm_tile/03_signoff.rst``). On the top they have not
+run to the end: their own run on the release 1.0 top ended four of its six
+decks, and two were stopped (``runs/hussar_mgm/08_drc_extra.rst``); they were
+not run on the patched top. DRC and LVS of the top took the tiles and SRAMs
+as black boxes.

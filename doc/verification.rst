@@ -522,3 +522,9 @@ Weaknesses
   18 of 20 in control logic) keep the released bars, with the released
   survivors listed under Mutants and coverage. No mutant of the draw fell in
   the new column logic.
+* The ECO's clock leaf is a copy of the leaf that it sits beside, an
+  ``sg13g2_inv_8``, on a branch that an ``sg13g2_inv_2`` drives. It raised
+  the skew over all registers of ``clk`` at the slow corner from 0.344 to
+  0.487 ns and the largest clock slew from 64 to 77 ps
+  (``runs/hussar_mgm/07_eco.rst``). No limit binds either, and setup and
+  hold kept their slack, but a smaller leaf for six loads was not tried.

@@ -150,6 +150,46 @@ run that decided something has a record beside the table.
      - 
      - not run
      - 
+   * - hussar_mgm_eco
+     - ``hussar_mgm/07_eco.rst``, trial 4 kept
+     - ECO stage on the routed 1.0 top: 47 cells added, 6 removed, none
+       moved, 86 nets routed again; the stage's own timing on extracted
+       wires
+     - 0.512
+     - 0
+     - 0.037 (fast)
+     - incremental route of the changed nets
+     - not run
+     - 31,362 placed cells
+   * - hussar_mgm
+     - ``hussar_mgm/08_drc_extra.rst``, clean clone of ``9dab872``
+     - the kit's extra DRC rules alone on the released 1.0 top; four of six
+       decks ended, two stopped
+     - not timed
+     - 
+     - 
+     - 
+     - 4 M4.d markers, measured 0.1449 um2 on the merged GDS
+     - 
+   * - mgm_tile
+     - ``release/02_release.rst``, clean clone of ``20476c2``
+     - release 1.1 run, SIGNOFF PASS, layout byte for byte that of release
+       1.0
+     - 1.286
+     - 0
+     - 0.064 (fast)
+     - 0 edges
+     - 0
+     - 237,314 um2, 64.7%
+   * - hussar_mgm_eco
+     - ``release/02_release.rst``, clean clone of ``20476c2``
+     - release 1.1 run of the patched top, SIGNOFF PASS
+     - 0.515
+     - 0
+     - 0.030 (fast)
+     - as the ECO stage
+     - 0, main rules
+     - 31,362 placed cells
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were

@@ -140,6 +140,18 @@ The worst setup path is an SRAM read path, as in release 1.0, and the worst
 hold is an SRAM data input at the fast corner. Neither runs through the new
 cells.
 
+The clock figures changed where the ECO's clock leaf joined the tree. The
+skew over all 6,260 registers of ``clk`` at the slow corner grew from 0.344
+to 0.487 ns, and the largest clock slew at the typical corner from 64 to
+77 ps (clocks group of the two release reports). The copied leaf driver is
+an ``sg13g2_inv_8``, the size of the leaf that it copies, and it loads the
+branch net ``clknet_0__01277_``, which an ``sg13g2_inv_2`` drives, so that
+branch and every leaf on it got slower. The skew of the port registers moved
+by 0.002 ns only, no limit binds the skew, and setup and hold kept their
+release 1.0 slack, so the leaf was kept. A copy sized for six loads (an
+``sg13g2_inv_2``) would have loaded the branch less; it was not tried. The
+weakness is listed in ``doc/verification.rst``.
+
 Frozen check
 ------------
 

@@ -128,6 +128,37 @@ Mutants at a release count the top's bench alone, so the tile's own bench,
 an extra bench, does not count there. The figures are within 2% of
 ``runs/signoff.csv``, which the record check confirmed (21 of 21 items).
 
+Clocks of the patched top
+-------------------------
+
+Read from the clocks group of the patched top's release report, in function
+mode. The arrivals are means over the top's own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Mean arrival of ``clk`` at the registers
+     - 2.711 ns
+     - 1.708 ns
+     - 1.156 ns
+   * - Mean arrival of ``ring_clk`` at the registers
+     - 0.872 ns
+     - 0.551 ns
+     - 0.378 ns
+   * - Skew of the port registers of ``clk``
+     - 0.122 ns
+     - 0.086 ns
+     - 0.065 ns
+
+The skew over all 6,260 registers of ``clk`` was 0.487 ns at the slow corner
+(0.344 ns in release 1.0), and the largest clock slew 77 ps at the typical
+corner (64 ps in release 1.0). ``runs/hussar_mgm/07_eco.rst`` gives the
+cause.
+
 What was not run
 ----------------
 
