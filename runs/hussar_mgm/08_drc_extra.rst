@@ -59,9 +59,10 @@ was then stopped to keep that release run alive. The main rules had passed
 on the same GDS in the top's release run (``06_signoff.rst``).
 ``extra4`` was left running alone, and ``extra0`` was started again alone
 with the command line that sign-off had written for it (``extra0.log.cmd``),
-on the same checked GDS. Neither had ended when this record was written, at
-4 h 28 min and 1 h 7 min of running, so the deck has not finished on the
-top and stands in ``signoff/pending``.
+on the same checked GDS. Neither had ended when this record was first
+written, at 4 h 28 min and 1 h 7 min of running. Both were then stopped
+unfinished when the machine that ran them was shut down, so the deck has not
+finished on the top and stands in ``signoff/pending``.
 
 The M4.d markers
 ----------------
