@@ -155,6 +155,12 @@ eco-search: eco-source
 	done; wait
 	@tail -qn1 $(SEARCH_BUILD)/seed_*.log
 
+# Opposed-ramp scenes built to fire the outside rule, outside CI
+.PHONY: eco-ramp
+eco-ramp: eco-source
+	$(PYTHON) eco/ramp_scene.py --source build/eco/src --p1 63 --p2 39
+	$(PYTHON) eco/ramp_scene.py --source build/eco/src --p1 0 --p2 39
+
 # Minimum-area markers of the kit's extra DRC rules, measured on the real GDS
 DRC_AREA_GDS ?= build/hussar_mgm/final/hussar_mgm.gds
 DRC_AREA_RULE ?= M4.d

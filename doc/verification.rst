@@ -509,6 +509,12 @@ Weaknesses
   A match next to that band then repeats at every disparity that lands in
   the band, so the diagonal paths cannot single out d > x. The rule fires
   only on the hand-made costs of ``test_outside_on_ideal_costs``.
+  With P1 >= P2 the left and up paths never cost less at a d > x than at a
+  smaller d, and the census border gives d = 0 a lead in them of about 30 at
+  P2 39. The opposed-ramp scene of ``make eco-ramp``, which makes every other
+  cost of those paths equal, reached a margin of -4 at P1 63 and P2 39, short
+  of the ties that the searches reached only where P1 is 0 or P2 is 1
+  (``runs/bench/03_eco_bench.rst``).
 * As a result the patched testbench passes on the release 1.0 RTL, and
   ``make eco-bench-released`` fails. The testbench checks only the rule's
   limit: 1,967 results of ``outside`` and 215 of the other runs are at

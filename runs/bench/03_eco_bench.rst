@@ -151,6 +151,61 @@ The band needs one census code across the right image's band, and the left
 image's copy of that band then matches at every disparity that lands in it,
 so nothing singles out d > x.
 
+Opposed-ramp scenes
+-------------------
+
+``make eco-ramp`` (``eco/ramp_scene.py``) builds the scene that the two
+arguments below leave as the only candidate, and measures how near it comes.
+
+*The left and up paths.* With P1 >= P2 the neighbour terms of T never fall
+below m + P2, so T(d) = min(L_q(d), m + P2) - m rises with L_q(d). By
+induction over the pixels in raster order, at every pixel of column x and for
+every D > x, these paths cost no less at D than at any smaller d: C is 24 at D,
+the most that any d costs, and both predecessors lie in columns up to x, where
+the same order holds by induction. The script checks this on every pixel of
+every scene and fails on a violation. At P1 0 and 4 the order does not hold,
+and the check fails, as it must.
+
+*The census border.* A neighbour outside the image reads as equal, so its bit
+is 0 in both codes. In column 0 the only inside disparity, d = 0, therefore
+costs at most 14, and in column 1 d = 0 and 1 cost at most 19, where every
+d > x costs 24. In each row these give d = 0 a lead in the left and up paths
+that no cost can take back, since no d costs more than 24. In the scenes it
+settles at 30 of the 39 that P2 allows.
+
+The scene makes every cost of the left and up paths 24 apart from the border:
+in columns 0 to x + 2 the right image is the ramp -3 col + row, whose census
+is one code, and the left image the opposite ramp, whose census is its
+complement. East of that band the right image is texture and the left image
+copies it at D = x + 1, so the diagonal paths bring a real match at D from the
+rows above. Every column's best row, at P1 63 and P2 39::
+
+   ramp: column 4, 238 rows, D 5: best margin -18 at row 26, inside winner d = 0
+   ramp: column 6, 232 rows, D 7: best margin -12 at row 21, inside winner d = 0
+   ramp: column 8, 226 rows, D 9: best margin -4 at row 26, inside winner d = 0
+   ramp: column 10, 220 rows, D 11: best margin -6 at row 29, inside winner d = 6
+   ramp: column 12, 214 rows, D 13: best margin -16 at row 27, inside winner d = 6
+   ramp: column 16, 202 rows, D 17: best margin -26 at row 27, inside winner d = 6
+   ramp: column 20, 190 rows, D 21: best margin -28 at row 27, inside winner d = 6
+   ramp: best margin -4 at (8, 26), P1 63, P2 39
+   ramp: d           0   1   2   3   4   5   6   7   8   9
+   ramp: left       24  36  47  48  49  50  51  52  53  54
+   ramp: upright    52  44  40  34  31  27  25  24  24  24
+   ramp: sum       152 160 174 164 160 154 152 152 154 156
+   ramp: straight paths never favour d > x, checked on 7 scenes
+
+At the best case the left and up paths hold d = 0 30 below D, and the
+diagonal paths hold D 28 below d = 0, one step short. Near x they do not help
+at all: the left image's copy of the band matches D and every d from the
+column's distance to the band up to x alike, so only columns beyond 2x + 2
+single out D, while the west border pulls the diagonal paths towards d = 0.
+A small target column loses to d = 0, a large one to the middle disparities.
+At P1 0 every cost of the scene's first rows is equal, and the best is a tie
+at every column from 6 on. Four annealing runs of 900 s (about 5,500 steps
+each, scripts not committed) changed single pixels of the column-8 scene at
+P1 63 and P2 39, with textures of seeds 1 to 4, and none raised its margin
+(-10, -4, -6 and -4). No scene has fired the rule, and none is known that can.
+
 Column logic
 ------------
 
