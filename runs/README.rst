@@ -190,6 +190,26 @@ run that decided something has a record beside the table.
      - as the ECO stage
      - 0, main rules
      - 31,362 placed cells
+   * - mgm_tile
+     - ``hussar_mgm/09_release10_config.rst``, working tree at ``2b16fdf``
+     - whole sign-off run on a rebuilt layout, SIGNOFF PASS
+     - 1.286
+     - 0
+     - 0.064 (fast)
+     - 0 edges
+     - 0, extra rules included
+     - 237,314 um2, 64.7%
+   * - hussar_mgm
+     - ``hussar_mgm/09_release10_config.rst``, working tree at ``2b16fdf``
+     - whole run of the release 1.0 configuration after the shared file was
+       split out: SIGNOFF FAIL on ``levels`` and ``record`` with only a
+       partial tile run present, then SIGNOFF PASS after the tile's whole run
+     - 0.509
+     - 0
+     - 0.030 (fast)
+     - 270 edges in the global router's report
+     - 0, main rules
+     - 627,374 um2 of cells, 52.9% with macros
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were

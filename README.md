@@ -34,8 +34,10 @@ layout stage in `flow/hussar_mgm_eco/`, which added 47 cells beside the
 selector, removed 6 and moved none (`runs/hussar_mgm/07_eco.rst`). Ports,
 pins, outline, tiles and timing budgets are those of release 1.0, and scan
 chain 11 is six flops longer. The 1.0 top's configuration
-(`signoff/hussar_mgm.toml`) stays, and `make layout` still rebuilds its
-database byte for byte. Release 1.0, signed off at commit `9dab872`, is
+(`signoff/hussar_mgm.toml`) stays, `make layout` still rebuilds its
+database byte for byte, and a whole run of it on a rebuilt layout gave
+SIGNOFF PASS with 32 passed, after a whole run of the tile
+(`runs/hussar_mgm/09_release10_config.rst`). Release 1.0, signed off at commit `9dab872`, is
 recorded in `runs/release/01_release.rst`.
 
 Two open items stand in `signoff/pending`, in three rows:
