@@ -103,8 +103,98 @@ The markers come from the checked copy, not from the flow, so nothing was
 changed in the flow. They stand in ``signoff/pending`` as a fault of the
 command, with this check in their place.
 
+The release 1.1 top
+-------------------
+
+The extra rules were run again on the patched top of release 1.1, with sign-off
+1.6d on a new machine, in the working tree at ``2b16fdf`` with the layout
+rebuilt by ``make layout`` and ``make eco-layout``::
+
+   signoff run signoff/hussar_mgm_drc.toml --only drc -D layout=build/eco/final --out build/signoff/top_drc_extra_eco
+
+The first two tries ran beside whole sign-off runs of the tile and of the
+1.0 top. A guard stopped them at 11:50 and 13:16, after 3 and 46 minutes of
+the decks, when free memory fell below 5 and 4 GB, so that the whole runs
+could go on. The third try ran alone from 14:04. Its decks started at 14:20,
+after sign-off had held the GDS to the database and written its checked
+copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Time
+     - Markers
+   * - ``extra2``
+     - LU.d
+     - 1,767 s
+     - 0
+   * - ``extra3``
+     - LU.d1
+     - 1,802 s
+     - 0
+   * - ``extra5``
+     - 88 rules of metal area, enclosure, slots and fill
+     - 810 s
+     - 4, all M4.d
+   * - ``extra1``
+     - LU.a
+     - 5,037 s
+     - 0
+   * - ``extra4``
+     - LU.c, LU.c1
+     - over 6,800 s, not ended
+     - not known
+   * - ``extra0``
+     - 179 rules of the front end
+     - over 6,800 s, not ended
+     - not known
+
+.. code-block:: text
+
+   Rule LU.a: 0 error(s)
+   KLayout DRC run for maximum ruleSet completed in 5037.18 seconds
+   Rule LU.d: 0 error(s)
+   KLayout DRC run for maximum ruleSet completed in 1766.6 seconds
+   Rule LU.d1: 0 error(s)
+   KLayout DRC run for maximum ruleSet completed in 1801.97 seconds
+   Rule M4.d: 4 error(s)
+   Number of DRC errors for maximum rule set: 4
+   KLayout DRC run for maximum ruleSet completed in 809.96 seconds
+
+The four M4.d markers are the same four, at the same places, as on the 1.0
+top. The fault of sign-off's checked copy thus still stands in this version
+of the command, and the project's check gives the same lines on the patched
+top's GDS, and fails on the checked copy::
+
+   make drc-area-markers DRC_AREA_GDS=build/eco/final/hussar_mgm.gds \
+       DRC_AREA_REPORT=build/signoff/top_drc_extra_eco/drc/extra5.lyrdb
+   area: 4 markers of M4.d, limit 0.144 um2, in build/signoff/top_drc_extra_eco/drc/extra5.lyrdb
+   area: pass marker at (2134.940, 949.100): merged polygon 0.1449 um2
+   area: pass marker at (1331.420, 949.100): merged polygon 0.1449 um2
+   area: pass marker at (3741.980, 949.100): merged polygon 0.1449 um2
+   area: pass marker at (2938.460, 949.100): merged polygon 0.1449 um2
+   area: 4 passed, 0 failed
+
+   (the same on build/signoff/top_drc_extra_eco/drc/checked.gds)
+   area: FAIL marker at (2938.460, 949.100): merged polygon 0.1330 um2
+   area: 0 passed, 4 failed
+
+This record was written at 16:15, while the run went on. By then LU.a, LU.d,
+LU.d1 and the metal deck had ended, and so had the main rules' front-end and
+back-end parts, with no marker. ``extra0`` and ``extra4`` had run for
+1 h 54 min. The ``extra0`` and ``extra4`` processes of the second try had
+not stopped when the guard stopped their driver at 13:16. They went on,
+alone, on that try's checked copy of the same GDS, and had run for
+3 h 44 min without ending.
+
 What was not run
 ----------------
 
-The extra rules were not run on the top after its ECO, whose changes lie
-within 70 um of the selector and use the same cells and routing rules.
+No deck of the extra rules has run to the end on the top for LU.a, LU.c,
+LU.c1 and the 179 front-end rules together in one run: LU.c and LU.c1 (``extra4``) and the 179 front-end rules (``extra0``) have not
+ended on the top on either machine. They ran over 4.5 h on the first machine
+and 3 h 44 min on the second, on one core each. The deck therefore stays in
+``signoff/pending``. The main rules and the other four decks are clean on the
+release 1.1 top apart from the four M4.d markers above.

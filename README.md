@@ -56,8 +56,12 @@ Two open items stand in `signoff/pending`, in three rows:
   their vias and measure within the rule on the real GDS (a `tool:` row, with
   `make drc-area-markers` in its place). The latch-up deck LU.c and the 179
   front-end rules ran for over four and three hours on one core each without
-  ending (`runs/hussar_mgm/08_drc_extra.rst`). The tile's whole run keeps
-  the extra rules and passed them.
+  ending (`runs/hussar_mgm/08_drc_extra.rst`). A second run, on the release
+  1.1 top with sign-off 1.6d, ended the same four decks with the same result
+  (LU.a clean in 5,037 s, and the same four markers), and its LU.c and
+  front-end decks had not ended after almost two hours when it was recorded;
+  the `tool:` row thus still stands. The tile's whole run keeps the extra
+  rules and passed them.
 
 The RTL is frozen at commit `7d40217`, and release 1.1 changes it only by
 patch. The outlines are part of the limits: the top's die is 4641.60 x
