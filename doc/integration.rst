@@ -534,7 +534,10 @@ Both levels passed their release 1.1 runs (``runs/release/02_release.rst``).
 The release runs left out the kit's extra DRC rules, as sign-off does at a
 release of over 10,000 cells. The tile's whole run on the same layout ran
 them and passed (``runs/mgm_tile/03_signoff.rst``). On the top they have not
-run to the end: their own run on the release 1.0 top ended four of its six
-decks, and two were stopped (``runs/hussar_mgm/08_drc_extra.rst``); they were
-not run on the patched top. DRC and LVS of the top took the tiles and SRAMs
-as black boxes.
+run to the end: their own runs on the release 1.0 top and on the patched
+top each ended four of six decks, LU.a, LU.d and LU.d1 without a marker and
+the metal deck with four Metal4 area markers that sign-off's copy of the
+tiles makes and that measure within the rule on the delivered GDS. The decks
+of LU.c, LU.c1 and the front-end rules have not ended
+(``runs/hussar_mgm/08_drc_extra.rst``). DRC and LVS of the top took the tiles
+and SRAMs as black boxes.
