@@ -25,27 +25,6 @@ cases:
 bench:
 	tests/run_bench.sh
 
-# Release 1.1 testbench on the patched copy in build/eco/src
-# eco-bench-released passes only when the patched bench fails on the released RTL.
-ECO_BENCH_BUILD = $(PROJECT_ROOT)/build/eco/bench
-RELEASED_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
-
-.PHONY: eco-source eco-bench eco-bench-released
-
-eco-source: $(ECO_BUILD)/design.json
-
-eco-bench: eco-source
-	cd build/eco/src && BUILD_DIR=$(ECO_BENCH_BUILD) tests/run_bench.sh
-
-eco-bench-released: eco-source
-	@mkdir -p $(ECO_BENCH_BUILD)_released
-	cd build/eco/src && RTL="$(addprefix $(PROJECT_ROOT)/,$(RELEASED_RTL))" \
-	    BUILD_DIR=$(ECO_BENCH_BUILD)_released tests/run_bench.sh 2>&1 | tee $(ECO_BENCH_BUILD)_released/summary.log
-	@if grep -q '^[0-9]* passed, 0 failed' $(ECO_BENCH_BUILD)_released/summary.log; then \
-	    echo "eco-bench-released: the patched bench passed on the released RTL"; exit 1; fi
-	@echo "eco-bench-released: the patched bench failed on the released RTL in these runs:"
-	@grep -E '^[a-z_]+ +FAIL' $(ECO_BENCH_BUILD)_released/summary.log
-
 # Sign-off checks that need no layout
 signoff-function:
 	$(SIGNOFF) run signoff/hussar_mgm.toml --only lock,design,bench --out build/signoff/function_top
@@ -66,26 +45,23 @@ layout:
 extract:
 	tests/extract_parasitics.sh mgm_tile
 	tests/extract_parasitics.sh hussar_mgm
-	tests/extract_parasitics.sh hussar_mgm_eco
 
-# Whole sign-off of the tile and of the top after its ECO, and the project's own checks
+# Whole sign-off of the tile and of the top, and the project's own checks
 # SIGNOFF_FLAGS=--release makes both runs release runs.
 SIGNOFF_FLAGS ?=
 signoff: layout
-	$(MAKE) eco-layout
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" tests/run_signoff.sh
 
 # Views for chip integration
 # The parasitics and netlists are those of sign-off's extraction (make extract).
 HANDOFF ?= build/handoff
 HANDOFF_TILE_SIGNOFF ?= build/mgm_tile/extracted
-HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm_eco/extracted
+HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm/extracted
 PYTHON_EXE ?= python3
-# The top's views are those of the release 1.1 top, after its ECO.
 handoff: layout
-	$(MAKE) eco-layout tile-mode-sdc eco-views
+	$(MAKE) tile-mode-sdc top-views
 	HANDOFF=$(HANDOFF) TILE_SIGNOFF=$(HANDOFF_TILE_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
-	    TOP_FINAL=build/eco/final TOP_VIEWS=build/eco/views \
+	    TOP_FINAL=build/hussar_mgm/final TOP_VIEWS=build/hussar_mgm/views \
 	    PYTHON_EXE=$(PYTHON_EXE) flow/scripts/handoff.sh
 
 # Continuous integration
@@ -146,20 +122,20 @@ runs/pictures/hussar_mgm_units.png: build/hussar_mgm/final/hussar_mgm.def build/
 SEARCH_SECONDS ?= 1200
 SEARCH_BUILD = build/eco/search
 .PHONY: eco-search
-eco-search: eco-source
+eco-search:
 	@mkdir -p $(SEARCH_BUILD)
 	for shape in "1 12 10 8" "2 14 12 4" "3 10 9 16" "4 12 10 3"; do \
 	    set -- $$shape; \
-	    (cd $(SEARCH_BUILD) && $(PYTHON) $(PROJECT_ROOT)/eco/search_outside.py --source $(PROJECT_ROOT)/build/eco/src \
+	    (cd $(SEARCH_BUILD) && $(PYTHON) $(PROJECT_ROOT)/eco/search_outside.py --source $(PROJECT_ROOT) \
 	        --seed $$1 --width $$2 --height $$3 --levels $$4 --seconds $(SEARCH_SECONDS) > seed_$$1.log 2>&1) & \
 	done; wait
 	@tail -qn1 $(SEARCH_BUILD)/seed_*.log
 
 # Opposed-ramp scenes built to fire the outside rule, outside CI
 .PHONY: eco-ramp
-eco-ramp: eco-source
-	$(PYTHON) eco/ramp_scene.py --source build/eco/src --p1 63 --p2 39
-	$(PYTHON) eco/ramp_scene.py --source build/eco/src --p1 0 --p2 39
+eco-ramp:
+	$(PYTHON) eco/ramp_scene.py --source . --p1 63 --p2 39
+	$(PYTHON) eco/ramp_scene.py --source . --p1 0 --p2 39
 
 # Minimum-area markers of the kit's extra DRC rules, measured on the real GDS
 DRC_AREA_GDS ?= build/hussar_mgm/final/hussar_mgm.gds

@@ -45,7 +45,8 @@
       "+test=framing",
       "+test=gaps",
       "+test=phase",
-      "+test=odd_gap"
+      "+test=odd_gap",
+      "+test=outside"
     ]
   },
   "spec": "doc/interface.rst",

@@ -67,7 +67,7 @@ def straight_paths_hold(paths, names):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--source", default="build/eco/src", help="patched copy with the model")
+    parser.add_argument("--source", default=".", help="project root with the model")
     parser.add_argument("--width", type=int, default=128)
     parser.add_argument("--columns", default="4,6,8,10,12,16,20", help="target columns x")
     parser.add_argument("--p1", type=int, default=63)

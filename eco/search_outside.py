@@ -34,7 +34,7 @@ def margin(model, left, right, p1, p2):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--source", default="build/eco/src", help="patched copy with the model")
+    parser.add_argument("--source", default=".", help="project root with the model")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--seconds", type=float, default=600)
     parser.add_argument("--width", type=int, default=12)

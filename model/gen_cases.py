@@ -111,6 +111,38 @@ def with_high_cost_patch(pair):
     return pair
 
 
+# make scenes at the west border
+
+def outside_pair(width, height, disparity, rng):
+    """A real match at the disparity from that column eastward, beside a band
+    whose census is the complement of the right image's at every disparity.
+
+    The right image has a falling ramp in the band and the left image a rising
+    one, so every cost in the band is the largest the census allows.
+    """
+    right = [[rng.getrandbits(8) for x in range(width)] for y in range(height)]
+    for y in range(height):
+        for x in range(disparity + 2):
+            right[y][x] = 250 - 3 * x - y
+    left = [[right[y][x - disparity] if x >= disparity else 5 + 3 * x + y for x in range(width)]
+            for y in range(height)]
+    return left, right
+
+
+def edge_pair(width, height, rng, shift=6):
+    """Every left pixel up to column 50 matches the bright right column 0.
+
+    The chosen disparity then equals the column, the largest that the
+    outside rule lets through, at every column from 1 to 47.
+    """
+    right = [[rng.randint(0, 200) for x in range(width)] for y in range(height)]
+    for y in range(height):
+        right[y][0] = 255
+    left = [[250 - 4 * x if x <= 50 else right[y][x - shift] for x in range(width)]
+            for y in range(height)]
+    return left, right
+
+
 # place idle slots, keyed by pixel index
 
 def row_idle(width, height, before_row, before_frame=0):
@@ -141,10 +173,11 @@ def in_step_idle(width, height, idle):
 # build the event list
 
 class Stimulus:
-    def __init__(self, name, timed=True, uniform_offset=None):
+    def __init__(self, name, timed=True, uniform_offset=None, fires=False):
         self.name = name
         self.timed = timed
         self.uniform_offset = uniform_offset
+        self.fires = fires
         self.rng = random.Random(name)
         self.events = []
         self.frames = 0
@@ -165,6 +198,14 @@ class Stimulus:
     def staircase(self, width, height):
         self.frames += 1
         return staircase_pair(width, height, random.Random(f"{self.name}:{self.frames}"))
+
+    def outside_scene(self, width, height, disparity):
+        self.frames += 1
+        return outside_pair(width, height, disparity, random.Random(f"{self.name}:{self.frames}"))
+
+    def edge_scene(self, width, height):
+        self.frames += 1
+        return edge_pair(width, height, random.Random(f"{self.name}:{self.frames}"))
 
     def send(self, pair, sof=True, count=None, idle=None, inserts=None):
         """Send a source image row by row, with tlast at the end of each source row."""
@@ -402,8 +443,42 @@ def odd_gap():
     return case
 
 
+def outside():
+    case = Stimulus("outside")
+
+    # match at disparity 16 beside a band of the highest costs, threshold 255
+    case.ring(p1=4, p2=39, threshold=255, width=64, height=24)
+    case.send(case.outside_scene(64, 24, 16))
+
+    # choose d = x at every column up to 47, then the first scene at threshold 96
+    case.ring(p1=4, p2=39, threshold=255, width=64, height=8)
+    case.send(case.edge_scene(64, 8))
+    case.ring(p1=4, p2=39, threshold=96, width=64, height=24)
+    case.send(case.outside_scene(64, 24, 16))
+
+    # send a natural pair
+    case.ring(p1=8, p2=32, threshold=120, width=64, height=8)
+    case.frame(64, 8)
+
+    # reset the core in mid-row, then abandon a frame in mid-row
+    case.send(case.edge_scene(64, 8), count=5 * 64 + 20)
+    case.core_reset(4)
+    case.send(case.edge_scene(64, 8))
+    case.send(case.edge_scene(64, 8), count=4 * 64 + 30)
+    case.send(case.edge_scene(64, 8))
+
+    # Reset the ring in mid-frame, so that the next frame is 640 x 400 with
+    # the defaults. It is abandoned after six rows, for a 640 x 8 frame of the
+    # first scene at disparity 47.
+    case.send(case.edge_scene(64, 8), inserts={3 * 64: [model.RingReset(3)]})
+    wide_write = case.ring_write(p1=4, p2=39, threshold=255, width=640, height=8)
+    case.send(case.edge_scene(640, 6), inserts={5 * 640 + 100: [wide_write]})
+    case.send(case.outside_scene(640, 8, 47))
+    return case
+
+
 TESTS = [workload, odd_width, wide, blanking, config_change, ring_reset, core_reset,
-         framing, gaps, phase, odd_gap]
+         framing, gaps, phase, odd_gap, outside]
 
 
 # write the case files
@@ -422,6 +497,21 @@ def estimate_cycles(events):
     return cycles + DRAIN_CYCLES
 
 
+def check_outside(case, results):
+    """Refuse a case in which the outside rule acts where it cannot."""
+    outside = [result for result in results if result.outside]
+    wrong = [result for result in outside
+             if result.x == 0 or result.y == 0 or result.tdata >> 8 < 96]
+    wrong += [result for result in results if result.chosen > result.x + result.y]
+    if wrong:
+        first = wrong[0]
+        raise ValueError(f"{case.name}: the outside rule at ({first.x}, {first.y}), d {first.chosen}, "
+                         f"lies where the rule cannot fire")
+    changed = sum(result.changed for result in results)
+    if case.fires and changed == 0:
+        raise ValueError(f"{case.name}: built to fire the outside rule, and it changes no result")
+
+
 def render(case):
     events = case.events + [model.End()]
     results = model.expected_results(events, timed=case.timed)
@@ -430,9 +520,16 @@ def render(case):
         if wrong:
             raise ValueError(f"{case.name}: {len(wrong)} results without offset "
                              f"{case.uniform_offset}")
+    check_outside(case, results)
     stimulus = [HEADER] + [f"{model.encode(event):016x}" for event in events]
     expected = [HEADER] + [f"{result.encode():016x}" for result in results]
-    return "\n".join(stimulus) + "\n", "\n".join(expected) + "\n", results
+
+    # [63] built to fire, [47:24] results where both rules hold, [23:0] results the rule changes
+    changed = sum(result.changed for result in results)
+    both = sum(result.both for result in results)
+    plan = [HEADER, f"{int(case.fires) << 63 | both << 24 | changed:016x}"]
+    return ("\n".join(stimulus) + "\n", "\n".join(expected) + "\n", "\n".join(plan) + "\n",
+            results)
 
 
 def main():
@@ -447,7 +544,7 @@ def main():
     stale = 0
     for test in selected:
         case = test()
-        stimulus, expected, results = render(case)
+        stimulus, expected, plan, results = render(case)
         folder = CASES / case.name
         cycles = estimate_cycles(case.events)
         total += cycles
@@ -456,11 +553,16 @@ def main():
         pixels = sum(isinstance(event, model.Pixel) for event in case.events)
         timed = sum(result.offset != 0 for result in results)
         unmatched = sum(result.tdata & 63 == model.NO_MATCH for result in results)
+        changed = sum(result.changed for result in results)
+        both = sum(result.both for result in results)
+        limit = sum(result.x > 0 and result.tdata & 63 == result.x for result in results)
         print(f"{case.name:14s} {pixels:6d} pixels {len(results):6d} results "
-              f"{timed:6d} timed {unmatched:5d} code 63  ~{cycles} cycles", flush=True)
+              f"{timed:6d} timed {unmatched:5d} code 63 {changed:4d} outside {both:4d} both "
+              f"{limit:5d} at d = x  ~{cycles} cycles", flush=True)
 
         if arguments.check:
-            for file_name, text in (("stim.hex", stimulus), ("expect.hex", expected)):
+            for file_name, text in (("stim.hex", stimulus), ("expect.hex", expected),
+                                    ("outside.hex", plan)):
                 path = folder / file_name
                 if not path.exists() or path.read_text() != text:
                     print(f"  {path.relative_to(ROOT)} differs", flush=True)
@@ -469,6 +571,7 @@ def main():
             folder.mkdir(parents=True, exist_ok=True)
             (folder / "stim.hex").write_text(stimulus)
             (folder / "expect.hex").write_text(expected)
+            (folder / "outside.hex").write_text(plan)
 
     print(f"{len(selected)} tests, about {total} cycles in all")
     return 1 if stale else 0

@@ -120,20 +120,34 @@ def aggregate(cost, p1, p2):
     return paths
 
 
-def select(paths, threshold):
+def choose(paths):
+    """Minimum summed cost and the lowest disparity that reaches it."""
     total = sum(paths[name] for name in PATHS)
     if total.max(initial=0) > 252:
         raise ArithmeticError("summed cost above 252")
-    best = total.min(axis=2)
-    disparity = np.where(best > threshold, NO_MATCH, total.argmin(axis=2))
-    return best << 8 | disparity
+    return total.min(axis=2), total.argmin(axis=2)
+
+
+def outside(chosen):
+    """Where a chosen disparity is greater than its column x."""
+    return chosen > np.arange(chosen.shape[-1])
+
+
+def select(best, chosen, threshold):
+    # From release 1.1 a match outside the right image is sent as code 63.
+    rejected = (best > threshold) | outside(chosen)
+    return best << 8 | np.where(rejected, NO_MATCH, chosen)
+
+
+def choose_frame(left, right, config):
+    cost = matching_costs(census(left), census(right))
+    return choose(aggregate(cost, config.p1, config.p2))
 
 
 def disparity_frame(left, right, config):
     """Result words (tdata) of a frame, one per pixel, for H x W arrays."""
-    cost = matching_costs(census(left), census(right))
-    paths = aggregate(cost, config.p1, config.p2)
-    return select(paths, config.threshold)
+    best, chosen = choose_frame(left, right, config)
+    return select(best, chosen, config.threshold)
 
 
 # encode stimulus events
@@ -220,9 +234,27 @@ class Result:
     tuser: bool
     tlast: bool
     tdata: int
+    x: int = 0
+    y: int = 0
+    chosen: int = 0
+    threshold: int = 255
+
+    @property
+    def outside(self):
+        return self.chosen > self.x
+
+    @property
+    def changed(self):
+        """The outside rule alone sends code 63, where release 1.0 sent the match."""
+        return self.outside and self.tdata >> 8 <= self.threshold
+
+    @property
+    def both(self):
+        return self.outside and self.tdata >> 8 > self.threshold
 
     def encode(self):
         return (self.segment << 56 | self.beat << 36 | self.offset << 20
+                | int(self.both) << 19 | int(self.changed) << 18
                 | int(self.tuser) << 17 | int(self.tlast) << 16 | self.tdata)
 
 
@@ -296,7 +328,8 @@ def frame_results(frame, timed):
     image = np.zeros((rows, width, 2), dtype=np.int32)
     for index, pixel in enumerate(frame.pixels[:rows * width]):
         image[index // width, index % width] = pixel
-    tdata = disparity_frame(image[:, :, 0], image[:, :, 1], frame.config)
+    best, chosen = choose_frame(image[:, :, 0], image[:, :, 1], frame.config)
+    tdata = select(best, chosen, frame.config.threshold)
 
     flush = None
     if frame.complete:
@@ -321,7 +354,9 @@ def frame_results(frame, timed):
                     offset = distance
                     break
         results.append(Result(segment=frame.segment, beat=beat, offset=offset,
-                              tuser=index == 0, tlast=x == width - 1, tdata=int(tdata[y, x])))
+                              tuser=index == 0, tlast=x == width - 1, tdata=int(tdata[y, x]),
+                              x=x, y=y, chosen=int(chosen[y, x]),
+                              threshold=frame.config.threshold))
     return results
 
 

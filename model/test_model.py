@@ -169,7 +169,8 @@ def scalar_frame(left, right, config):
         for x in range(width):
             total = [2 * (straight[x, y][d] + diagonal[x, y][d]) for d in range(48)]
             best = min(total)
-            disparity = total.index(best) if best <= config.threshold else 63
+            chosen = total.index(best)
+            disparity = chosen if best <= config.threshold and chosen <= x else 63
             row.append(best << 8 | disparity)
         words.append(row)
     return words
@@ -184,6 +185,89 @@ def test_scalar_cross_check():
     for config in (model.Config(8, 32, 200, 64, 8), model.Config(63, 5, 30, 64, 8)):
         words = model.disparity_frame(left, right, config)
         assert words.tolist() == scalar_frame(left, right, config)
+
+
+def live_bits(height, width):
+    """Census bits that can differ, per pixel. A neighbour in a row outside
+    the image, or west of column 0, is 0 in both codes."""
+    bits = np.zeros((height, width), dtype=np.int32)
+    for dy in range(-2, 3):
+        for dx in range(-2, 3):
+            if dx == 0 and dy == 0:
+                continue
+            rows = (np.arange(height) + dy >= 0) & (np.arange(height) + dy < height)
+            columns = np.arange(width) + dx >= 0
+            bits += rows[:, np.newaxis] & columns[np.newaxis, :]
+    return bits
+
+
+def test_outside_select():
+    best = np.array([[20, 30, 96, 150]])
+    chosen = np.array([[0, 2, 2, 2]])
+
+    # send d > x as code 63 and keep the cost, whatever the threshold
+    assert model.select(best, chosen, 255).tolist() == [[20 << 8, 30 << 8 | 63, 96 << 8 | 2,
+                                                         150 << 8 | 2]]
+    assert model.select(best, chosen, 100).tolist() == [[20 << 8, 30 << 8 | 63, 96 << 8 | 2,
+                                                         150 << 8 | 63]]
+    assert model.outside(chosen).tolist() == [[False, True, False, False]]
+
+
+def test_outside_on_ideal_costs():
+    # The band west of column 16 costs the most the census allows at every
+    # disparity, and every column from 16 on has an exact match at d = 16. A
+    # stereo pair cannot give both, because a band like this needs one census
+    # code across the right image, whose copy then matches at every disparity.
+    rng = np.random.default_rng(5)
+    height, width, disparity = 40, 64, 16
+    inside = np.arange(48)[np.newaxis, np.newaxis, :] <= np.arange(width)[np.newaxis, :, np.newaxis]
+    cost = np.where(inside, live_bits(height, width)[:, :, np.newaxis], 24)
+    random_cost = rng.binomial(24, 0.5, (height, width, 48))
+    cost[:, disparity:] = np.where(inside[:, disparity:], random_cost[:, disparity:], 24)
+    cost[:, disparity:, disparity] = 0
+    best, chosen = model.choose(model.aggregate(cost.astype(np.int32), 4, 39))
+    rows, columns = np.nonzero(model.outside(chosen))
+    assert len(rows) > 10
+    assert set(columns.tolist()) == {disparity - 1}
+    assert (rows >= 1).all() and (chosen[rows, columns] <= columns + rows).all()
+    assert (best[rows, columns] >= 96).all()
+    assert ((model.select(best, chosen, 255)[rows, columns] & 63) == 63).all()
+
+
+def test_outside_sweep():
+    """Column 0 and row 0 never fire, and the chosen d never exceeds x + y."""
+    rng = np.random.default_rng(6)
+    frames = results = fired = 0
+    for number in range(120):
+        height, width = 12, 64
+        kind = number % 4
+        right = rng.integers(0, 256, (height, width))
+        left = rng.integers(0, 256, (height, width))
+        disparity = int(rng.integers(1, 48))
+        if kind == 1:
+            left[:, disparity:] = right[:, :width - disparity]
+        elif kind == 2:
+            ramp = 3 * np.arange(width)[np.newaxis, :] + np.arange(height)[:, np.newaxis]
+            right[:, :disparity + 2] = (250 - ramp)[:, :disparity + 2]
+            left[:, disparity:] = right[:, :width - disparity]
+            left[:, :disparity] = (5 + ramp)[:, :disparity]
+        elif kind == 3:
+            levels = 1 << int(rng.integers(1, 4))
+            left = rng.integers(0, levels, (height, width)) * (255 // (levels - 1))
+            right = rng.integers(0, levels, (height, width)) * (255 // (levels - 1))
+        p1, p2 = int(rng.integers(0, 64)), int(rng.integers(0, 40))
+        cost = model.matching_costs(model.census(left), model.census(right))
+        best, chosen = model.choose(model.aggregate(cost, p1, p2))
+        columns = np.arange(width)[np.newaxis, :]
+        rows = np.arange(height)[:, np.newaxis]
+        outside = model.outside(chosen)
+        assert not outside[0].any() and not outside[:, 0].any()
+        assert (chosen <= columns + rows).all()
+        assert (best[outside] >= 96).all()
+        frames += 1
+        results += chosen.size
+        fired += int(outside.sum())
+    print(f"{frames} frames, {results} results, {fired} outside", end=" ", flush=True)
 
 
 def frame_events(width, height, seed, tuser=True, idle=0):

@@ -6,8 +6,7 @@ design = "design.json"
 # The extra rules run on one core each and take hours on the 10.9 mm2 die.
 patience = 20
 
-# The released 1.0 top by default; -D layout=build/eco/final for the top
-# after its ECO
+# The top built by make layout; -D layout=FOLDER for another build
 [vars]
 layout = "build/hussar_mgm/final"
 

@@ -50,8 +50,6 @@ step tile_equivalence make --no-print-directory tile-equivalence
 step tile_layout make --no-print-directory tile-layout
 step top_synth make --no-print-directory top-synth
 step top_place make --no-print-directory top-ci
-step eco_patch make --no-print-directory eco-patch
-step function_eco verdict build/signoff/ci_function_eco run signoff/hussar_mgm_eco.toml --only lock,design,bench
 step early_tile verdict build/signoff/ci_early_tile run signoff/mgm_tile.toml --early build/mgm_tile/placed.def
 step early_top verdict build/signoff/ci_early_top run signoff/hussar_mgm.toml --early build/hussar_mgm/3_place.def
 

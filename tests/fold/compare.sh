@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Fold of release 1.1 against its patched copy
+
+set -eu
+cd "$(dirname "$0")/../.."
+release=${RELEASE:-20476c2}
+work=${BUILD_DIR:-build/fold}
+
+# Make the patched copy from the release's own commit
+rm -rf "$work"
+mkdir -p "$work"
+git worktree add --detach "$work/release" "$release" > /dev/null
+trap 'git worktree remove --force "$work/release"' EXIT
+(cd "$work/release" && eco/apply.sh "$PWD/../patched" "$PWD/../patched.json" > ../apply.log)
+echo "fold: patched copy of $release in $work/patched"
+
+# Compare every file both ways
+failed=0
+for folder in rtl model tb tests/cases; do
+    ours=$(cd "$folder" && find . -type f ! -path '*/__pycache__/*' | sort)
+    theirs=$(cd "$work/patched/$folder" && find . -type f ! -path '*/__pycache__/*' | sort)
+    if [ "$ours" != "$theirs" ]; then
+        echo "fold: $folder FAIL, the file lists differ"
+        diff <(echo "$ours") <(echo "$theirs") | head -5
+        failed=1
+        continue
+    fi
+    count=0
+    differ=0
+    for file in $ours; do
+        count=$((count + 1))
+        cmp -s "$folder/$file" "$work/patched/$folder/$file" || { echo "fold: $folder/${file#./} differs"; differ=$((differ + 1)); }
+    done
+    if [ $differ -eq 0 ]; then
+        echo "fold: $folder $count of $count files equal"
+    else
+        echo "fold: $folder FAIL, $differ of $count files differ"
+        failed=1
+    fi
+done
+[ $failed -eq 0 ] && echo "fold: PASS" || { echo "fold: FAIL"; exit 1; }
