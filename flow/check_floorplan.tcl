@@ -101,6 +101,21 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
+
+# Compare the outline with the fixed one, to the database unit
+foreach {name box expected} [list die $die [setting FLOOR_DIE_AREA] core $core [setting FLOOR_CORE_AREA]] {
+    set actual [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    set moved 0
+    foreach have $actual want $expected {
+        if {abs($have - $want) * $dbu > 0.5} { set moved 1 }
+    }
+    set shown [join [lmap value $actual {format %.2f $value}] " "]
+    if {$moved} {
+        fail "$name is $shown, not the fixed $expected"
+    } else {
+        pass "$name $shown as fixed"
+    }
+}
 if {$width > [setting FLOOR_MAX_WIDTH]} {
     fail [format "die is %.2f um wide, more than %s" $width $::env(FLOOR_MAX_WIDTH)]
 } else {

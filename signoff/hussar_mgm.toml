@@ -22,6 +22,13 @@ says = "unknown in"
 needs = ["build/hussar_mgm/final/hussar_mgm.v", "build/mgm_tile/final/mgm_tile.v"]
 
 [[fault]]
+name = "floorplan_outline_moved"
+build = "python3 tests/faults/move_outline.py build/hussar_mgm/3_place.def"
+command = "make --no-print-directory top-check-built"
+says = "not the fixed"
+needs = ["build/hussar_mgm/3_place.def"]
+
+[[fault]]
 name = "floorplan_pin_moved"
 build = "python3 tests/faults/move_pin.py build/hussar_mgm/3_place.def ring_in"
 command = "make --no-print-directory top-check-built"

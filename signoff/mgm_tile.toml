@@ -60,6 +60,13 @@ says = "scan: FAIL"
 needs = ["build/mgm_tile/final/mgm_tile.v"]
 
 [[fault]]
+name = "floorplan_outline_moved"
+build = "python3 tests/faults/move_outline.py build/mgm_tile/3_place.def"
+command = "make --no-print-directory tile-check-built"
+says = "not the fixed"
+needs = ["build/mgm_tile/3_place.def"]
+
+[[fault]]
 name = "floorplan_pin_moved"
 build = "python3 tests/faults/move_pin.py build/mgm_tile/3_place.def 'scan_in[0]'"
 command = "make --no-print-directory tile-check-built"

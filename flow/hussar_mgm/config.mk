@@ -27,12 +27,14 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(T
 export CORNERS = slow fast
 
 # Floorplan
-# Cells, SRAMs and tiles count into the utilization, flops at the size of
-# their scan twins.
+# The outline is release 1.0's, fixed so that a change of the logic can't
+# move it. Cells, SRAMs and tiles count into the utilization, flops at the
+# size of their scan twins, and CORE_UTILIZATION is the starting
+# utilization that the floorplan check expects.
+export FLOOR_DIE_AREA = 0 0 4641.60 2347.38
+export FLOOR_CORE_AREA = 20.16 22.68 4621.44 2324.70
 export CORE_UTILIZATION = 52
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 20
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

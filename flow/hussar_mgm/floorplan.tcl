@@ -21,27 +21,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Find the site
-foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-
-# Size the core at CORE_UTILIZATION and CORE_ASPECT_RATIO
-# The flow's own sizing would count the flops before the scan swap. Die and
-# core are given outright instead, in whole sites and rows.
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set width [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-    [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
+# Take the fixed outline
+# The flow's own sizing would count the flops before the scan swap, and any
+# sizing from the area would move the outline with the logic.
+set ::env(DIE_AREA) $::env(FLOOR_DIE_AREA)
+set ::env(CORE_AREA) $::env(FLOOR_CORE_AREA)
 unset ::env(CORE_UTILIZATION)
 
+# Report the starting utilization
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set width [expr {$x1 - $x0}]
+set height [expr {$y1 - $y0}]
 puts [format "floorplan: %.0f um2 of cells after the scan swap, %.0f um2 of macros" $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um at %.1f%%, die %s" $width $height \
     [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] $::env(DIE_AREA)]

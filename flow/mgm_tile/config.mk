@@ -15,11 +15,13 @@ export FLOW_SDC = $(SDC_FILE)
 export CORNERS = slow fast
 
 # Floorplan
-# The tile sits under a 784.48 um SRAM column, so the die must stay within
-# 780 um. The core width is fixed and its height follows from the area.
+# The outline is release 1.0's, fixed so that a change of the logic can't
+# move it. The tile sits under a 784.48 um SRAM column, so the die stays
+# within 780 um. CORE_UTILIZATION is the starting utilization that the
+# floorplan check expects.
+export FLOOR_DIE_AREA = 0 0 773.76 495.18
+export FLOOR_CORE_AREA = 4.8 7.56 768.96 487.62
 export CORE_UTILIZATION = 58
-export CORE_WIDTH = 764.16
-export CORE_MARGIN = 7.56 7.56 4.8 4.8
 export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl

@@ -15,22 +15,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# Find the row height
-foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-}
-set row_height [expr {[$site getHeight] / double($dbu)}]
-
-# Size the core at CORE_UTILIZATION with a fixed width
-# The flow's own sizing would count the flops before the scan swap and leave
-# the core a tenth too small, so die and core are given outright. The height
-# is rounded up to whole rows.
-lassign $::env(CORE_MARGIN) bottom top left right
-set width $::env(CORE_WIDTH)
-set height [expr {ceil($cell_area * 100.0 / $::env(CORE_UTILIZATION) / $width / $row_height) * $row_height}]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$left + $width + $right}] [expr {$bottom + $height + $top}]]
+# Take the fixed outline
+# The flow's own sizing would count the flops before the scan swap, and any
+# sizing from the area would move the outline with the logic.
+set ::env(DIE_AREA) $::env(FLOOR_DIE_AREA)
+set ::env(CORE_AREA) $::env(FLOOR_CORE_AREA)
 unset ::env(CORE_UTILIZATION)
-puts [format "Tile core: %.0f um2 of cells after the scan swap, core %.2f x %.2f um, die %s" \
-    $cell_area $width $height $::env(DIE_AREA)]
+
+# Report the starting utilization
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+puts [format "Tile core: %.0f um2 of cells after the scan swap in %.0f um2 of core, %.1f%% at the start, die %s" \
+    $cell_area $core_area [expr {100.0 * $cell_area / $core_area}] $::env(DIE_AREA)]
