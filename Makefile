@@ -146,3 +146,38 @@ drc-area-markers:
 	@test -n "$(DRC_AREA_REPORT)" || { echo "drc-area-markers: set DRC_AREA_REPORT"; exit 2; }
 	$(PYTHON_EXE) tests/drc/area_markers.py --gds $(DRC_AREA_GDS) --cell hussar_mgm \
 	    --report $(DRC_AREA_REPORT) --rule $(DRC_AREA_RULE) --layer $(DRC_AREA_LAYER)
+
+# Where the power goes, from sign-off's power runs
+# Make the runs first, each into its own folder:
+#   signoff run signoff/hussar_mgm.toml --only power --out build/signoff/power_top
+#   signoff run signoff/mgm_tile.toml --only power --out build/signoff/power_tile_left
+#   signoff run signoff/mgm_tile_upleft.toml --only power --out build/signoff/power_tile_upleft
+POWER_BUILD ?= build/power
+POWER_TOP_RUN ?= build/signoff/power_top
+POWER_TILE_RUNS ?= build/signoff/power_tile_left build/signoff/power_tile_upleft
+POWER_TILE_LEF ?= build/mgm_tile/views/mgm_tile.lef
+.PHONY: power-report power-sram power-faults
+
+power-report:
+	@mkdir -p $(POWER_BUILD)
+	$(PYTHON) tests/power/breakdown.py --level top --run $(POWER_TOP_RUN) --lef $(POWER_TILE_LEF) > $(POWER_BUILD)/top_units.txt
+	$(PYTHON) tests/power/clock_gating.py --run $(POWER_TOP_RUN) --lef $(POWER_TILE_LEF) > $(POWER_BUILD)/top_gating.txt
+	$(PYTHON) tests/power/switching_nets.py --level top --run $(POWER_TOP_RUN) --lef $(POWER_TILE_LEF) > $(POWER_BUILD)/top_nets.txt
+	@for run in $(POWER_TILE_RUNS); do \
+	    name=$$(basename $$run); \
+	    $(PYTHON) tests/power/breakdown.py --level tile --run $$run --lef $(POWER_TILE_LEF) > $(POWER_BUILD)/$${name}_units.txt || exit 1; \
+	    $(PYTHON) tests/power/clock_gating.py --run $$run --lef $(POWER_TILE_LEF) > $(POWER_BUILD)/$${name}_gating.txt || exit 1; \
+	    $(PYTHON) tests/power/switching_nets.py --level tile --run $$run --lef $(POWER_TILE_LEF) > $(POWER_BUILD)/$${name}_nets.txt || exit 1; \
+	    echo "power-report: $$run done"; \
+	done
+	@echo "power-report: tables in $(POWER_BUILD)"
+
+# SRAM pins in the workload, from the RTL with the probes bound in
+power-sram:
+	BUILD_DIR=$(POWER_BUILD) tests/power/sram_pins.sh
+	$(PYTHON) tests/power/sram_pins.py --log $(POWER_BUILD)/sram_pins/sim.log --run $(POWER_TOP_RUN)
+
+# Damaged inputs that every power script must refuse
+power-faults: power-sram
+	TOP_RUN=$(POWER_TOP_RUN) TILE_RUN=$(firstword $(POWER_TILE_RUNS)) TILE_LEF=$(POWER_TILE_LEF) \
+	    BUILD_DIR=$(POWER_BUILD) tests/power/faults.sh
