@@ -1,0 +1,81 @@
+{
+  "top": "mgm_tile",
+  "files": [
+    "rtl/mgm_clock_gate.sv",
+    "rtl/mgm_tile_read_port.sv",
+    "rtl/mgm_tile_minimum.sv",
+    "rtl/mgm_tile_lane.sv",
+    "rtl/mgm_tile_register_file.sv",
+    "rtl/mgm_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.8,
+      "target_ns": 9.8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "hussar_mgm_tb",
+    "files": [
+      "rtl/mgm_sync.sv",
+      "rtl/mgm_reset_sync.sv",
+      "rtl/mgm_sram_1024x32.sv",
+      "rtl/mgm_sram_1024x64.sv",
+      "rtl/mgm_config_ring.sv",
+      "rtl/mgm_config_sync.sv",
+      "rtl/mgm_sequencer.sv",
+      "rtl/mgm_census_feeder.sv",
+      "rtl/mgm_cost_unit.sv",
+      "rtl/mgm_row_buffer.sv",
+      "rtl/mgm_selector.sv",
+      "rtl/hussar_mgm.sv",
+      "tb/hussar_mgm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_upleft",
+    "plusargs": [
+      "+test=workload",
+      "+test=odd_width",
+      "+test=wide",
+      "+test=blanking",
+      "+test=config_change",
+      "+test=ring_reset",
+      "+test=core_reset",
+      "+test=framing",
+      "+test=gaps",
+      "+test=phase",
+      "+test=odd_gap",
+      "+test=outside"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mgm_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mgm_tile/config.mk",
+    "sdc": [
+      "constraints/mgm_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
