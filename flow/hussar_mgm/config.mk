@@ -77,6 +77,25 @@ export SCAN_OUT_BUFFER = sg13g2_buf_2
 export SCAN_RESET_PIN = RESET_B
 export SCAN_NOT_LAST = first_stage|reset_sync.stages\W+0
 
+# Spare cells, about 1% of the placed cells
+# Sixteen clusters of 20 cells and their tie cells: one beside each control
+# unit and twelve on a grid, each moved to the nearest free rows.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spare_cells.tcl
+export SPARE_MIX = sg13g2_inv_2 5 sg13g2_buf_2 2 sg13g2_nand2_1 3 sg13g2_nor2_1 3 \
+                   sg13g2_a21oi_1 2 sg13g2_a22oi_1 2 sg13g2_mux2_1 2 sg13g2_sdfrbpq_1 1
+export SPARE_CLUSTERS = {near u_selector.} {near u_sequencer.} {near u_config_sync.} {near u_config_ring.} \
+                        {at 0.1 0.15} {at 0.37 0.15} {at 0.63 0.15} {at 0.9 0.15} \
+                        {at 0.1 0.5} {at 0.37 0.5} {at 0.63 0.5} {at 0.9 0.5} \
+                        {at 0.1 0.85} {at 0.37 0.85} {at 0.63 0.85} {at 0.9 0.85}
+export SPARE_CLOCK = clk
+export SPARE_TIE_LOW = sg13g2_tielo L_LO
+export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
+export SPARE_HIGH_PINS = RESET_B
+export SPARE_TIE_FANOUT = 8
+export SPARE_ROWS = 3
+export SPARE_MARGIN = 2
+export SPARE_SEARCH_STEP = 10
+
 # Clock tree: the SRAMs' clock pins join the register tree, and the kit's
 # fanout limit of 8 holds for its leaves too
 # Timing is repaired after the tree, once the port budgets can count from the

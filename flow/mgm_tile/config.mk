@@ -56,6 +56,22 @@ export SCAN_CHAINS = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}
 export SCAN_OUT_BUFFER = sg13g2_buf_2
 export SCAN_RESET_PIN = RESET_B
 
+# Spare cells, about 1% of the placed cells
+# Seven clusters of 20 cells and their tie cells, four of them among the lanes.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_MIX = sg13g2_inv_2 5 sg13g2_buf_2 2 sg13g2_nand2_1 3 sg13g2_nor2_1 3 \
+                   sg13g2_a21oi_1 2 sg13g2_a22oi_1 2 sg13g2_mux2_1 2 sg13g2_sdfrbpq_1 1
+export SPARE_CLUSTERS = {near g_lane[2].} {near g_lane[13].} {near g_lane[5].} {near g_lane[8].} \
+                        {at 0.15 0.2} {at 0.5 0.45} {at 0.85 0.2}
+export SPARE_CLOCK = clk
+export SPARE_TIE_LOW = sg13g2_tielo L_LO
+export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
+export SPARE_HIGH_PINS = RESET_B
+export SPARE_TIE_FANOUT = 8
+export SPARE_ROWS = 3
+export SPARE_MARGIN = 2
+export SPARE_SEARCH_STEP = 5
+
 # Clock tree
 # The IHP Liberty limits fanout to 8, which binds the tree's leaves too.
 # Timing is repaired after the tree, once the port budgets can count from

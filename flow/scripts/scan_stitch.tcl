@@ -150,10 +150,13 @@ set chain_index 0
 dict for {clock chains} $chains_of {
 
     # Collect the clock's scan flops with their places
+    # Spare flops stay off the chains. They are made after this step, and are
+    # passed over here in case that order ever changes.
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
         set inst [$block findInst [get_full_name $cell]]
         if {[[$inst getMaster] getName] ni $scan_masters} continue
+        if {[string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend flops [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
     }
