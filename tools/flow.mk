@@ -44,7 +44,7 @@ TILE_FLOORPLAN_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) \
     $(addprefix $(PROJECT_ROOT)/flow/,mgm_tile/floorplan.tcl mgm_tile/pdn.tcl \
         scripts/scan_swap.tcl scripts/tracks.tcl scripts/fastroute.tcl)
 TILE_PLACE_INPUTS = $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.sdc $(TILE_CONFIG) \
-    $(addprefix $(PROJECT_ROOT)/flow/,mgm_tile/pins.tcl scripts/scan_stitch.tcl)
+    $(addprefix $(PROJECT_ROOT)/flow/,mgm_tile/pins.tcl scripts/scan_stitch.tcl scripts/spare_cells.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-timing tile-regfile tile-regfile-routed tile-check-built tile-regfile-built \
     tile-placed-def tile-picture tile-ci

@@ -34,7 +34,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE
         pdn_check.tcl fastroute.tcl) \
     $(addprefix $(TOP_PROJECT)/flow/scripts/,tracks.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS = $(TOP_BUILD)/2_4_floorplan_pdn.odb $(TOP_BUILD)/2_floorplan.sdc $(TOP_CONFIG) \
-    $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_PROJECT)/flow/scripts/scan_stitch.tcl
+    $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_PROJECT)/flow/scripts/scan_stitch.tcl \
+    $(TOP_PROJECT)/flow/scripts/spare_cells.tcl
 TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.sdc $(TOP_CONFIG) $(TOP_SDC) \
     $(addprefix $(TOP_SCRIPTS)/,sram_clock_detach.tcl sram_clock_attach.tcl post_cts.tcl) \
     $(TOP_PROJECT)/flow/scripts/post_cts.tcl
@@ -106,6 +107,7 @@ $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_3_place_gp.odb &: $(TOP_BUILD)/stamps/pl
 	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/
 	@grep -h "^Scan chain" $(TOP_LOGS)/3_1_place_gp_skip_io.log
+	@grep -h "^Spare" $(TOP_LOGS)/3_3_place_gp.log
 	@grep -h "overflow\|^\[INFO GPL-1001\]" $(TOP_LOGS)/3_3_place_gp.log | tail -3
 
 $(TOP_BUILD)/3_place.sdc: $(TOP_BUILD)/3_place.odb
