@@ -451,12 +451,17 @@ proc reached_pins {net} {
     return $found
 }
 
+# Sort the flops into working and spare ones
+# Spare flops, named spare_*, stand off the chains for later ECOs.
 set plain 0
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $twins $master]} {
         incr plain
+    } elseif {$master in $scan_masters && [string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
     } elseif {$master in $scan_masters} {
         lappend scan_flops $inst
     }
@@ -546,6 +551,59 @@ foreach chain [setting SCAN_CHAINS] {
 }
 if {[llength $scan_flops] > 0 && [dict size $chained] != [llength $scan_flops]} {
     fail "[dict size $chained] of [llength $scan_flops] scan flops are in chains"
+}
+
+# Hold every spare flop off the chains, tied off and unloaded
+set tie_cells [dict create [lindex [setting SPARE_TIE_LOW] 0] low [lindex [setting SPARE_TIE_HIGH] 0] high]
+proc tie_level {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return open }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set master [[[$pin getInst] getMaster] getName]
+            return [expr {[dict exists $::tie_cells $master] ? [dict get $::tie_cells $master] : "on [$net getName]"}]
+        }
+    }
+    return "on [$net getName]"
+}
+
+set spare_faults 0
+foreach inst $spare_flops {
+    set name [$inst getName]
+    set faults {}
+    if {[dict exists $chained $name]} {
+        lappend faults "is on the chain from [dict get $chained $name]"
+    }
+    foreach {pin level} [list D low $data_pin low $enable_pin low [setting SCAN_RESET_PIN] high] {
+        set found [tie_level [$inst findITerm $pin]]
+        if {$found ne $level} {
+            lappend faults "$pin is $found, not tied $level"
+        }
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [llength [$clock_net getBTerms]] == 0} {
+        lappend faults "CLK is not on a clock port's net"
+    }
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net ne "NULL"} {
+        foreach pin [$q_net getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend faults "Q drives [[$pin getInst] getName]"
+            }
+        }
+        foreach port [$q_net getBTerms] {
+            lappend faults "Q drives port [$port getName]"
+        }
+    }
+    foreach fault $faults {
+        fail "spare flop $name $fault"
+    }
+    if {[llength $faults] > 0} {
+        incr spare_faults
+    }
+}
+if {$spare_faults == 0} {
+    pass "[llength $spare_flops] spare flops off the chains, tied off and unloaded"
 }
 
 # Balance the chains of each clock

@@ -67,6 +67,20 @@ says = "not the fixed"
 needs = ["build/mgm_tile/3_place.def"]
 
 [[fault]]
+name = "scan_spare_loaded"
+build = "python3 tests/scan/load_spare.py build/mgm_tile/final/mgm_tile.v build/mgm_tile/final/mgm_tile.v"
+command = "make --no-print-directory scan-tile"
+says = "trace: ERROR spare flop"
+needs = ["build/mgm_tile/final/mgm_tile.v"]
+
+[[fault]]
+name = "floorplan_spare_untied"
+build = "python3 tests/faults/untie_spare.py build/mgm_tile/3_place.def scan_en"
+command = "make --no-print-directory tile-check-built"
+says = "not tied low"
+needs = ["build/mgm_tile/3_place.def"]
+
+[[fault]]
 name = "floorplan_pin_moved"
 build = "python3 tests/faults/move_pin.py build/mgm_tile/3_place.def 'scan_in[0]'"
 command = "make --no-print-directory tile-check-built"

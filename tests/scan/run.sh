@@ -94,7 +94,7 @@ if [ "$trace_status" -eq 0 ]; then
     passed=$((passed + 1))
 else
     failed=$((failed + 1))
-    echo "scan: FAIL, the traced chains differ from the stitch step"
+    echo "scan: FAIL, the traced chains or spare flops break the rule"
 fi
 if [ "$sim_status" -eq 0 ] && grep -q '^scan: PASS' "$work/sim.log"; then
     passed=$((passed + 1))

@@ -13,6 +13,8 @@ PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w+)_\d+$")
 INVERTER_CELLS = re.compile(r"sg13g2_inv_\d+$")
 SCAN_CELLS = re.compile(r"sg13g2_sdf\w+$")
 FLOP_CELLS = re.compile(r"sg13g2_s?df\w+$")
+TIE_CELLS = {"low": re.compile(r"sg13g2_tielo$"), "high": re.compile(r"sg13g2_tiehi$")}
+SPARE_PINS = {"D": "low", "SCD": "low", "SCE": "low", "RESET_B": "high"}
 OPENERS = {"(", "{", "["}
 CLOSERS = {")", "}", "]"}
 
@@ -180,6 +182,7 @@ class Design:
         self.top = top
         self.drivers = {}
         self.pin_nets = {}
+        self.loads = {}
         for module in modules.values():
             self.index(module)
 
@@ -191,6 +194,11 @@ class Design:
     def index(self, module):
         drivers = {}
         pin_nets = {}
+        loads = {}
+        for name, direction in module.directions.items():
+            if direction != "input":
+                for bit in bits_of(module, [name]):
+                    loads.setdefault(bit, []).append(f"port {bit}")
         for name, direction in module.directions.items():
             if direction == "input":
                 for bit in bits_of(module, [name]):
@@ -198,6 +206,7 @@ class Design:
         for left, right in module.assigns:
             for target, source in zip(bits_of(module, left), bits_of(module, right)):
                 drivers[target] = ("assign", source)
+                loads.setdefault(source, []).append(f"assign to {target}")
         for cell, name, pins in module.instances:
             if cell not in self.modules and cell not in self.library:
                 raise NetlistError(f"{module.name}: no model of cell {cell} ({name})")
@@ -213,8 +222,11 @@ class Design:
                         if net in drivers:
                             raise NetlistError(f"{module.name}: net {net} has two drivers")
                         drivers[net] = ("cell", cell, name, pin_bit)
+                    else:
+                        loads.setdefault(net, []).append(f"{name} pin {pin_bit}")
         self.drivers[module.name] = drivers
         self.pin_nets[module.name] = pin_nets
+        self.loads[module.name] = loads
 
     def scan_flops(self, module_name=None, path=""):
         module = self.modules[module_name or self.top]
@@ -223,8 +235,41 @@ class Design:
             if cell in self.modules:
                 found += self.scan_flops(cell, f"{path}{name}/")
             elif FLOP_CELLS.match(cell):
-                found.append((f"{path}{name}", cell))
+                found.append((f"{path}{name}", cell, module.name, name))
         return found
+
+    def tie_level(self, module_name, net):
+        """Tell which tie cell drives a net, through assigns."""
+        drivers = self.drivers[module_name]
+        while net in drivers and drivers[net][0] == "assign":
+            net = drivers[net][1]
+        driver = drivers.get(net)
+        if driver is None or driver[0] != "cell":
+            return None
+        for level, pattern in TIE_CELLS.items():
+            if pattern.match(driver[1]):
+                return level
+        return None
+
+    def spare_faults(self, module_name, instance, cell):
+        """List how a spare flop breaks the spare rule."""
+        if not SCAN_CELLS.match(cell):
+            return [f"is a {cell}, not a scan flop"]
+        faults = []
+        pin_nets = self.pin_nets[module_name]
+        for pin, level in SPARE_PINS.items():
+            net = pin_nets.get((instance, pin))
+            if net is None:
+                faults.append(f"{pin} is open, not tied {level}")
+            elif self.tie_level(module_name, net) != level:
+                faults.append(f"{pin} is on {net}, not tied {level}")
+        clock = pin_nets.get((instance, "CLK"))
+        if clock is None or self.tie_level(module_name, clock) or clock not in self.drivers[module_name]:
+            faults.append("CLK has no clock")
+        net = pin_nets.get((instance, "Q"))
+        if net is not None and self.loads[module_name].get(net):
+            faults.append(f"Q drives {', '.join(self.loads[module_name][net][:3])}")
+        return faults
 
     def trace(self, out_bit):
         """Follow a scan output back to its scan input, flop by flop."""
@@ -282,6 +327,15 @@ def stitch_lengths(logs):
     return lengths
 
 
+def spare_flop_count(logs):
+    counts = [int(match.group(1)) for log in logs for match in
+              re.finditer(r"^Spare cells: \d+ cells in \d+ clusters, (\d+) of them flops",
+                          Path(log).read_text(errors="replace"), flags=re.M)]
+    if len(counts) > 1:
+        raise NetlistError(f"{len(counts)} spare cell records in the layout logs")
+    return counts[0] if counts else None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist")
     parser.add_argument("--top", required=True)
@@ -329,15 +383,39 @@ def main():
         print(f"trace: chain {index:2d} {start} -> {out_bit}: {len(flops)} flops"
               + (" (inverted)" if inverted else ""))
 
-    # Check that every scan flop is on a chain
+    # Check that every flop is on a chain, and every spare flop on none
+    # Spare flops are those whose own name starts with spare_. They must be
+    # tied off and drive nothing, so that an ECO can take them later.
     flops = design.scan_flops()
-    plain = [name for name, cell in flops if not SCAN_CELLS.match(cell)]
-    missing = [name for name, cell in flops if SCAN_CELLS.match(cell) and name not in on_chain]
-    print(f"trace: {len(flops) - len(plain)} scan flops, {len(on_chain)} on chains, {len(plain)} flops without scan")
+    spares = [flop for flop in flops if flop[3].startswith("spare_")]
+    working = [flop for flop in flops if not flop[3].startswith("spare_")]
+    plain = [name for name, cell, _, _ in working if not SCAN_CELLS.match(cell)]
+    missing = [name for name, cell, _, _ in working if SCAN_CELLS.match(cell) and name not in on_chain]
+    print(f"trace: {len(working) - len(plain)} scan flops, {len(on_chain)} on chains, "
+          f"{len(plain)} flops without scan, {len(spares)} spare flops")
     if plain:
         problems.append(f"{len(plain)} flops without scan, first {plain[0]}")
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+    broken_spares = 0
+    for name, cell, module_name, instance in spares:
+        faults = design.spare_faults(module_name, instance, cell)
+        if name in on_chain:
+            faults.append(f"is on chain {on_chain[name]}")
+        for fault in faults:
+            problems.append(f"spare flop {name} {fault}")
+        broken_spares += bool(faults)
+    print(f"trace: {len(spares) - broken_spares} of {len(spares)} spare flops off the chains, tied off and unloaded")
+
+    # Count the spare flops against the layout's record
+    # Each tile instance holds the tile's own spares.
+    made = spare_flop_count(arguments.stitch_log)
+    tile_made = spare_flop_count(arguments.tile_log) if arguments.tile_chains else 0
+    if made is None or tile_made is None:
+        print("trace: no spare cell record in the layout logs, so the spare flops are not counted")
+    elif made + tile_made * arguments.tile_chains // 2 != len(spares):
+        problems.append(f"{len(spares)} spare flops, the layout made "
+                        f"{made + tile_made * arguments.tile_chains // 2}")
 
     # Take the expected lengths from the stitch step
     # Chains below --tile-chains run through the tiles, two to a tile, and
@@ -368,8 +446,9 @@ def main():
 
     if arguments.json:
         Path(arguments.json).write_text(json.dumps({"chains": chains, "problems": problems,
-                                                    "scan_flops": len(flops) - len(plain),
-                                                    "plain_flops": len(plain)}, indent=1) + "\n")
+                                                    "scan_flops": len(working) - len(plain),
+                                                    "plain_flops": len(plain),
+                                                    "spare_flops": len(spares)}, indent=1) + "\n")
     for problem in problems:
         print(f"trace: ERROR {problem}")
     return 1 if problems else 0
