@@ -11,7 +11,7 @@ THREADS ?= 4
 # its reset it never leaves X, and in_tready follows it.
 FOURSTATE_FAULT_FLOP ?= u_config_sync.primed
 
-.PHONY: scan-tile scan-top scan-fault fourstate fourstate-rtl-tiles fourstate-fault \
+.PHONY: scan-tile scan-top scan-fault scan-spare-fault fourstate fourstate-rtl-tiles fourstate-fault \
     flat-timing-tile flat-timing-top flat-timing-fault
 
 # Scan shift through every chain
@@ -31,6 +31,23 @@ scan-fault:
 	@grep -q '^scan: FAIL, the simulated chains differ' $(CHECKS_BUILD)/scan/fault/run.log
 	@grep -q '^0 passed, 2 failed' $(CHECKS_BUILD)/scan/fault/run.log
 	@echo "scan-fault: the broken chain was caught"
+
+# Load one spare flop's Q and untie another's SCE, which the check must catch
+scan-spare-fault:
+	@mkdir -p $(CHECKS_BUILD)/scan/spare_load $(CHECKS_BUILD)/scan/spare_enable
+	for fault in load enable; do \
+	    python3 tests/scan/load_spare.py --fault $$fault $(CHECKS_BUILD)/mgm_tile/final/mgm_tile.v \
+	        $(CHECKS_BUILD)/scan/spare_$$fault/mgm_tile.v || exit 1; \
+	    NETLIST=$(CHECKS_BUILD)/scan/spare_$$fault/mgm_tile.v BUILD_DIR=$(CHECKS_BUILD)/scan/spare_$$fault \
+	        SIMULATE=$(CHECKS_SIMULATE) THREADS=$(THREADS) tests/scan/run.sh tile \
+	        > $(CHECKS_BUILD)/scan/spare_$$fault/run.log 2>&1; \
+	    cat $(CHECKS_BUILD)/scan/spare_$$fault/run.log; \
+	done
+	@grep -q '^trace: ERROR spare flop .* Q drives spare_' $(CHECKS_BUILD)/scan/spare_load/run.log
+	@grep -q '^trace: ERROR spare flop .* SCE is on scan_en, not tied low' $(CHECKS_BUILD)/scan/spare_enable/run.log
+	@grep -q '^scan: FAIL, the traced chains or spare flops break the rule' $(CHECKS_BUILD)/scan/spare_load/run.log
+	@grep -q '^scan: FAIL, the traced chains or spare flops break the rule' $(CHECKS_BUILD)/scan/spare_enable/run.log
+	@echo "scan-spare-fault: the loaded and the untied spare flop were caught"
 
 # Four states after reset, gate-level top with routed or RTL tiles
 fourstate:
