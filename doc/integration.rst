@@ -501,6 +501,186 @@ follows the last flop of its chain. Every chain ends on a flop whose value
 reset defines, so ``scan_out`` is never unknown after reset, but it toggles
 with the design and carries no meaning there.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only ECOs. They are placed
+after global placement, in clusters of 20 cells with their tie cells, and
+take about 1% of each level's cells. The tile holds 7 clusters and the top
+16, so each tile instance brings its own 7. Every cluster contains the
+following cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Instance names
+   * - ``sg13g2_inv_2``
+     - 5
+     - ``spare_cNN_inv_0`` to ``_4``
+   * - ``sg13g2_buf_2``
+     - 2
+     - ``spare_cNN_buf_0``, ``_1``
+   * - ``sg13g2_nand2_1``
+     - 3
+     - ``spare_cNN_nand2_0`` to ``_2``
+   * - ``sg13g2_nor2_1``
+     - 3
+     - ``spare_cNN_nor2_0`` to ``_2``
+   * - ``sg13g2_a21oi_1``
+     - 2
+     - ``spare_cNN_a21oi_0``, ``_1``
+   * - ``sg13g2_a22oi_1`` (AND-OR)
+     - 2
+     - ``spare_cNN_a22oi_0``, ``_1``
+   * - ``sg13g2_mux2_1``
+     - 2
+     - ``spare_cNN_mux2_0``, ``_1``
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``spare_cNN_sdfrbpq_0``
+   * - ``sg13g2_tielo``
+     - 6
+     - ``spare_cNN_tielo_0`` to ``_5``, nets ``spare_cNN_low_0`` to ``_5``
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``spare_cNN_tiehi_0``, net ``spare_cNN_high_0``
+
+Every input of a spare cell is tied, and no tie cell drives more than 8
+inputs, the kit's fanout limit. The flop's ``RESET_B`` is tied high and
+every other input low. Outputs are left open. Every name starts with
+``spare_``, so that a check of the frozen layout can except them as
+``spare_*``. The cells, the tie cells and the tie nets are set dont_touch.
+The flops are not, because the clock tree builder must connect them to its
+leaves. Each spare flop is clocked from a leaf of the ungated ``clk`` tree.
+
+The spare flops stand off the scan chains. Their ``D``, ``SCD`` and ``SCE``
+are tied low, so they load 0 on every ``clk`` edge and never take part in a
+shift. The scan check (``tests/scan/README.rst``) and the floorplan check
+fail on any spare flop that is on a chain, is not tied this way, has no
+clock or drives anything.
+
+The table gives each cluster's lower-left corner in the level's own
+coordinates and the unit that it serves. The tile's lane clusters sit next
+to the mean place of a lane's registers, as do the top's clusters of its
+control units, and the rest are spread over the standard-cell area, clear
+of macros and keep-outs. The positions are those of the routed databases
+of ``make layout`` in a clone at commit 927f872 (``build/mgm_tile/final``
+and ``build/hussar_mgm/final``). They move with each new placement, and the
+layout log prints them (``Spare cluster`` lines of the ``3_3_place_gp``
+step).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Level
+     - x, y (um)
+     - Next to
+   * - ``spare_c01``
+     - tile
+     - 121.4, 359.1
+     - lane 2 (``g_lane[2]``)
+   * - ``spare_c02``
+     - tile
+     - 279.4, 336.4
+     - lane 13
+   * - ``spare_c03``
+     - tile
+     - 461.8, 344.0
+     - lane 5
+   * - ``spare_c04``
+     - tile
+     - 647.0, 344.0
+     - lane 8
+   * - ``spare_c05``
+     - tile
+     - 104.2, 94.5
+     - register file, west
+   * - ``spare_c06``
+     - tile
+     - 367.7, 211.7
+     - middle of the core
+   * - ``spare_c07``
+     - tile
+     - 627.8, 94.5
+     - register file, east
+   * - ``spare_c01``
+     - top
+     - 2489.3, 1243.6
+     - ``u_selector``
+   * - ``spare_c02``
+     - top
+     - 962.4, 1292.8
+     - ``u_sequencer``
+   * - ``spare_c03``
+     - top
+     - 1047.8, 1375.9
+     - ``u_config_sync``
+   * - ``spare_c04``
+     - top
+     - 1013.3, 1425.1
+     - ``u_config_ring``
+   * - ``spare_c05``
+     - top
+     - 464.6, 362.9
+     - grid, south row
+   * - ``spare_c06``
+     - top
+     - 1703.5, 366.7
+     - grid, south row
+   * - ``spare_c07``
+     - top
+     - 2902.1, 366.7
+     - grid, south row
+   * - ``spare_c08``
+     - top
+     - 4144.3, 362.9
+     - grid, south row
+   * - ``spare_c09``
+     - top
+     - 464.2, 1160.5
+     - grid, middle row
+   * - ``spare_c10``
+     - top
+     - 1707.4, 1168.0
+     - grid, middle row
+   * - ``spare_c11``
+     - top
+     - 2900.2, 1168.0
+     - grid, middle row
+   * - ``spare_c12``
+     - top
+     - 4142.4, 1168.0
+     - grid, middle row
+   * - ``spare_c13``
+     - top
+     - 463.7, 1973.2
+     - grid, north row
+   * - ``spare_c14``
+     - top
+     - 1705.0, 1965.6
+     - grid, north row
+   * - ``spare_c15``
+     - top
+     - 2901.6, 1961.8
+     - grid, north row
+   * - ``spare_c16``
+     - top
+     - 4143.4, 1973.2
+     - grid, north row
+
+An ECO uses a spare in the routed database of its level. Clear dont_touch
+on the spare and on the tie net that you take it off, because the database
+refuses to connect a pin to a dont_touch net. Then disconnect the inputs
+that you need from their tie nets, connect them and the output to the
+logic, and route the changed nets again. Take the cluster nearest the
+change, and the tile's own spares for a change inside the tile. When an
+ECO takes a spare flop into use, the scan check fails until that flop
+either joins a chain or loses its ``spare_`` name, so decide which as part
+of the ECO.
+
 Antennas
 --------
 
