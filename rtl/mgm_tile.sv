@@ -83,6 +83,13 @@ module mgm_tile (
   logic               stage_b_use_formed;
   logic               stage_b_use_register;
   logic [5:0]         stage_b_p2;
+  logic               penalty_change;
+  logic               penalty_clk;
+  logic [3:0]         second_select_next;
+  logic [5:0]         second_stored_next;
+  logic [3:0]         fill_select_next;
+  logic               select_change;
+  logic               select_clk;
   logic [23:0]        minimums;
   logic [5:0]         selected_minimum;
   logic [1:0]         lane_vector;
@@ -129,9 +136,30 @@ module mgm_tile (
   // Register the data inputs
   always_ff @(posedge clk) begin
     cost_in <= cost_data;
+    fill_in <= rb_data;
+  end
+
+  // Clock the penalty registers only when one of them would change
+  // The penalties are static for a frame, and all three stages load through
+  // one gate, so each register still takes its input at every edge that
+  // could change it.
+  assign penalty_change = (cfg_p1 != p1_in) || (cfg_p2 != p2_in)
+                       || (p1_in != stage_a_p1) || (p2_in != stage_a_p2)
+                       || (stage_a_p2 != stage_b_p2);
+
+  mgm_clock_gate u_penalty_gate (
+    .clk         (clk),
+    .enable      (penalty_change),
+    .test_enable (scan_en),
+    .gated_clk   (penalty_clk)
+  );
+
+  always_ff @(posedge penalty_clk) begin
     p1_in <= cfg_p1;
     p2_in <= cfg_p2;
-    fill_in <= rb_data;
+    stage_a_p1 <= p1_in;
+    stage_a_p2 <= p2_in;
+    stage_b_p2 <= stage_a_p2;
   end
 
   // Count fill chunks, fills and compute slots
@@ -164,16 +192,39 @@ module mgm_tile (
   assign next_slot = (cost_valid_in && chunk_in == 2'd2) ? slot_number + 2'd1 : slot_number;
   assign second_index = kind ? next_slot - 2'd2 : {1'b1, ~next_slot[0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign second_select_next = 4'b0001 << second_index;
+  assign second_stored_next = minimums[6*second_index +: 6];
+  assign fill_select_next = kind ? first_vector : 4'b0000;
+
+  // Clock the predecessor selects only when one of them would change
+  // They change about once a slot, and path kind 0 never sets its fill
+  // selects.
+  assign select_change = (second_select_next != second_select)
+                      || (second_stored_next != second_stored)
+                      || (fill_select_next != stage_a_fill_select)
+                      || (stage_a_fill_select != stage_b_fill_select);
+
+  mgm_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_change),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       second_select <= 4'b0000;
+      stage_a_fill_select <= 4'b0000;
+      stage_b_fill_select <= 4'b0000;
     end else begin
-      second_select <= 4'b0001 << second_index;
+      second_select <= second_select_next;
+      stage_a_fill_select <= fill_select_next;
+      stage_b_fill_select <= stage_a_fill_select;
     end
   end
 
-  always_ff @(posedge clk) begin
-    second_stored <= minimums[6*second_index +: 6];
+  always_ff @(posedge select_clk) begin
+    second_stored <= second_stored_next;
   end
 
   // Mask the second predecessor at the borders
@@ -228,7 +279,6 @@ module mgm_tile (
       stage_a_chunk <= 3'b000;
       stage_a_select <= 12'd0;
       stage_a_parity <= 1'b0;
-      stage_a_fill_select <= 4'b0000;
       stage_a_use_formed <= 1'b0;
       stage_a_use_register <= 1'b0;
     end else begin
@@ -236,15 +286,9 @@ module mgm_tile (
       stage_a_chunk <= stage_k_chunk;
       stage_a_select <= first_chunks;
       stage_a_parity <= slot_number[0];
-      stage_a_fill_select <= kind ? first_vector : 4'b0000;
       stage_a_use_formed <= !kind && chunk_in == 2'd0 && !first_col_in;
       stage_a_use_register <= !kind && chunk_in != 2'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_a_p1 <= p1_in;
-    stage_a_p2 <= p2_in;
   end
 
   // Pass the slot to stage B
@@ -253,21 +297,15 @@ module mgm_tile (
       stage_b_valid <= 1'b0;
       stage_b_chunk <= 3'b000;
       stage_b_parity <= 1'b0;
-      stage_b_fill_select <= 4'b0000;
       stage_b_use_formed <= 1'b0;
       stage_b_use_register <= 1'b0;
     end else begin
       stage_b_valid <= stage_a_valid;
       stage_b_chunk <= stage_a_chunk;
       stage_b_parity <= stage_a_parity;
-      stage_b_fill_select <= stage_a_fill_select;
       stage_b_use_formed <= stage_a_use_formed;
       stage_b_use_register <= stage_a_use_register;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_b_p2 <= stage_a_p2;
   end
 
   // Build the lanes
