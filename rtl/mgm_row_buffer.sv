@@ -36,21 +36,21 @@ module mgm_row_buffer (
   logic         chunk_odd;
   logic         even_chunk;
   logic         odd_chunk;
-  logic         low_busy;
   logic         word_full;
-  logic         spill_full;
-  logic         low_free;
-  logic         move_spill;
-  logic         take_low;
-  logic         take_spill;
+  logic [1:0]   low_count;
+  logic         fill_pointer;
+  logic         write_pointer;
+  logic         take_low_0;
+  logic         take_low_1;
   logic         write_issue;
   logic [9:0]   write_word;
-  logic         low_clock;
+  logic         low_clock_0;
+  logic         low_clock_1;
   logic         high_clock;
-  logic         spill_clock;
+  logic [95:0]  low_0;
+  logic [95:0]  low_1;
   logic [95:0]  write_low;
   logic [95:0]  write_high;
-  logic [95:0]  spill;
   logic         sram_enable;
   logic         sram_write;
   logic         sram_read;
@@ -190,34 +190,43 @@ module mgm_row_buffer (
   end
 
   // Pair the tile chunks into words
-  // An even chunk that arrives while the previous word still waits for its
-  // write turn is parked in the spill register.
+  // Even chunks alternate between two low registers, and each write takes
+  // the older one through a multiplexer. A chunk that arrives while the
+  // previous word still waits for its write turn is thus stored once, where a
+  // single low register would need a spill register and a second load.
   assign even_chunk = agg_valid && !chunk_odd;
   assign odd_chunk = agg_valid && chunk_odd;
-  assign low_free = !low_busy || sram_write;
-  assign move_spill = spill_full && low_free;
-  assign take_low = even_chunk && low_free;
-  assign take_spill = even_chunk && !low_free;
+  assign take_low_0 = even_chunk && !fill_pointer;
+  assign take_low_1 = even_chunk && fill_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_odd <= 1'b0;
-      low_busy <= 1'b0;
       word_full <= 1'b0;
-      spill_full <= 1'b0;
+      low_count <= 2'd0;
+      fill_pointer <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
       chunk_odd <= chunk_odd ^ agg_valid;
-      low_busy <= take_low || move_spill || (low_busy && !sram_write);
       word_full <= odd_chunk || (word_full && !sram_write);
-      spill_full <= take_spill || (spill_full && !move_spill);
+      low_count <= low_count + 2'(even_chunk) - 2'(sram_write);
+      fill_pointer <= fill_pointer ^ even_chunk;
+      write_pointer <= write_pointer ^ sram_write;
     end
   end
 
-  mgm_clock_gate u_low_gate (
+  mgm_clock_gate u_low_gate_0 (
     .clk         (clk),
-    .enable      (take_low || move_spill),
+    .enable      (take_low_0),
     .test_enable (scan_en),
-    .gated_clk   (low_clock)
+    .gated_clk   (low_clock_0)
+  );
+
+  mgm_clock_gate u_low_gate_1 (
+    .clk         (clk),
+    .enable      (take_low_1),
+    .test_enable (scan_en),
+    .gated_clk   (low_clock_1)
   );
 
   mgm_clock_gate u_high_gate (
@@ -227,24 +236,19 @@ module mgm_row_buffer (
     .gated_clk   (high_clock)
   );
 
-  mgm_clock_gate u_spill_gate (
-    .clk         (clk),
-    .enable      (take_spill),
-    .test_enable (scan_en),
-    .gated_clk   (spill_clock)
-  );
+  always_ff @(posedge low_clock_0) begin
+    low_0 <= agg_data;
+  end
 
-  always_ff @(posedge low_clock) begin
-    write_low <= spill_full ? spill : agg_data;
+  always_ff @(posedge low_clock_1) begin
+    low_1 <= agg_data;
   end
 
   always_ff @(posedge high_clock) begin
     write_high <= agg_data;
   end
 
-  always_ff @(posedge spill_clock) begin
-    spill <= agg_data;
-  end
+  assign write_low = write_pointer ? low_1 : low_0;
 
   // Drive the SRAM pins from flops
   assign write_issue = !read_turn && (word_full || odd_chunk);
@@ -316,11 +320,13 @@ module mgm_row_buffer (
     lead >= -4'sd2);
   slot_covered: assert property (@(posedge clk) disable iff (!rst_n)
     !slot_valid || lead >= 4'sd0);
-  spill_single: assert property (@(posedge clk) disable iff (!rst_n)
-    !(even_chunk && spill_full));
+  low_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    low_count + 2'(even_chunk) - 2'(sram_write) <= 2'd2);
+  low_written: assert property (@(posedge clk) disable iff (!rst_n)
+    !sram_write || low_count != 2'd0);
   word_written: assert property (@(posedge clk) disable iff (!rst_n)
     !odd_chunk || !word_full || sram_write);
   word_paired: assert property (@(posedge clk) disable iff (!rst_n)
-    !odd_chunk || (low_busy && !word_full) || move_spill);
+    !odd_chunk || (low_count != 2'd0 && (!word_full || sram_write)));
 
 endmodule
