@@ -6,6 +6,8 @@ module mgm_row_buffer (
   input  logic        scan_en,
   input  logic        slot_valid,
   input  logic [9:0]  slot_width,
+  input  logic [9:0]  slot_cx,
+  input  logic        slot_first_row,
   input  logic [95:0] agg_data,
   input  logic        agg_valid,
   output logic [95:0] rb_data,
@@ -20,6 +22,7 @@ module mgm_row_buffer (
   logic signed [3:0] lead;
   logic signed [3:0] lead_step;
   logic         fetch;
+  logic         read_needed;
   logic         phantom;
   logic [10:0]  fetch_position;
   logic [5:1]   slot_delay;
@@ -87,6 +90,19 @@ module mgm_row_buffer (
   assign fetch_position = claim_position + {{7{lead[3]}}, lead};
   assign fetch = read_turn && lead < 4'sd2;
   assign lead_step = lead + (fetch ? 4'sd2 : 4'sd0) - (slot_valid ? 4'sd3 : 4'sd0);
+
+  // Leave out the reads that no slot uses
+  // A slot of a frame's first row has no row above, and the tiles clear what
+  // it reads. A read serves at most the slot after the last one claimed, so
+  // reads are left out while at least two more slots of the first row follow.
+  // The fetch is still counted, and the stale entries go to the tiles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_needed <= 1'b1;
+    end else if (slot_valid) begin
+      read_needed <= !slot_first_row || ({1'b0, slot_cx} + 11'd3 >= {1'b0, slot_width});
+    end
+  end
 
   // A jump of the read position to an odd fetch position counts one stale
   // chunk more, so that every read stays aligned to a word.
@@ -268,9 +284,9 @@ module mgm_row_buffer (
       sram_read <= 1'b0;
       sram_address <= 10'd0;
     end else if (read_turn) begin
-      sram_enable <= fetch;
+      sram_enable <= fetch && read_needed;
       sram_write <= 1'b0;
-      sram_read <= fetch;
+      sram_read <= fetch && read_needed;
       sram_address <= fetch_position[10:1];
     end else begin
       sram_enable <= write_issue;

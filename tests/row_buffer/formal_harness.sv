@@ -45,6 +45,8 @@ module formal_row_buffer (
     .scan_en    (1'b0),
     .slot_valid (slot_valid),
     .slot_width (slot_width),
+    .slot_cx    (10'd0),
+    .slot_first_row (1'b0),
     .agg_data   (agg_data),
     .agg_valid  (agg_valid),
     .rb_data    (rb_data),

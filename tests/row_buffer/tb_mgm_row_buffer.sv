@@ -33,6 +33,8 @@ module tb_mgm_row_buffer;
     .scan_en    (scan_en),
     .slot_valid (slot_valid),
     .slot_width (slot_width),
+    .slot_cx    (10'd0),
+    .slot_first_row (1'b0),
     .agg_data   (agg_data),
     .agg_valid  (agg_valid),
     .rb_data    (rb_data),
