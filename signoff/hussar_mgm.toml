@@ -6,6 +6,13 @@ synth = "build/hussar_mgm/synth/hussar_mgm.v"
 def = "build/hussar_mgm/final/hussar_mgm.def"
 gds = "build/hussar_mgm/final/hussar_mgm.gds"
 
+# Release 1.2 power goal: the typical corner, mode func, the whole workload
+# run, with each tile counted at its own run's power as in release 1.1
+# (186.4 mW there)
+[[goal]]
+figure = "power_mw"
+max = 177.0
+
 # Planted faults of the project's own checks
 [[fault]]
 name = "scan_chain_broken"

@@ -51,6 +51,12 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# Release 1.2 power goal: the typical corner, mode func, the whole workload
+# run, measured through dut.u_tile_left as in release 1.1 (13.09 mW there)
+[[goal]]
+figure = "power_mw"
+max = 12.0
+
 # Planted faults of the project's own checks
 [[fault]]
 name = "scan_chain_broken"
