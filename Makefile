@@ -181,3 +181,24 @@ power-sram:
 power-faults: power-sram
 	TOP_RUN=$(POWER_TOP_RUN) TILE_RUN=$(firstword $(POWER_TILE_RUNS)) TILE_LEF=$(POWER_TILE_LEF) \
 	    BUILD_DIR=$(POWER_BUILD) tests/power/faults.sh
+
+# RTL equivalence with the reference commit, clock gates read as enables
+RTL_REFERENCE ?= 1ae235a
+RTL_EQUIVALENCE_BUILD = build/rtl_equivalence
+RTL_CASES_BUILD = build/rtl_equivalence_cases
+.PHONY: rtl-equivalence rtl-equivalence-fault rtl-equivalence-positive rtl-equivalence-gate-case
+
+rtl-equivalence:
+	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_EQUIVALENCE_BUILD) tests/equivalence/run.sh
+
+# Both planted faults must make the check fail
+rtl-equivalence-fault:
+	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_low_gate fail mgm_row_buffer
+	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_column_count fail mgm_selector
+
+# An added clock gate that must prove equal
+rtl-equivalence-positive:
+	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh tile_penalty_gate pass
+
+rtl-equivalence-gate-case:
+	BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/gate_case.sh
