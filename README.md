@@ -117,6 +117,7 @@ check, applies the ECO's patches and derives its logic patch, runs
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for each level in `build/handoff/LEVEL/` |
 | `make handoff-readback` | the hand-off views read back in the timer and the placer |
 | `make unit-pictures` | the pictures of the placed levels coloured by unit |
+| `make rtl-equivalence` | the RTL proved equal to the fold commit's, top, tile and each module (`tests/equivalence/README.rst`); `rtl-equivalence-fault` and `rtl-equivalence-positive` run the planted faults and an added clock gate |
 
 Built files go to `build/`, which is never committed. Layout pictures and
 short excerpts of sign-off reports are kept under `runs/`, with the runs
