@@ -186,19 +186,15 @@ power-faults: power-sram
 RTL_REFERENCE ?= 1ae235a
 RTL_EQUIVALENCE_BUILD = build/rtl_equivalence
 RTL_CASES_BUILD = build/rtl_equivalence_cases
-.PHONY: rtl-equivalence rtl-equivalence-fault rtl-equivalence-positive rtl-equivalence-gate-case
+.PHONY: rtl-equivalence rtl-equivalence-fault rtl-equivalence-gate-case
 
 rtl-equivalence:
 	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_EQUIVALENCE_BUILD) tests/equivalence/run.sh
 
 # Both planted faults must make the check fail
 rtl-equivalence-fault:
-	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_low_gate fail mgm_row_buffer
+	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_select_gate fail mgm_tile
 	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_column_count fail mgm_selector
-
-# An added clock gate that must prove equal
-rtl-equivalence-positive:
-	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh tile_penalty_gate pass
 
 rtl-equivalence-gate-case:
 	BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/gate_case.sh

@@ -55,6 +55,21 @@ needs = ["build/hussar_mgm/extracted/parasitics/slow_1p08V_125C.spef",
          "build/mgm_tile/extracted/layout/final.v",
          "build/mgm_tile/extracted/layout/final.def"]
 
+# The row buffer's two power changes alter its registers and SRAM pins, so
+# the equivalence check lists it as changed, and the testbench must catch a
+# fault in each
+[[fault]]
+name = "row_buffer_read_margin"
+patch = "tests/faults/row_buffer_read_margin.patch"
+command = "make --no-print-directory bench"
+says = "0 passed, 12 failed"
+
+[[fault]]
+name = "row_buffer_low_swap"
+patch = "tests/faults/row_buffer_low_swap.patch"
+command = "make --no-print-directory bench"
+says = "0 passed, 12 failed"
+
 # The kit's extra DRC rules are left out of the top's whole runs, as sign-off
 # does at a release of over 10,000 cells, because their slowest decks run for
 # more than four hours on one core each on the 10.9 mm2 die. They run alone

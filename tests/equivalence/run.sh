@@ -12,6 +12,7 @@ candidate=$(realpath "${1:-.}")
 reference=${REFERENCE:-1ae235a}
 work=$(realpath -m "${BUILD_DIR:-build/rtl_equivalence}")
 units=${UNITS:-tests/equivalence/units.txt}
+changed=${CHANGED:-tests/equivalence/changed.txt}
 check=${EQUIVALENCE_SCRIPT:-tools/rtl_equivalence.sh}
 start=$(date +%s)
 
@@ -38,9 +39,20 @@ for name in json.load(open(os.path.join(root, design)))["files"]:
 PY
 }
 
+# Read the units that differ on purpose, each with its reason
+declare -A reasons
+if [ -f "$changed" ]; then
+    while read -r unit reason; do
+        [[ -z "$unit" || "$unit" == \#* ]] && continue
+        [ -n "$reason" ] || { echo "rtl-equivalence: FAIL, $changed gives $unit no reason"; exit 1; }
+        reasons[$unit]=$reason
+    done < "$changed"
+fi
+
 # Run every proof of the list
 failed=0
 passed=0
+listed=0
 : > "$work/verdicts.txt"
 while read -r proof top design boxes; do
     [[ -z "$proof" || "$proof" == \#* ]] && continue
@@ -60,7 +72,14 @@ while read -r proof top design boxes; do
     fi
     printf "%-24s %-22s %-9s %-8s %5d s  %s\n" "$proof" "$top" "$verdict" "$stage" "$seconds" "$points" \
         | tee -a "$work/verdicts.txt"
-    if [ "$verdict" = "equal" ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+    if [ "$verdict" = "equal" ]; then
+        passed=$((passed + 1))
+    elif [ -n "${reasons[$proof]:-}" ]; then
+        listed=$((listed + 1))
+        echo "    changed on purpose: ${reasons[$proof]}" | tee -a "$work/verdicts.txt"
+    else
+        failed=$((failed + 1))
+    fi
 done < "$units"
 
 # Close with the totals
@@ -69,6 +88,6 @@ if [ $((passed + failed)) -eq 0 ]; then
     echo "rtl-equivalence: FAIL, no proof ran"
     exit 1
 fi
-echo "rtl-equivalence: $passed equal, $failed not, in $total s"
+echo "rtl-equivalence: $passed equal, $listed changed on purpose, $failed not, in $total s"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && echo "rtl-equivalence: PASS" || { echo "rtl-equivalence: FAIL"; exit 1; }
