@@ -26,7 +26,10 @@ module mgm_row_buffer (
   logic         phantom;
   logic [10:0]  fetch_position;
   logic [5:1]   slot_delay;
+  logic [5:1]   first_row_delay;
   logic         pop;
+  logic         pop_used;
+  logic         slot_fill_used;
   logic [1:0]   pop_index;
   logic         capture;
   logic         capture_pair;
@@ -100,7 +103,7 @@ module mgm_row_buffer (
     if (!rst_n) begin
       read_needed <= 1'b1;
     end else if (slot_valid) begin
-      read_needed <= !slot_first_row || ({1'b0, slot_cx} + 11'd3 >= {1'b0, slot_width});
+      read_needed <= slot_fill_used;
     end
   end
 
@@ -120,12 +123,22 @@ module mgm_row_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_delay <= 5'd0;
+      first_row_delay <= 5'd0;
     end else begin
       slot_delay <= {slot_delay[4:1], slot_valid};
+      first_row_delay <= {first_row_delay[4:1], slot_valid && !slot_fill_used};
     end
   end
 
   assign pop = slot_delay[3] || slot_delay[4] || slot_delay[5];
+
+  // Hold the chunk toward the tile still for first-row slots
+  // The tiles clear the fill of a first-row slot, but the last slots of the
+  // row deliver fill that the next row takes, so those chunks still move.
+  // Slots lie at least three cycles apart, so one stage matches each pop.
+  assign slot_fill_used = !slot_first_row || ({1'b0, slot_cx} + 11'd3 >= {1'b0, slot_width});
+  assign pop_used = (slot_delay[3] && !first_row_delay[3]) || (slot_delay[4] && !first_row_delay[4])
+                 || (slot_delay[5] && !first_row_delay[5]);
 
   // Start at the slot's first chunk, three before claim_position
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,7 +201,7 @@ module mgm_row_buffer (
   // Register the chunk toward the tile
   mgm_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (pop_used),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
