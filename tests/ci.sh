@@ -43,6 +43,8 @@ PY
 
 step model_selftest python3 model/test_model.py
 step cases_current python3 model/gen_cases.py --check
+step fold_compare tests/fold/compare.sh
+step rtl_equivalence make --no-print-directory rtl-equivalence
 step function_top verdict build/signoff/ci_function_top run signoff/hussar_mgm.toml --only lock,design,bench,mutants,coverage
 step function_tile verdict build/signoff/ci_function_tile run signoff/mgm_tile.toml --only lock,design
 step tile_place make --no-print-directory tile-ci

@@ -76,8 +76,15 @@ export SPARE_SEARCH_STEP = 5
 # The IHP Liberty limits fanout to 8, which binds the tree's leaves too.
 # Timing is repaired after the tree, once the port budgets can count from
 # the mean clock arrival.
+# The tree is built of inverters, which take about a third of a buffer's
+# internal energy for the same drive. Its leaves aim at a 160 ps slew and the
+# gated branches may arrive up to 0.7 ns apart from the rest, so that no
+# delay cells are spent on balancing them. Together these took the tree from
+# 2.19 to 1.30 mW at the workload (runs/power/02_fixes.rst).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} -max_slew 0.16 -max_skew 0.7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
