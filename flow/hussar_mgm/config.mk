@@ -102,8 +102,14 @@ export SPARE_SEARCH_STEP = 10
 # mean clock arrival.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# The tree is built of inverters with leaves aimed at a 120 ps slew, which
+# took the top's clock from 8.0 to 6.5 mW at the workload. A 160 ps aim left
+# 198 ps at the registers, over the 150 ps limit (runs/power/02_fixes.rst).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} -max_slew 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The SRAMs' clock pins hang on branches of their own that switch this many ns
