@@ -125,8 +125,9 @@ proc has_loads {name} {
     } else {
         set nets [get_nets -quiet -of_objects $pins]
     }
+    # An output pin on no net at all, as a spare cell's, drives nothing
     if {[llength $nets] == 0} {
-        return 1
+        return [expr {[llength $pins] == 1 ? 0 : 1}]
     }
     foreach net $nets {
         foreach pin [get_pins -quiet -of_objects $net] {
