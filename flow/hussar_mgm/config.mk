@@ -102,14 +102,14 @@ export SPARE_SEARCH_STEP = 10
 # mean clock arrival.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-# The tree is built of inverters with leaves aimed at a 120 ps slew, which
-# took the top's clock from 8.0 to 6.5 mW at the workload. A 160 ps aim left
-# 198 ps at the registers, over the 150 ps limit (runs/power/02_fixes.rst).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                  -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} -max_slew 0.12
+# The tree is built of inverters, which take about a third of a buffer's
+# internal energy for the same drive: the top's clock fell from 7.9 to
+# 6.8 mW at the workload. A leaf slew aim of 120 ps instead of the default
+# gained more in a trial but left the tree builder easing its limits eightfold
+# on the final netlist, with 762 ps of slew (runs/power/02_fixes.rst).
+export CTS_BUF_LIST = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The SRAMs' clock pins hang on branches of their own that switch this many ns
@@ -122,8 +122,11 @@ export SRAM_CLOCK_SLEW = 0.2
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_SPACING = 250
 
-# Leave 0.1 ns of hold margin, which the SRAMs' data inputs need after routing
-export HOLD_SLACK_MARGIN = 0.1
+# Leave 0.15 ns of hold margin, which the SRAMs' data inputs need after
+# routing. With 0.1 the flat timing found -5 ps of hold from a tile's results
+# into a row buffer, where the tile's own clock spread is wider than its view
+# shows.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Global routing, with keep-outs and the tiles' antenna diodes
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
