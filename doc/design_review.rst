@@ -170,8 +170,9 @@ its column x as code 63 (the outside rule in :doc:`interface`). The review of
 the ECO request read it against the requirements, the released interface, the
 plan, the selector and the sequencer, and worked cases through them. Its four
 findings concern the test plan and the sign-off set-up, and the request was
-fixed for each before the work started. The tests named here are those of the
-patched copy that ``make eco-bench`` builds (cases in build/eco/src/tests/cases).
+fixed for each before the work started. At release 1.1 the tests named here
+were those of a patched copy of the sources. Release 1.2 folds the patches
+in, so they are now the project's own testbench and cases.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +243,92 @@ patched copy that ``make eco-bench`` builds (cases in build/eco/src/tests/cases)
      - ``signoff run signoff/hussar_mgm_eco.toml --only lock``
      - passed (PASS lock 1 of 1 items passed), so a configuration named
        ``hussar_mgm_eco`` that includes the locked top limits is accepted
+
+Release 1.2 power re-spin
+-------------------------
+
+Release 1.2 asks for a tenth of the logic power back, with the tile at most
+12.0 mW and the top at most 177.0 mW at the workload, release 1.1's function
+and every other bar unchanged. The review of that request read it against
+the requirements, the plan and the project at release 1.1, and its five
+findings were folded into the request before the work started. Since
+release 1.2 the outside rule is part of the sources, so the tests named here
+are those of the project's own testbench and cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 28 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R-1
+     - Both floorplan scripts sized the die from the synthesized cell area,
+       so the fold's six flops alone would add a site column at the top
+       (10,896,726 um2 against the goal of 10,895,600), and the tile had no
+       room for another row.
+     - high
+     - Both outlines are fixed at release 1.0's die and core coordinates, the
+       starting utilization is reported, and the floorplan check fails on
+       any other outline.
+     - the floorplan check in CI (``make tile-ci``, ``make top-ci``) and its
+       planted fault ``floorplan_outline_moved`` at both levels
+     - passed. The fixed outlines start the tile at 57.8% and the top at
+       52.0%, and a die one site wider fails with "not the fixed"
+   * - R-2
+     - No input fires the outside rule, so the locked testbench passes with
+       the rule lost, and sign-off's equivalence compares the netlist only
+       with the new RTL. A clock gate that closed the selector's column count
+       in one slot would pass every check.
+     - high
+     - The fold is compared file by file with release 1.1's patched copy,
+       and every power change is proved equal to the fold commit at RTL with
+       the SRAMs and tiles as black boxes and clock gates read as enables.
+       A unit that a change alters on purpose is listed with its reason and
+       covered by planted faults that the testbench must catch.
+     - ``tests/fold/compare.sh`` and ``make rtl-equivalence`` in CI,
+       ``make rtl-equivalence-fault``, and the faults
+       ``row_buffer_read_margin`` and ``row_buffer_low_swap``
+     - passed. 61 of 61 files equal; 13 units equal, the selector among
+       them, and the row buffer with the top's wiring listed as changed; the
+       planted gate fault in the tile and the selector count fault are
+       caught, and the testbench fails 12 of 12 runs with either row-buffer
+       fault (``runs/checks/05_rtl_equivalence.rst``,
+       ``runs/power/02_fixes.rst``)
+   * - R-3
+     - The project's scan check wanted every flop on one chain, so spare
+       flops would fail it whether plain or unchained, and an allow entry for
+       constant outputs would match nothing and fail sign-off's structure
+       check.
+     - medium
+     - Spares are made as sign-off's closing notes say, with no sign-off
+       entry. Spare flops stand off the chains, tied and unloaded, and the
+       scan check states that rule and still fails on a broken chain.
+     - scan shift on both levels' netlists, ``make scan-fault``,
+       ``make scan-spare-fault`` and the tile's ``scan_spare_loaded`` and
+       ``floorplan_spare_untied`` faults
+     - passed on the 1.2 layouts (``runs/release/03_release.rst``)
+   * - R-4
+     - Sign-off counts all four tiles at the power of the run through
+       ``dut.u_tile_left`` (kind 0), while the diagonal tiles do other work,
+       so a fix of kind 0's lane path counts four times in the goal figure.
+     - medium
+     - The goals keep sign-off's method, and the tile is also measured
+       through ``dut.u_tile_upleft`` with ``signoff/mgm_tile_upleft.toml``.
+       Every record gives the block's power from both kinds.
+     - the per-kind tables of ``runs/power/01_release11.rst`` and
+       ``runs/power/02_fixes.rst``
+     - passed. Release 1.1 gives 186.4 mW by sign-off's method and 184.95 mW
+       from both kinds
+   * - R-5
+     - Release 1.1's clone had no locked folder beside it, so its lock check
+       printed N/A, and with the testbench locked a release could pass with a
+       changed testbench.
+     - low
+     - The release clone is placed beside the locked folder, so that the
+       lock check runs, and its line is recorded.
+     - the release record of 1.2
+     - see ``runs/release/03_release.rst``

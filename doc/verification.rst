@@ -405,17 +405,19 @@ What is not verified
 * The copy of the ring configuration two core cycles early
   (``u_config_sync.copy`` stuck at 1), which the specification allows.
 
-Release 1.1 ECO tests
----------------------
+Outside rule tests
+------------------
 
-The outside rule of release 1.1 (:doc:`interface`) is tested on a patched copy
-of the sources, so the released model, cases and testbench stay as they are.
-``make eco-source`` applies the patches in ``eco/`` to a copy in
-``build/eco/src`` and regenerates the cases there, and ``make eco-bench`` runs
-the patched testbench on the patched RTL in that copy. Sign-off runs the same
-testbench from the project's root with ``+cases=build/eco/src/tests/cases``.
+The outside rule of release 1.1 (:doc:`interface`) was first tested on a
+patched copy of the sources. Release 1.2 folds the patches into ``rtl/``,
+``model/`` and ``tb/``, so the testbench, its models and the cases below are
+the project's own, and they equal the locked copies. ``tests/fold/compare.sh``
+shows that the fold is exact: it makes release 1.1's patched copy from
+commit ``20476c2`` and compares ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases/`` with it file by file (``runs/checks/04_fold.rst``). CI runs
+it.
 
-The patched model applies the rule in its selection. Each expected result
+The model applies the rule in its selection. Each expected result
 carries bit 18 when the outside rule alone gives code 63 and bit 19 when both
 rules do, and each case has an ``outside.hex`` with the number of each and a
 flag for a case that is built to fire the rule (``model/README.rst``). The
@@ -515,8 +517,8 @@ Weaknesses
   cost of those paths equal, reached a margin of -4 at P1 63 and P2 39, short
   of the ties that the searches reached only where P1 is 0 or P2 is 1
   (``runs/bench/03_eco_bench.rst``).
-* As a result the patched testbench passes on the release 1.0 RTL, and
-  ``make eco-bench-released`` fails. The testbench checks only the rule's
+* As a result the testbench also passes on the release 1.0 RTL (commit
+  ``9dab872``). The testbench checks only the rule's
   limit: 1,967 results of ``outside`` and 215 of the other runs are at
   d = x and would turn to 63 if the column were one lower.
 * A column that runs ahead of x changes no result on any stimulus tested,
@@ -528,9 +530,46 @@ Weaknesses
   18 of 20 in control logic) keep the released bars, with the released
   survivors listed under Mutants and coverage. No mutant of the draw fell in
   the new column logic.
-* The ECO's clock leaf is a copy of the leaf that it sits beside, an
-  ``sg13g2_inv_8``, on a branch that an ``sg13g2_inv_2`` drives. It raised
-  the skew over all registers of ``clk`` at the slow corner from 0.344 to
-  0.487 ns and the largest clock slew from 64 to 77 ps
-  (``runs/hussar_mgm/07_eco.rst``). No limit binds either, and setup and
-  hold kept their slack, but a smaller leaf for six loads was not tried.
+* Release 1.1's ECO clock leaf, a copy of the ``sg13g2_inv_8`` beside it,
+  raised the skew over all registers of ``clk`` from 0.344 to 0.487 ns
+  (``runs/hussar_mgm/07_eco.rst``). Release 1.2 builds the top again with a
+  new tree, so the leaf is gone.
+
+Release 1.2 power changes
+-------------------------
+
+The power changes must keep release 1.1's function exactly, and the
+testbench cannot see the outside rule, so each change is proved equal to the
+fold commit ``1ae235a`` at RTL (``make rtl-equivalence``,
+``tests/equivalence/README.rst``). The SRAMs and tiles are black boxes at the
+top, and a clock gate is read as the enable of its registers. CI runs the
+check. On release 1.2's RTL the tile and every tile module, the selector, the
+sequencer, the census feeder, the cost unit and the SRAM wrappers prove
+equal, so the tile's two new gates open at every edge where a register
+behind them would change, and the selector's column count is untouched
+(``runs/checks/05_rtl_equivalence.rst``).
+
+The row buffer's three changes alter its registers and its SRAM pins on
+purpose, and ``tests/equivalence/changed.txt`` lists it with its reason, with
+the top module's new wiring and with the top. They are covered instead by
+the testbench, by the row buffer's unit tests and formal proof (24 of 24),
+and by two planted faults that sign-off runs (``row_buffer_read_margin`` and
+``row_buffer_low_swap``), with each of which all 12 runs of the testbench
+fail. ``make rtl-equivalence-fault`` shows that the equivalence check fails
+on a tile gate that loses one term of its enable and on a selector count that
+stops at 46.
+
+Weaknesses of these tests:
+
+* The row buffer's unit testbench ties ``slot_first_row`` low, so the read
+  skip and the fill hold run only in the top-level testbench, whose frames
+  have first rows of widths 64 to 640.
+* The proof of the row buffer and of the top module's own text stops at
+  their changed ports, so neither is proved equal to the fold. The first-row
+  margin of two slots was checked only by the testbench, which fails with no
+  margin.
+* Gates in front of the row buffer's slot and word registers were tried and
+  withdrawn. The top-level testbench passed with them, but the row buffer's
+  unit tests failed in the simulator used by sign-off and passed in Icarus,
+  and the cause was not found. The tile's two new gates pass the top-level
+  and tile testbenches in both simulators and sign-off's gate-level runs.

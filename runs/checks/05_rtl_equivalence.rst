@@ -1,9 +1,11 @@
 RTL equivalence with the fold commit
 ====================================
 
-The RTL equivalence check (``tests/equivalence/README.rst``) was run in the
-working tree at the fold commit ``1ae235a``, with the reference at the same
+The RTL equivalence check (``tests/equivalence/README.rst``) was first run in
+the working tree at the fold commit ``1ae235a``, with the reference at the same
 commit, and then on the patched copies of ``tests/equivalence/cases/``. The
+last section gives the run on release 1.2's RTL, and the cases of the first
+runs that no longer apply to it were replaced there. The
 four targets ran one after another in ``build/``, each proof on 4 threads::
 
    make rtl-equivalence
@@ -114,3 +116,48 @@ What failed or was not checked
   compared. Only function mode is proved.
 * No power change of release 1.2 was in the tree yet, so the working tree was
   checked against itself only.
+
+Release 1.2's RTL
+-----------------
+
+The working tree with release 1.2's power changes (the tile's penalty and
+select gates, and the row buffer's first-row read skip, fill hold and pair of
+low registers) against ``1ae235a``, with ``make rtl-equivalence``:
+
+.. code-block:: text
+
+   top                      hussar_mgm             differs   free        43 s  $box.module:mgm_sram_1024x64.write_data,...
+       changed on purpose: the row buffers' SRAM pins and the fill data of first-row slots differ as above, and the tiles clear that fill
+   tile                     mgm_tile               equal     paired       6 s  -
+   hussar_mgm               hussar_mgm             unproved  paired-exit-3     1 s  -
+       changed on purpose: the row buffers take slot_cx and slot_first_row from the sequencer, the only change of the top module's own text
+   mgm_sequencer            mgm_sequencer          equal     paired       2 s  -
+   mgm_cost_unit            mgm_cost_unit          equal     paired       3 s  -
+   mgm_row_buffer           mgm_row_buffer         unproved  paired-exit-3     1 s  -
+       changed on purpose: the row buffer leaves out the SRAM reads of first-row slots, holds their fill toward the tile, ...
+   mgm_selector             mgm_selector           equal     paired       2 s  -
+   mgm_tile                 mgm_tile               equal     paired       2 s  -
+   rtl-equivalence: 13 equal, 3 changed on purpose, 0 not, in 70 s
+   rtl-equivalence: PASS
+
+The tile and every tile module prove equal in the paired stage, so both new
+tile gates open at every edge where a register behind them would change. The
+selector, the sequencer, the census feeder, the cost unit, the reset
+synchronizer and the SRAM wrappers prove equal too. The row buffer's proof
+stops at its changed ports (``paired-exit-3``), and the top module's own proof
+at the row buffer's new ports, so both rest on the testbench and on the two
+planted faults in ``signoff/hussar_mgm.toml``, each of which fails all 12
+runs of ``make bench``.
+
+``tile_penalty_gate`` and ``fault_low_gate`` were patches on the fold commit's
+RTL and do not apply to release 1.2's, where the penalty gate is part of the
+tile and the spill register is gone. ``fault_select_gate`` takes the place of
+the second: the new ``u_select_gate`` in ``mgm_tile`` loses its last term, so
+the stage B fill selects of path kind 1 can miss a change:
+
+.. code-block:: text
+
+   tile                     mgm_tile               differs   free         9 s  agg_data,stage_b_fill_select ...
+   mgm_tile                 mgm_tile               differs   free         3 s  g_lane[0].u_lane.minimum,stage_b_fill_select ...
+   rtl-equivalence: 11 equal, 3 changed on purpose, 2 not, in 74 s
+   case fault_select_gate: PASS, the check failed with mgm_tile differs

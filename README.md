@@ -99,25 +99,29 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self-test, checks that the generated cases are current,
-runs `signoff run --only lock,design,bench,mutants,coverage` on the top and
-`--only lock,design` on the tile, takes the tile through placement with its
-floorplan and scan check, proves the placed tile equal to its RTL, routes the
-tile and writes its views, synthesizes and places the top with the same
-check, applies the ECO's patches and derives its logic patch, runs
-`--only lock,design,bench` on the ECO's configuration, and runs `signoff run
---early` on both placed levels. It took 460 s from a clean clone.
+compares the sources with release 1.1's patched copy, proves the RTL equal
+to the fold commit's, runs `signoff run --only
+lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the
+tile, takes the tile through placement with its floorplan and scan check,
+proves the placed tile equal to its RTL, routes the tile and writes its
+views, synthesizes and places the top with the same check, and runs
+`signoff run --early` on both placed levels.
 
 | Target | Result |
 |---|---|
-| `make bench` | the top-level testbench on the released RTL, 11 runs |
-| `make eco-bench` | the patched testbench on the patched RTL of release 1.1, 12 runs |
-| `make layout` | the tile and the release 1.0 top from RTL to GDS |
-| `make eco-layout` | the release 1.1 ECO on the routed 1.0 top, to GDS (`flow/hussar_mgm_eco/README.rst`) |
-| `make signoff` | `make layout` and `make eco-layout`, sign-off's extraction, a whole sign-off run of the tile and of the top after its ECO, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
+| `make bench` | the top-level testbench on the RTL, 12 runs |
+| `make layout` | the tile and the top from RTL to GDS |
+| `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for each level in `build/handoff/LEVEL/` |
 | `make handoff-readback` | the hand-off views read back in the timer and the placer |
 | `make unit-pictures` | the pictures of the placed levels coloured by unit |
-| `make rtl-equivalence` | the RTL proved equal to the fold commit's, top, tile and each module (`tests/equivalence/README.rst`); `rtl-equivalence-fault` and `rtl-equivalence-positive` run the planted faults and an added clock gate |
+| `make rtl-equivalence` | the RTL proved equal to the fold commit's, top, tile and each module (`tests/equivalence/README.rst`); `rtl-equivalence-fault` runs the planted faults |
+| `make power-report` | the power tables by unit and kind from sign-off's power runs (`runs/power/`) |
+
+Releases 1.0 and 1.1 stay buildable from their commits: check out `9dab872`
+or `20476c2` in a clean clone and run `make signoff` there. Release 1.1's
+ECO is made by `make eco-layout` at its own commit, and the ECO scripts stay
+on main for later changes (`flow/hussar_mgm_eco/README.rst`).
 
 Built files go to `build/`, which is never committed. Layout pictures and
 short excerpts of sign-off reports are kept under `runs/`, with the runs
