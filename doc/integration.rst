@@ -561,15 +561,13 @@ shift. The scan check (``tests/scan/README.rst``) and the floorplan check
 fail on any spare flop that is on a chain, is not tied this way, has no
 clock or drives anything.
 
-The table gives each cluster's lower-left corner in the level's own
-coordinates and the unit that it serves. The tile's lane clusters sit next
-to the mean place of a lane's registers, as do the top's clusters of its
-control units, and the rest are spread over the standard-cell area, clear
-of macros and keep-outs. The positions are those of the routed databases
-of ``make layout`` in a clone at commit 927f872 (``build/mgm_tile/final``
-and ``build/hussar_mgm/final``). They move with each new placement, and the
-layout log prints them (``Spare cluster`` lines of the ``3_3_place_gp``
-step).
+The table gives each cluster's place in the level's own coordinates, as
+the layout log of the placement step prints it (``Spare cluster`` lines), and
+the unit that it serves. The tile's lane clusters sit next to the mean place
+of a lane's registers, as do the top's clusters of its control units, and the
+rest are spread over the standard-cell area, clear of macros and keep-outs.
+The places are those of release 1.2's layouts, and they move with each new
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -580,95 +578,95 @@ step).
      - Next to
    * - ``spare_c01``
      - tile
-     - 121.4, 359.1
+     - 52.8, 359.1
      - lane 2 (``g_lane[2]``)
    * - ``spare_c02``
      - tile
-     - 279.4, 336.4
-     - lane 13
+     - 655.7, 366.7
+     - lane 13 (``g_lane[13]``)
    * - ``spare_c03``
      - tile
-     - 461.8, 344.0
-     - lane 5
+     - 233.3, 370.4
+     - lane 5 (``g_lane[5]``)
    * - ``spare_c04``
      - tile
-     - 647.0, 344.0
-     - lane 8
+     - 449.3, 355.3
+     - lane 8 (``g_lane[8]``)
    * - ``spare_c05``
      - tile
-     - 104.2, 94.5
+     - 105.6, 98.3
      - register file, west
    * - ``spare_c06``
      - tile
-     - 367.7, 211.7
+     - 373.0, 219.2
      - middle of the core
    * - ``spare_c07``
      - tile
-     - 627.8, 94.5
+     - 640.3, 98.3
      - register file, east
    * - ``spare_c01``
      - top
-     - 2489.3, 1243.6
+     - 2547.8, 1186.9
      - ``u_selector``
    * - ``spare_c02``
      - top
-     - 962.4, 1292.8
+     - 1105.9, 1273.9
      - ``u_sequencer``
    * - ``spare_c03``
      - top
-     - 1047.8, 1375.9
+     - 1162.6, 1349.5
      - ``u_config_sync``
    * - ``spare_c04``
      - top
-     - 1013.3, 1425.1
+     - 1155.8, 1409.9
      - ``u_config_ring``
    * - ``spare_c05``
      - top
-     - 464.6, 362.9
+     - 466.6, 362.9
      - grid, south row
    * - ``spare_c06``
      - top
-     - 1703.5, 366.7
+     - 1708.8, 370.4
      - grid, south row
    * - ``spare_c07``
      - top
-     - 2902.1, 366.7
+     - 2905.0, 370.4
      - grid, south row
    * - ``spare_c08``
      - top
-     - 4144.3, 362.9
+     - 4147.2, 362.9
      - grid, south row
    * - ``spare_c09``
      - top
-     - 464.2, 1160.5
+     - 466.6, 1168.0
      - grid, middle row
    * - ``spare_c10``
      - top
-     - 1707.4, 1168.0
+     - 1708.8, 1168.0
      - grid, middle row
    * - ``spare_c11``
      - top
-     - 2900.2, 1168.0
+     - 2905.0, 1168.0
      - grid, middle row
    * - ``spare_c12``
      - top
-     - 4142.4, 1168.0
+     - 4147.2, 1168.0
      - grid, middle row
    * - ``spare_c13``
      - top
-     - 463.7, 1973.2
+     - 466.6, 1973.2
      - grid, north row
    * - ``spare_c14``
      - top
-     - 1705.0, 1965.6
+     - 1708.8, 1965.6
      - grid, north row
    * - ``spare_c15``
      - top
-     - 2901.6, 1961.8
+     - 2905.0, 1965.6
      - grid, north row
    * - ``spare_c16``
      - top
-     - 4143.4, 1973.2
+     - 4147.2, 1973.2
      - grid, north row
 
 An ECO uses a spare in the routed database of its level. Clear dont_touch
