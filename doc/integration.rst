@@ -9,24 +9,69 @@ copies of the hardened tile ``mgm_tile`` and fourteen SRAMs are placed. This
 guide tells you how to place the block, connect it and time it in the chip.
 The behaviour at the ports is specified in :doc:`interface`.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-Release 1.1 sends a result whose chosen disparity exceeds its column with
-disparity code 63, as :doc:`interface` states. It was made as an ECO on the
-routed release 1.0 top (``flow/hussar_mgm_eco/README.rst``,
-``runs/hussar_mgm/07_eco.rst``). For you the following changes:
+Release 1.2 is a power re-spin with release 1.1's function. Both levels were
+built again from the RTL, with the outlines, pins, supply pins, keep-outs,
+macro places and clock and port budgets of release 1.1. For you the
+following changes:
 
-* The ports, their pins and pin order, the outline, the supply pins, the
-  keep-outs and the clock and port budgets are those of release 1.0. The
-  tiles and their views are unchanged.
-* The top's GDS, netlist, SPEF, Liberty views and abstract are new files.
-  The top gained 47 cells beside the selector (40 gates, six flops and one
-  clock inverter) and lost six gates, and no other cell moved.
-* Scan chain 11 (``scan_in[11]`` to ``scan_out[11]``) is six flops longer,
-  1,257 in all, so a pattern set for release 1.0 must be regenerated.
-* Release 1.0's files must not be mixed with release 1.1's, because the
-  netlist and the parasitics of the top differ.
+* Power at the typical corner on the workload falls from 186.4 to 175.2 mW
+  for the block and from 13.09 to 11.84 mW for a tile (Power below).
+* Every GDS, netlist, SPEF, Liberty view and abstract is a new file, and no
+  file of release 1.1 may be mixed with release 1.2's.
+* Both levels hold spare cells for later metal-only changes (Spare cells
+  below).
+* The scan chains were stitched again on the new placement, so a pattern set
+  for release 1.1 must be regenerated. Spare flops stand off the chains.
+* The clock trees are new: the clock's insertion delay and skew figures
+  below replace release 1.1's.
+
+Release 1.1 differed from release 1.0 in the outside rule only
+(:doc:`interface`), made as an ECO on the routed release 1.0 top. Its records
+are ``runs/release/02_release.rst`` and ``runs/hussar_mgm/07_eco.rst``.
+
+Power
+-----
+
+Sign-off measures power at the typical corner (1.2 V, 25 C), in function
+mode, over the whole ``workload`` run of the top's testbench: three 64 x 16
+frames, one pixel every three cycles at 102 MHz. Each tile counts at the
+power of the tile's own run, which measures the tile through the left-path
+copy (path kind 0). The diagonal copies do other work and take less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - fourteen SRAMs
+     - 93.64
+     - 89.48
+   * - top's own cells, clock tree included
+     - 40.40
+     - 38.42
+   * - one tile, path kind 0 (left and up copies)
+     - 13.09
+     - 11.84
+   * - one tile, path kind 1 (up-left and up-right copies)
+     - 12.37
+     - 11.26
+   * - block, four tiles at kind 0 (sign-off's figure)
+     - 186.40
+     - 175.24
+   * - block, two tiles of each kind
+     - 184.95
+     - 174.09
+
+The SRAM figure depends on the frame height. The row buffers leave out the
+reads of each frame's first row, which no result uses, so for frames of H
+rows the SRAMs' read power falls by 1/H against release 1.1: by 6% in the
+workload's 16-row frames and by 0.2% at 480 rows. The breakdown by unit and the
+fixes are recorded in ``runs/power/01_release11.rst`` and
+``runs/power/02_fixes.rst``.
 
 Hand-off files
 --------------

@@ -210,6 +210,47 @@ run that decided something has a record beside the table.
      - 270 edges in the global router's report
      - 0, main rules
      - 627,374 um2 of cells, 52.9% with macros
+   * - mgm_tile
+     - ``power/02_fixes.rst``, runs A to I in scratch clones
+     - trial layouts of the power fixes, sign-off's power, clocks, slack and
+       electrical groups
+     - 0.851 to 1.025
+     - 0
+     - 0.049 to 0.073 (fast)
+     - 0 edges
+     - not run
+     - 11.93 to 12.58 mW
+   * - hussar_mgm
+     - ``power/02_fixes.rst``, runs TA to TC in scratch clones
+     - trial layouts of the power fixes; TA failed the clocks group (slew
+       198 ps, port skew 0.57 ns)
+     - 0.464 to 0.871
+     - 0
+     - 0.004 to 0.034 (fast)
+     - 0 edges
+     - not run
+     - own cells 37.3 to 39.4 mW
+   * - mgm_tile
+     - ``power/02_fixes.rst``, working tree at ``c2fc915``
+     - whole sign-off run of release 1.2's tile, SIGNOFF PASS (30 passed)
+       after the flat timing learned to skip the spares' open outputs
+     - 0.933
+     - 0
+     - 0.058 (fast)
+     - 0 edges
+     - 0, extra rules included
+     - 233,629 um2, 11.84 mW
+   * - hussar_mgm
+     - ``power/02_fixes.rst``, working tree at ``b8ad7bf``
+     - clocks, power and slack groups and the recording run of the final top;
+       two earlier builds failed the clocks group (slew 344 and 762 ps) and
+       one the flat timing (-0.68 ns of shift recovery)
+     - 0.520
+     - 0
+     - 0.012 (fast)
+     - 0 edges
+     - not run
+     - 175.24 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
