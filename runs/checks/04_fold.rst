@@ -23,6 +23,14 @@ sources, file by file, in both directions. On the folded tree::
 With one line appended to ``rtl/mgm_sync.sv`` the script ends with
 ``fold: FAIL``, as it must.
 
+Release 1.2's power changes alter the RTL, so the script now takes ``rtl/``
+from the fold commit (``FOLD``, ``1ae235a``) and ``model/``, ``tb/`` and
+``tests/cases/`` from the working tree, which keeps them. On the release 1.2
+tree it passes with the same counts, and with one line appended to a case
+file it ends with ``fold: tests/cases FAIL, 1 of 36 files differ``. The
+equivalence of the changed RTL with the fold commit is
+``runs/checks/05_rtl_equivalence.rst``.
+
 The locked copies of the testbench, its models, the cases and the tile's
 testbench then compare equal to the project's (``signoff lock``)::
 

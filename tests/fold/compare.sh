@@ -4,20 +4,29 @@
 set -eu
 cd "$(dirname "$0")/../.."
 release=${RELEASE:-20476c2}
+fold=${FOLD:-1ae235a}
 work=${BUILD_DIR:-build/fold}
 
 # Make the patched copy from the release's own commit
 rm -rf "$work"
 mkdir -p "$work"
 git worktree add --detach "$work/release" "$release" > /dev/null
-trap 'git worktree remove --force "$work/release"' EXIT
+git worktree add --detach "$work/fold" "$fold" > /dev/null
+trap 'git worktree remove --force "$work/release"; git worktree remove --force "$work/fold"' EXIT
 (cd "$work/release" && eco/apply.sh "$PWD/../patched" "$PWD/../patched.json" > ../apply.log)
 echo "fold: patched copy of $release in $work/patched"
+
+# Take the RTL from the fold commit, since later power changes alter it, and
+# the model, testbench and cases from the working tree, which keep them
+rtl_root="$work/fold"
+echo "fold: rtl/ from $fold, model/, tb/ and tests/cases/ from the working tree"
 
 # Compare every file both ways
 failed=0
 for folder in rtl model tb tests/cases; do
-    ours=$(cd "$folder" && find . -type f ! -path '*/__pycache__/*' | sort)
+    root=.
+    [ "$folder" = rtl ] && root=$rtl_root
+    ours=$(cd "$root/$folder" && find . -type f ! -path '*/__pycache__/*' | sort)
     theirs=$(cd "$work/patched/$folder" && find . -type f ! -path '*/__pycache__/*' | sort)
     if [ "$ours" != "$theirs" ]; then
         echo "fold: $folder FAIL, the file lists differ"
@@ -29,7 +38,7 @@ for folder in rtl model tb tests/cases; do
     differ=0
     for file in $ours; do
         count=$((count + 1))
-        cmp -s "$folder/$file" "$work/patched/$folder/$file" || { echo "fold: $folder/${file#./} differs"; differ=$((differ + 1)); }
+        cmp -s "$root/$folder/$file" "$work/patched/$folder/$file" || { echo "fold: $folder/${file#./} differs"; differ=$((differ + 1)); }
     done
     if [ $differ -eq 0 ]; then
         echo "fold: $folder $count of $count files equal"
