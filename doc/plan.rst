@@ -663,6 +663,14 @@ and the layout is changed by a script on the routed release 1.0 top
 in the threshold stage of the selector, at h + 16, and needs no stage of its
 own, so the latency table above holds for release 1.1 too.
 
+Release 1.2 folds release 1.1's patches into ``rtl/`` and then changes the
+RTL for power, with ``runs/power/01_release11.rst`` as the reason: two clock
+gates in the tile, and three changes of the row buffer (a pair of low
+registers in place of the spill register, and the reads and the fill of
+first-row slots left out). The latency and the schedule at the ports are
+unchanged. Since release 1.2 the floorplan scripts take the outlines below
+as fixed coordinates instead of sizing them from the cell area.
+
 .. list-table::
    :header-rows: 1
 
