@@ -5,7 +5,7 @@ hussar_mgm,bench_latency_spread_cycles,0
 hussar_mgm,bench_outside_both,0
 hussar_mgm,bench_outside_changed,0
 hussar_mgm,bench_outside_limit,21
-hussar_mgm,cell_area_um2,627374
+hussar_mgm,cell_area_um2,641029
 hussar_mgm,core_area_um2,1.05922e+07
 hussar_mgm,die_area_um2,1.08956e+07
 hussar_mgm,excepted_endpoints,2022

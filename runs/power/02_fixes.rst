@@ -188,7 +188,7 @@ against its bound of 9.58 ns. ``flow/hussar_mgm/post_cts.tcl`` now repairs it
 after the tree with ``scan_mode`` high and recovery timed, which gives 1.49 ns
 of slack. The tile's wider clock spread cost 5 ps of hold on its results into
 the row buffers' low registers, which a hold margin of 0.15 ns instead of 0.1
-ns covers (0.169 ns there now).
+ns covers (0.170 ns there now).
 
 Final layouts
 -------------
