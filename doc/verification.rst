@@ -568,6 +568,15 @@ Weaknesses of these tests:
   their changed ports, so neither is proved equal to the fold. The first-row
   margin of two slots was checked only by the testbench, which fails with no
   margin.
+* The four-state simulation of the routed netlists no longer gives known
+  result data. With the routed tiles, 260 of the 260 results carry unknown
+  data bits, where release 1.0 had none, and with the tiles' RTL in their
+  place none do. The tile's penalty and select registers have no reset and
+  sit behind gates whose enables compare them with their inputs, so at
+  power-up the cell models see an unknown enable and keep the registers
+  unknown, while the RTL loads them at the first edge. The check itself
+  passes, because it judges the control outputs, which stay known. A reset
+  on those registers would remove the unknowns, and was not made.
 * Gates in front of the row buffer's slot and word registers were tried and
   withdrawn. The top-level testbench passed with them, but the row buffer's
   unit tests failed in the simulator used by sign-off and passed in Icarus,
