@@ -571,10 +571,11 @@ Weaknesses of these tests:
 * The four-state simulation of the routed netlists no longer gives known
   result data. With the routed tiles, 260 of the 260 results carry unknown
   data bits, where release 1.0 had none, and with the tiles' RTL in their
-  place none do. The tile's penalty and select registers have no reset and
-  sit behind gates whose enables compare them with their inputs, so at
-  power-up the cell models see an unknown enable and keep the registers
-  unknown, while the RTL loads them at the first edge. The check itself
+  place none do. The likely cause, not traced to a register, is the tile's
+  penalty and select registers: they have no reset and sit behind gates
+  whose enables compare them with their inputs, so at power-up the cell
+  models can see an unknown enable and keep them unknown, while the RTL
+  loads them at the first edge. The check itself
   passes, because it judges the control outputs, which stay known. A reset
   on those registers would remove the unknowns, and was not made.
 * Gates in front of the row buffer's slot and word registers were tried and
