@@ -310,7 +310,9 @@ are those of the project's own testbench and cases.
      - scan shift on both levels' netlists, ``make scan-fault``,
        ``make scan-spare-fault`` and the tile's ``scan_spare_loaded`` and
        ``floorplan_spare_untied`` faults
-     - passed on the 1.2 layouts (``runs/release/03_release.rst``)
+     - passed on the 1.2 layouts: 14 of 14 chains with 14,036 flops and 44
+       spare flops off them, and the planted faults caught
+       (``runs/release/03_release.rst``)
    * - R-4
      - Sign-off counts all four tiles at the power of the run through
        ``dut.u_tile_left`` (kind 0), while the diagonal tiles do other work,
@@ -331,4 +333,6 @@ are those of the project's own testbench and cases.
      - The release clone is placed beside the locked folder, so that the
        lock check runs, and its line is recorded.
      - the release record of 1.2
-     - see ``runs/release/03_release.rst``
+     - passed. The clone of ``2a57f5d`` lay beside the locked folder, and
+       both levels' lock checks passed 3 of 3 items
+       (``runs/release/03_release.rst``)

@@ -251,6 +251,33 @@ run that decided something has a record beside the table.
      - 0 edges
      - not run
      - 175.24 mW
+   * - mgm_tile
+     - ``release/03_release.rst``, clean clone of ``2a57f5d``
+     - release run, SIGNOFF PASS (30 passed, lock 3 of 3)
+     - 0.933
+     - 0
+     - 0.058 (fast)
+     - 0 edges
+     - 0, extra rules included
+     - 233,629 um2, 11.84 mW
+   * - hussar_mgm
+     - ``release/03_release.rst``, clean clone of ``9eea634``
+     - release run, SIGNOFF FAIL on ``record`` alone (cell area not renewed)
+     - 0.520
+     - 0
+     - 0.012 (fast)
+     - 0 edges
+     - 0, main rules
+     - 641,029 um2, 175.24 mW
+   * - hussar_mgm
+     - ``release/03_release.rst``, clean clone of ``2a57f5d``
+     - release run, SIGNOFF PASS (32 passed, lock 3 of 3)
+     - 0.520
+     - 0
+     - 0.012 (fast)
+     - 0 edges
+     - 0, main rules
+     - 641,029 um2, 175.24 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were

@@ -20,74 +20,93 @@ in `runs/hussar_mgm/03_routed.rst` and `runs/mgm_tile/01_routed.rst`.
 
 ## Status
 
-**Release 1.1, signed off at commit `20476c2`.** `make signoff
+**Release 1.2, signed off at commit `2a57f5d`.** `make signoff
 SIGNOFF_FLAGS=--release` ran once, uninterrupted, in a clean clone of that
-commit: it built both levels from the RTL, applied the ECO to the routed top,
-and gave SIGNOFF PASS for the tile (`mgm_tile`, 29 passed) and for the top
-after its ECO (`hussar_mgm_eco`, 32 passed), and every one of the
-project's own checks passed (`runs/release/02_release.rst`).
+commit placed beside the locked files, so that sign-off's lock check ran on
+both levels. It built both levels from the RTL and gave SIGNOFF PASS for the
+tile (`mgm_tile`, 30 passed) and for the top (`hussar_mgm`, 32
+passed), and every one of the project's own checks passed; `make handoff`
+and its read-back followed (`runs/release/03_release.rst`). A first release
+run at `9eea634` failed the top on the record check alone, because the top's
+cell area in `runs/signoff.csv` had not been renewed; it was renewed by a
+recording run on the same layout and the release run was repeated.
 
-Release 1.1 differs from release 1.0 in one rule: a result whose chosen
-disparity exceeds its column is sent with code 63 (`doc/interface.rst`). The
-change is an ECO on the routed 1.0 top, made by the patches in `eco/` and the
-layout stage in `flow/hussar_mgm_eco/`, which added 47 cells beside the
-selector, removed 6 and moved none (`runs/hussar_mgm/07_eco.rst`). Ports,
-pins, outline, tiles and timing budgets are those of release 1.0, and scan
-chain 11 is six flops longer. The 1.0 top's configuration
-(`signoff/hussar_mgm.toml`) stays, `make layout` still rebuilds its
-database byte for byte, and a whole run of it on a rebuilt layout gave
-SIGNOFF PASS with 32 passed, after a whole run of the tile
-(`runs/hussar_mgm/09_release10_config.rst`). Release 1.0, signed off at commit `9dab872`, is
-recorded in `runs/release/01_release.rst`.
+Release 1.2 is a power re-spin with release 1.1's function. At the typical
+corner on the workload the tile takes 11.84 mW (13.09 in release 1.1, goal
+12.0) and the block 175.24 mW (186.40, goal 177.0), counted as sign-off
+counts it, with four tiles at the left-path tile's power. With two tiles of
+each path kind the block takes 174.09 mW. What changed since release 1.1:
+
+* Release 1.1's patches are folded into `rtl/`, `model/` and `tb/`, and the
+  testbench, its models and the cases equal the locked copies
+  (`runs/checks/04_fold.rst`).
+* The tile's penalty registers and predecessor selects sit behind clock
+  gates that open only when one of them would change, and both levels' clock
+  trees are built of inverters (the tile's with relaxed leaf slew and skew).
+* The row buffers store a waiting chunk once instead of twice, leave out the
+  SRAM reads that serve only first-row slots, and hold the fill of those
+  slots still. Their SRAM power gain is 1/H of the read power for frames of
+  H rows, 6% in the workload's 16-row frames.
+* Every change is proved equal to the fold commit at RTL, except the row
+  buffer's, which alter its registers and SRAM pins on purpose and are held
+  by the testbench and two planted faults (`runs/checks/05_rtl_equivalence.rst`).
+* Both levels hold spare cells, about 1% of their placed cells, and the
+  scan check keeps spare flops off the chains (`doc/integration.rst`).
+* Both outlines are fixed at release 1.0's coordinates.
+
+The breakdown that chose the fixes is `runs/power/01_release11.rst`, and
+`runs/power/02_fixes.rst` gives each fix's gain, cells and slack. Releases
+1.0 and 1.1 are recorded in `runs/release/01_release.rst` and
+`runs/release/02_release.rst`.
 
 Two open items stand in `signoff/pending`, in three rows:
 
-* No input was found that makes the new rule change a result, so no test
-  case fires it and the patched testbench also passes on the 1.0 RTL. The
-  best margin reached by every search was a tie, which the lowest disparity
-  wins (`runs/bench/03_eco_bench.rst`). The rule is proved equal to its
-  synthesis by sign-off and checked by the testbench at its limit.
+* No input was found that makes the outside rule of release 1.1 change a
+  result, so no test case fires it and the testbench also passes on the 1.0
+  RTL. The best margin reached by every search was a tie, which the lowest
+  disparity wins (`runs/bench/03_eco_bench.rst`). The rule is proved equal
+  to its synthesis by sign-off, proved unchanged since the fold, and checked
+  by the testbench at its limit.
 * The kit's extra DRC rules did not finish on the top. Sign-off leaves them
   out of a release of over 10,000 cells, and the top's whole runs leave them
-  out for their length. Their own run on the released 1.0 top
-  (`signoff/hussar_mgm_drc.toml`) ended four of its six decks: three
-  latch-up decks clean, and the metal deck with four Metal4 area markers
-  inside the tiles, which come from sign-off's copy of the tiles without
-  their vias and measure within the rule on the real GDS (a `tool:` row, with
-  `make drc-area-markers` in its place). The latch-up deck LU.c and the 179
-  front-end rules ran for over four and three hours on one core each without
-  ending (`runs/hussar_mgm/08_drc_extra.rst`). A second run, on the release
-  1.1 top with sign-off 1.6d, ended the same four decks with the same result
-  (LU.a clean in 5,037 s, and the same four markers), and its LU.c and
-  front-end decks had not ended after almost two hours when it was recorded;
-  the `tool:` row thus still stands. The tile's whole run keeps the extra
-  rules and passed them.
+  out for their length. Their own runs on the 1.0 and 1.1 tops
+  (`signoff/hussar_mgm_drc.toml`) ended four of six decks: three latch-up
+  decks clean, and the metal deck with four Metal4 area markers inside the
+  tiles, which come from sign-off's copy of the tiles without their vias and
+  measure within the rule on the real GDS (a `tool:` row, with `make
+  drc-area-markers` in its place). LU.c and the 179 front-end rules ran for
+  hours without ending (`runs/hussar_mgm/08_drc_extra.rst`). They were not
+  run on the release 1.2 top. The tile's whole run keeps the extra rules and
+  passed them.
 
-The RTL is frozen at commit `7d40217`, and release 1.1 changes it only by
-patch. The outlines are part of the limits: the top's die is 4641.60 x
-2347.38 um and each tile's 773.76 x 495.18 um.
+The RTL froze at commit `7d40217` and changed again in release 1.2, for
+power, with the breakdown as the reason. The outlines are part of the
+limits: the top's die is 4641.60 x 2347.38 um and each tile's 773.76 x
+495.18 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 9.8 ns | 1.286 ns, 0.515 ns | `runs/release/02_release.rst` |
-| Hold at the fast corner: tile, top | >= 0 | 0.064 ns, 0.030 ns | `runs/release/02_release.rst` |
-| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.509 ns (top, slow, func), 0.030 ns (top, fast, shift) | `runs/release/02_release.rst` |
-| Register-file read paths per tile, slow corner with OCV | >= 0 | 1.909 ns worst in each of the four tiles, 682.1 um longest net | `runs/release/02_release.rst` |
-| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/02_release.rst`, bench |
+| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 9.8 ns | 0.933 ns, 0.520 ns | `runs/release/03_release.rst` |
+| Hold at the fast corner: tile, top | >= 0 | 0.058 ns, 0.012 ns | `runs/release/03_release.rst` |
+| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.521 ns (top, slow, func), 0.012 ns (top, fast) | `runs/release/03_release.rst` |
+| Register-file read paths per tile, slow corner with OCV | >= 0 | 1.543 ns worst in each of the four tiles, 644.7 um longest net | `runs/release/03_release.rst` |
+| Power at the typical corner, workload: tile (path kind 0), top | <= 12.0 mW, <= 177.0 mW (release 1.2 goals) | 11.84 mW, 175.24 mW (13.09 and 186.40 in release 1.1) | `runs/release/03_release.rst`, `runs/power/02_fixes.rst` |
+| Power with two tiles of each path kind | none | 174.09 mW (tile kind 1 11.26 mW) | `runs/power/02_fixes.rst` |
+| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/03_release.rst`, bench |
 | Latency beyond 2 lines + 2 pixel times | <= 24 cycles, fixed | 20, spread 0 | same |
 | Results bit-exact against the model | every result | 12 of 12 runs pass | same |
-| Static IR drop: tile, top | <= 1.5% each | 0.092%, 0.151% | `runs/release/02_release.rst` |
-| Starting utilization: tile, top | 58%, 52% | 58%, 52.0% | `flow/mgm_tile/placement_run.rst`, `runs/hussar_mgm/01_floorplan.rst` |
+| Static IR drop: tile, top | <= 1.5% each | 0.087%, 0.137% | `runs/release/03_release.rst` |
+| Starting utilization: tile, top | 58%, 52% | 57.8%, 52.0% | layout logs of the release run |
 | Channels between tiles | <= 30 um | 29.76 um | `runs/hussar_mgm/01_floorplan.rst` |
-| Die area: tile, top | 383,151 um2, 10,895,600 um2 | 383,150 um2, 10,895,599 um2 | `runs/release/02_release.rst` |
-| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/02_release.rst` |
-| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/02_release.rst` |
-| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/02_release.rst` |
-| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/02_release.rst` |
-| Scan chains shift through | every chain | 14 of 14, 14,012 flops | `runs/release/02_release.rst` |
-| No control output unknown after reset | none | none, `scan_out` included | `runs/release/02_release.rst` |
-| ECO: cells added, cells moved, nets rerouted | <= 150, 0, <= 120 | 47, 0, 86 | `runs/hussar_mgm/07_eco.rst` |
-| Placed cells, all levels | about 80,000 | 87,402 (31,362 top, 14,010 per tile) | `runs/release/02_release.rst` |
+| Die area: tile, top | 383,151 um2, 10,895,600 um2 | 383,150 um2, 10,895,599 um2 | `runs/release/03_release.rst` |
+| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/03_release.rst` |
+| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/03_release.rst` |
+| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/03_release.rst` |
+| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/03_release.rst` |
+| Scan chains shift through | every chain | 14 of 14 chains, 14,036 flops, 44 spare flops off the chains | `runs/release/03_release.rst` |
+| No control output unknown after reset | none | none, `scan_out` included | `runs/release/03_release.rst` |
+| Spare cells, about 1% of placed cells | about 1% | 189 in each tile, 432 at the top, with their tie cells | `doc/integration.rst` |
+| Placed cells, all levels | about 80,000 | 89,047 (32,567 top, 14,120 per tile) | `runs/release/03_release.rst` |
 | Lanes per tile | 16 to 24 | 16 | `doc/plan.rst` |
 
 Weaknesses of the tests that remain are listed in `doc/verification.rst`.
