@@ -9,6 +9,7 @@ include tools/top.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/eco_checks.mk
 
 .PHONY: all ci model cases bench signoff-early signoff-function layout signoff handoff
 
