@@ -26,6 +26,33 @@ cases:
 bench:
 	tests/run_bench.sh
 
+# Release 1.3 testbench on the patched copy in build/eco/src
+# eco-bench-released passes only when the patched bench fails on the released
+# RTL, and every run that fails reports a threshold count that differs from
+# its plan, so that a bench that cannot run does not pass.
+ECO_BENCH_BUILD = $(PROJECT_ROOT)/build/eco/bench
+RELEASED_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+
+.PHONY: eco-source eco-bench eco-bench-released
+
+eco-source: $(ECO_BUILD)/design.json
+
+eco-bench: eco-source
+	cd build/eco/src && BUILD_DIR=$(ECO_BENCH_BUILD) tests/run_bench.sh
+
+eco-bench-released: eco-source
+	@mkdir -p $(ECO_BENCH_BUILD)_released
+	cd build/eco/src && RTL="$(addprefix $(PROJECT_ROOT)/,$(RELEASED_RTL))" \
+	    BUILD_DIR=$(ECO_BENCH_BUILD)_released tests/run_bench.sh 2>&1 | tee $(ECO_BENCH_BUILD)_released/summary.log
+	@if ! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed' $(ECO_BENCH_BUILD)_released/summary.log; then \
+	    echo "eco-bench-released: the patched bench did not fail on the released RTL"; exit 1; fi
+	@for run in $$(sed -nE 's/^([a-z_]+) +FAIL .*/\1/p' $(ECO_BENCH_BUILD)_released/summary.log); do \
+	    if ! grep -q 'threshold rule counts differ' $(ECO_BENCH_BUILD)_released/$$run.log; then \
+	        echo "eco-bench-released: $$run failed without a threshold count error"; exit 1; fi; \
+	done
+	@echo "eco-bench-released: the patched bench failed on the released RTL in these runs:"
+	@grep -E '^[a-z_]+ +FAIL' $(ECO_BENCH_BUILD)_released/summary.log
+
 # Sign-off checks that need no layout
 signoff-function:
 	$(SIGNOFF) run signoff/hussar_mgm.toml --only lock,design,bench --out build/signoff/function_top
