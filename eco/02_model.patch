@@ -85,31 +85,29 @@
  
  All frames are 64 wide and 8 high unless stated. Together the tests take about
 -234,000 simulated cycles.
-+241,000 simulated cycles.
++239,000 simulated cycles.
  
  .. list-table::
     :header-rows: 1
-@@ -176,7 +188,8 @@ All frames are 64 wide and 8 high unless stated. Together the tests take about
+@@ -171,12 +183,16 @@ All frames are 64 wide and 8 high unless stated. Together the tests take about
+      - 2 idle slots before each row and 10 more before each frame (P = 66),
+        every result timed.
+    * - config_change
+-     - 7
++     - 12
+      - Ring writes in mid-frame change P1, P2 and threshold for the next frame.
         P2 63, width 20 and height 3 are clamped. P1 0 and P2 0, P1 above P2,
         thresholds 30 and 0 give code 63. A 72 x 9 frame between 64-wide ones
         is held back behind the flush. The last two frames carry a patch that
 -       sums to 140, once above and once at the threshold.
 +       sums to 140, once above the threshold (139) and once at it (140), where
-+       release 1.3 gives code 63.
++       release 1.3 gives code 63. A last pair is sent after a core reset in
++       mid-row and after one in test mode, with the threshold set to the
++       minimum of its pixel (0, 0), so that the first result after each reset
++       lies at the threshold.
     * - ring_reset
       - 5
       - Ring resets in mid-frame after one write and after two more. The frame
-@@ -220,3 +233,10 @@ All frames are 64 wide and 8 high unless stated. Together the tests take about
-        such a frame. The default 640 x 400 frame after the ring reset is
-        abandoned after six rows for a 640 x 8 frame of the first scene at
-        disparity 47.
-+   * - reset_threshold
-+     - 5
-+     - One pair sent after the initial reset, after a core reset in mid-row
-+       and after a core reset in test mode, with the threshold set to the
-+       minimum of pixel (0, 0), so that every first result after a reset lies
-+       at the threshold. Two abandoned frames in mid-row come before the
-+       resets.
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -6,6 +6,8 @@ import random
@@ -121,10 +119,12 @@
  sys.path.insert(0, str(Path(__file__).resolve().parent))
  import mgm_model as model  # noqa: E402
  
-@@ -477,8 +479,36 @@ def outside():
-     return case
+@@ -143,6 +145,15 @@ def edge_pair(width, height, rng, shift=6):
+     return left, right
  
  
++# measure a scene
++
 +def corner_minimum(pair, p1, p2):
 +    left, right = (np.array(image) for image in pair)
 +    config = model.Config(p1=p1, p2=p2, threshold=255, width=left.shape[1], height=left.shape[0])
@@ -132,34 +132,30 @@
 +    return int(best[0, 0])
 +
 +
-+def reset_threshold():
-+    case = Stimulus("reset_threshold")
-+    pair = case.image(64, 8)
+ # place idle slots, keyed by pixel index
+ 
+ def row_idle(width, height, before_row, before_frame=0):
+@@ -299,6 +310,19 @@ def config_change():
+     # would leave out.
+     case.ring(p1=9, p2=27, threshold=170, width=64, height=136)
+     case.frame(64, 10)
 +
 +    # Set the threshold to the minimum of pixel (0, 0) and send the same pair
-+    # after each reset, so that every first result after a reset lies exactly
-+    # at the threshold.
++    # after a core reset in mid-row and after one in test mode, so that the
++    # first result after each reset lies exactly at the threshold.
++    pair = case.image(64, 8)
 +    threshold = corner_minimum(pair, p1=11, p2=28)
 +    case.ring(p1=11, p2=28, threshold=threshold, width=64, height=8)
-+    case.send(pair)
-+
-+    # reset the core in mid-row, then in test mode
 +    case.send(pair, count=5 * 64 + 33)
 +    case.core_reset(5, phase=2)
 +    case.send(pair)
 +    case.send(pair, count=4 * 64 + 20)
 +    case.core_reset(4, test_mode=True)
 +    case.send(pair)
-+    return case
-+
-+
- TESTS = [workload, odd_width, wide, blanking, config_change, ring_reset, core_reset,
--         framing, gaps, phase, odd_gap, outside]
-+         framing, gaps, phase, odd_gap, outside, reset_threshold]
+     return case
  
  
- # write the case files
-@@ -512,6 +542,14 @@ def check_outside(case, results):
+@@ -512,6 +536,14 @@ def check_outside(case, results):
          raise ValueError(f"{case.name}: built to fire the outside rule, and it changes no result")
  
  
@@ -174,7 +170,7 @@
  def render(case):
      events = case.events + [model.End()]
      results = model.expected_results(events, timed=case.timed)
-@@ -521,6 +559,7 @@ def render(case):
+@@ -521,6 +553,7 @@ def render(case):
              raise ValueError(f"{case.name}: {len(wrong)} results without offset "
                               f"{case.uniform_offset}")
      check_outside(case, results)
@@ -182,7 +178,7 @@
      stimulus = [HEADER] + [f"{model.encode(event):016x}" for event in events]
      expected = [HEADER] + [f"{result.encode():016x}" for result in results]
  
-@@ -528,6 +567,9 @@ def render(case):
+@@ -528,6 +561,9 @@ def render(case):
      changed = sum(result.changed for result in results)
      both = sum(result.both for result in results)
      plan = [HEADER, f"{int(case.fires) << 63 | both << 24 | changed:016x}"]
@@ -192,7 +188,7 @@
      return ("\n".join(stimulus) + "\n", "\n".join(expected) + "\n", "\n".join(plan) + "\n",
              results)
  
-@@ -556,9 +598,10 @@ def main():
+@@ -556,9 +592,10 @@ def main():
          changed = sum(result.changed for result in results)
          both = sum(result.both for result in results)
          limit = sum(result.x > 0 and result.tdata & 63 == result.x for result in results)

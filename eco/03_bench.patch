@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -46,7 +46,8 @@
-       "+test=gaps",
-       "+test=phase",
-       "+test=odd_gap",
--      "+test=outside"
-+      "+test=outside",
-+      "+test=reset_threshold"
-     ]
-   },
-   "spec": "doc/interface.rst",
 --- a/tb/hussar_mgm_tb.sv
 +++ b/tb/hussar_mgm_tb.sv
 @@ -84,7 +84,7 @@ module hussar_mgm_tb;
