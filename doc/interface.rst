@@ -219,9 +219,20 @@ paths compute equal vectors, and so do the two diagonal paths.
 
 **Selection.** S(d) is the sum of the four path costs at d, at most 252, kept
 in 8 bits. The result's cost field is the minimum of S over d, and its
-disparity field is the lowest d at which S reaches that minimum. When the
-minimum exceeds the threshold, the disparity field is 63 and the cost field
-still holds the minimum.
+disparity field is the lowest d at which S reaches that minimum.
+
+**Threshold rule.** From release 1.3, a result whose minimum is at or above the
+threshold is sent with disparity field 63, and the cost field still holds the
+minimum. Release 1.2 and earlier sent code 63 only when the minimum was above
+the threshold.
+
+Every minimum is even, because S adds each of the two path vectors twice. At
+the disparity where one predecessor of the left path has its own minimum, that
+predecessor's T is 0, so the left path costs at most 24 + 19 = 43 there, and
+the minimum is at most 2 x 43 + 2 x 63 = 212. The two releases therefore
+differ only at an even threshold from 0 to 212, where exactly the results whose
+minimum equals the threshold become code 63. A threshold of 0 gives code 63 on
+every result.
 
 **Outside rule.** From release 1.1, a result whose chosen disparity d (the
 lowest d at the minimum, as above) is greater than its column x is also sent
