@@ -4,6 +4,9 @@
 # Usage: tests/scan/run.sh tile|top
 # NETLIST replaces the level's routed netlist and TILE_NETLIST the tile's.
 # LENGTHS="CHAIN=LENGTH ..." replaces expected lengths, to see the check fail.
+# SPARES_USED names the list of spare cells that an ECO took into use.
+# REFERENCE names the chains.json of an earlier netlist, whose chain lengths
+# and flop order replace the stitch records.
 
 set -u
 shopt -s nullglob
@@ -60,6 +63,12 @@ rm -f "$work/lengths.f" "$work/chains.json"
 # Trace the chains and take the expected lengths from the stitch step
 echo "scan: tracing the chains of $top"
 read -r -a overrides <<< "${LENGTHS:-}"
+if [ -n "${SPARES_USED:-}" ]; then
+    trace_options+=(--spares-used "$SPARES_USED")
+fi
+if [ -n "${REFERENCE:-}" ]; then
+    trace_options+=(--reference "$REFERENCE")
+fi
 python3 tests/scan/trace_chains.py --top "$top" --chains "$chains" --models "${models[@]}" \
     --json "$work/chains.json" --plusargs "$work/lengths.f" \
     --stitch-log "${stitch_logs[@]}" "${trace_options[@]}" --override "${overrides[@]}" \
@@ -94,7 +103,7 @@ if [ "$trace_status" -eq 0 ]; then
     passed=$((passed + 1))
 else
     failed=$((failed + 1))
-    echo "scan: FAIL, the traced chains or spare flops break the rule"
+    echo "scan: FAIL, the traced chains or spare cells break the rule"
 fi
 if [ "$sim_status" -eq 0 ] && grep -q '^scan: PASS' "$work/sim.log"; then
     passed=$((passed + 1))

@@ -23,6 +23,14 @@ class NetlistError(Exception):
     pass
 
 
+def describe(loads, limit=3):
+    """Name the first few loads of a net."""
+    words = []
+    for kind, name, pin in loads[:limit]:
+        words.append(f"{name} pin {pin}" if kind == "cell" else f"{kind} {name}")
+    return ", ".join(words) + (f" and {len(loads) - limit} more" if len(loads) > limit else "")
+
+
 class Module:
     def __init__(self, name):
         self.name = name
@@ -198,7 +206,7 @@ class Design:
         for name, direction in module.directions.items():
             if direction != "input":
                 for bit in bits_of(module, [name]):
-                    loads.setdefault(bit, []).append(f"port {bit}")
+                    loads.setdefault(bit, []).append(("port", bit, None))
         for name, direction in module.directions.items():
             if direction == "input":
                 for bit in bits_of(module, [name]):
@@ -206,7 +214,7 @@ class Design:
         for left, right in module.assigns:
             for target, source in zip(bits_of(module, left), bits_of(module, right)):
                 drivers[target] = ("assign", source)
-                loads.setdefault(source, []).append(f"assign to {target}")
+                loads.setdefault(source, []).append(("assign", target, None))
         for cell, name, pins in module.instances:
             if cell not in self.modules and cell not in self.library:
                 raise NetlistError(f"{module.name}: no model of cell {cell} ({name})")
@@ -223,52 +231,103 @@ class Design:
                             raise NetlistError(f"{module.name}: net {net} has two drivers")
                         drivers[net] = ("cell", cell, name, pin_bit)
                     else:
-                        loads.setdefault(net, []).append(f"{name} pin {pin_bit}")
+                        loads.setdefault(net, []).append(("cell", name, pin_bit))
         self.drivers[module.name] = drivers
         self.pin_nets[module.name] = pin_nets
         self.loads[module.name] = loads
 
-    def scan_flops(self, module_name=None, path=""):
+    def leaf_cells(self, module_name=None, path=""):
         module = self.modules[module_name or self.top]
         found = []
         for cell, name, _ in module.instances:
             if cell in self.modules:
-                found += self.scan_flops(cell, f"{path}{name}/")
-            elif FLOP_CELLS.match(cell):
-                found.append((f"{path}{name}", cell, module.name, name))
+                found += self.leaf_cells(cell, f"{path}{name}/")
+            else:
+                found.append((f"{path}{name}", cell, module.name, name, path))
         return found
 
-    def tie_level(self, module_name, net):
-        """Tell which tie cell drives a net, through assigns."""
+    def scan_flops(self):
+        return [(full, cell, module_name, name) for full, cell, module_name, name, _ in self.leaf_cells()
+                if FLOP_CELLS.match(cell)]
+
+    def source(self, module_name, net):
+        """Tell what drives a net, through assigns: low, high, logic, constant or None."""
         drivers = self.drivers[module_name]
         while net in drivers and drivers[net][0] == "assign":
             net = drivers[net][1]
+        if net.startswith("1'b"):
+            return "constant"
         driver = drivers.get(net)
-        if driver is None or driver[0] != "cell":
+        if driver is None:
             return None
-        for level, pattern in TIE_CELLS.items():
-            if pattern.match(driver[1]):
-                return level
-        return None
+        if driver[0] == "cell":
+            for level, pattern in TIE_CELLS.items():
+                if pattern.match(driver[1]):
+                    return level
+        return "logic"
 
-    def spare_faults(self, module_name, instance, cell):
-        """List how a spare flop breaks the spare rule."""
-        if not SCAN_CELLS.match(cell):
-            return [f"is a {cell}, not a scan flop"]
-        faults = []
+    def tie_level(self, module_name, net):
+        level = self.source(module_name, net)
+        return level if level in TIE_CELLS else None
+
+    def spare_faults(self, module_name, instance, cell, used=False):
+        """List how a spare flop or gate breaks the rule for tied or for used spares."""
+        pins = self.library.get(cell, {})
         pin_nets = self.pin_nets[module_name]
-        for pin, level in SPARE_PINS.items():
+        loads = self.loads[module_name]
+        flop = bool(FLOP_CELLS.match(cell))
+        faults = []
+        if flop and not SCAN_CELLS.match(cell):
+            return [f"is a {cell}, not a scan flop"]
+        if flop:
+            clock = pin_nets.get((instance, "CLK"))
+            if clock is None or self.source(module_name, clock) != "logic":
+                faults.append("CLK has no clock")
+        inputs = [pin for pin, direction in pins.items() if direction == "input" and not (flop and pin == "CLK")]
+        outputs = [pin for pin, direction in pins.items() if direction == "output"]
+        if not inputs or not outputs:
+            return faults + [f"has no model pins of {cell}"]
+
+        # A used spare needs a load and at least one input from logic
+        if used:
+            if not any(loads.get(pin_nets.get((instance, pin))) for pin in outputs):
+                faults.append(f"is listed as used, but {'/'.join(outputs)} drives nothing")
+            if not any(self.source(module_name, pin_nets[(instance, pin)]) == "logic"
+                       for pin in inputs if (instance, pin) in pin_nets):
+                faults.append("is listed as used, but no input is driven by logic")
+            return faults
+
+        # Any other spare is tied and unloaded
+        # A flop's RESET_B must be high and its other inputs low, so that it
+        # holds 0 and never takes part in a shift. A gate's inputs may sit on
+        # either tie level.
+        for pin in inputs:
+            wanted = SPARE_PINS.get(pin, "low") if flop else None
             net = pin_nets.get((instance, pin))
+            level = self.tie_level(module_name, net) if net is not None else None
             if net is None:
-                faults.append(f"{pin} is open, not tied {level}")
-            elif self.tie_level(module_name, net) != level:
-                faults.append(f"{pin} is on {net}, not tied {level}")
-        clock = pin_nets.get((instance, "CLK"))
-        if clock is None or self.tie_level(module_name, clock) or clock not in self.drivers[module_name]:
-            faults.append("CLK has no clock")
-        net = pin_nets.get((instance, "Q"))
-        if net is not None and self.loads[module_name].get(net):
-            faults.append(f"Q drives {', '.join(self.loads[module_name][net][:3])}")
+                faults.append(f"{pin} is open, not tied {wanted or ''}".rstrip())
+            elif level is None or (wanted and level != wanted):
+                faults.append(f"{pin} is on {net}, not tied {wanted or ''}".rstrip())
+        for pin in outputs:
+            net_loads = loads.get(pin_nets.get((instance, pin)), [])
+            if net_loads:
+                faults.append(f"{pin} drives {describe(net_loads)}")
+        return faults
+
+    def tie_faults(self, module_name, instance, cell, spare_cells, fanout):
+        """List how a spare tie cell drives anything but spare inputs, or too many."""
+        faults = []
+        for pin, direction in self.library.get(cell, {}).items():
+            net = self.pin_nets[module_name].get((instance, pin))
+            if direction != "output" or net is None:
+                continue
+            net_loads = self.loads[module_name].get(net, [])
+            others = [load for load in net_loads if load[0] != "cell" or (module_name, load[1]) not in spare_cells]
+            if others:
+                faults.append(f"{pin} drives {describe(others)}, which is no spare input")
+            if len(net_loads) > fanout:
+                faults.append(f"{pin} drives {len(net_loads)} inputs, more than {fanout}")
         return faults
 
     def trace(self, out_bit):
@@ -336,6 +395,16 @@ def spare_flop_count(logs):
     return counts[0] if counts else None
 
 
+def read_used_spares(path):
+    """Instance names of the used spares, one a line, with '#' comments."""
+    names = []
+    for line in Path(path).read_text().splitlines():
+        name = line.split("#", 1)[0].strip()
+        if name:
+            names.append(name)
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist")
     parser.add_argument("--top", required=True)
@@ -345,6 +414,9 @@ def main():
     parser.add_argument("--stitch-log", nargs="*", default=[], help="layout logs of this level's stitch step")
     parser.add_argument("--tile-log", nargs="*", default=[], help="layout logs of the tile's stitch step")
     parser.add_argument("--tile-chains", type=int, default=0, help="low chains that run through tiles")
+    parser.add_argument("--reference", help="chains.json of an earlier netlist whose chains this one must repeat")
+    parser.add_argument("--spares-used", help="list of the spare cells that an ECO took into use")
+    parser.add_argument("--tie-fanout", type=int, default=8, help="most inputs on one spare tie cell")
     parser.add_argument("--override", nargs="*", default=[], help="CHAIN=LENGTH, to try a wrong expectation")
     parser.add_argument("--plusargs", help="write the expected lengths here")
     parser.add_argument("--netlists", nargs="+", required=True)
@@ -368,7 +440,7 @@ def main():
             start, flops, inverted = design.trace(out_bit)
         except NetlistError as error:
             problems.append(f"chain {index}: {error}")
-            chains.append({"index": index, "length": None, "inverted": 0})
+            chains.append({"index": index, "length": None, "inverted": 0, "flops": []})
             continue
         if start != f"scan_in[{index}]":
             problems.append(f"chain {index}: {out_bit} traces back to {start}")
@@ -379,33 +451,79 @@ def main():
         for flop in flops:
             on_chain.setdefault(flop, index)
         chains.append({"index": index, "length": len(flops), "inverted": inverted,
-                       "first": flops[0] if flops else "", "last": flops[-1] if flops else ""})
+                       "first": flops[0] if flops else "", "last": flops[-1] if flops else "", "flops": flops})
         print(f"trace: chain {index:2d} {start} -> {out_bit}: {len(flops)} flops"
               + (" (inverted)" if inverted else ""))
 
-    # Check that every flop is on a chain, and every spare flop on none
-    # Spare flops are those whose own name starts with spare_. They must be
-    # tied off and drive nothing, so that an ECO can take them later.
+    # Check that every working flop is on a chain
     flops = design.scan_flops()
-    spares = [flop for flop in flops if flop[3].startswith("spare_")]
+    spare_flops = [flop for flop in flops if flop[3].startswith("spare_")]
     working = [flop for flop in flops if not flop[3].startswith("spare_")]
     plain = [name for name, cell, _, _ in working if not SCAN_CELLS.match(cell)]
     missing = [name for name, cell, _, _ in working if SCAN_CELLS.match(cell) and name not in on_chain]
     print(f"trace: {len(working) - len(plain)} scan flops, {len(on_chain)} on chains, "
-          f"{len(plain)} flops without scan, {len(spares)} spare flops")
+          f"{len(plain)} flops without scan, {len(spare_flops)} spare flops")
     if plain:
         problems.append(f"{len(plain)} flops without scan, first {plain[0]}")
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
-    broken_spares = 0
-    for name, cell, module_name, instance in spares:
-        faults = design.spare_faults(module_name, instance, cell)
-        if name in on_chain:
+
+    # Read the list of used spares
+    # Without a list no spare is used, but a list that was named must be read.
+    used = set()
+    if arguments.spares_used:
+        try:
+            used = set(read_used_spares(arguments.spares_used))
+        except OSError as error:
+            problems.append(f"list of used spares {arguments.spares_used} cannot be read ({error.strerror})")
+        else:
+            print(f"trace: {len(used)} used spares listed in {arguments.spares_used}")
+    else:
+        print("trace: no list of used spares, so every spare must be tied and unloaded")
+
+    # Sort every spare_ cell into tie cells, used spares and tied spares
+    cells = design.leaf_cells()
+    by_name = {full: cell for full, cell, _, _, _ in cells}
+    for name in sorted(used):
+        if name not in by_name:
+            problems.append(f"listed spare {name} is no cell of {arguments.top}")
+        elif not name.split("/")[-1].startswith("spare_") or any(
+                pattern.match(by_name[name]) for pattern in TIE_CELLS.values()):
+            problems.append(f"listed spare {name} is a {by_name[name]}, not a spare gate or flop")
+    spare_cells = {(module_name, instance) for _, cell, module_name, instance, _ in cells
+                   if instance.startswith("spare_") and not any(p.match(cell) for p in TIE_CELLS.values())}
+    levels = {}
+    for name, cell, module_name, instance, path in cells:
+        if not instance.startswith("spare_"):
+            continue
+        count = levels.setdefault(path, {"used": 0, "flops": 0, "gates": 0, "broken": 0, "ties": 0})
+        if any(pattern.match(cell) for pattern in TIE_CELLS.values()):
+            count["ties"] += 1
+            faults = design.tie_faults(module_name, instance, cell, spare_cells, arguments.tie_fanout)
+            for fault in faults:
+                problems.append(f"spare tie cell {name} {fault}")
+            count["broken"] += bool(faults)
+            continue
+        kind = "flop" if FLOP_CELLS.match(cell) else "gate"
+        faults = design.spare_faults(module_name, instance, cell, used=name in used)
+        if kind == "flop" and name in used and name not in on_chain:
+            faults.append("is listed as used, but is on no chain")
+        elif kind == "flop" and name not in used and name in on_chain:
             faults.append(f"is on chain {on_chain[name]}")
         for fault in faults:
-            problems.append(f"spare flop {name} {fault}")
-        broken_spares += bool(faults)
-    print(f"trace: {len(spares) - broken_spares} of {len(spares)} spare flops off the chains, tied off and unloaded")
+            problems.append(f"spare {kind} {name} {fault}")
+        if faults:
+            count["broken"] += 1
+        elif name in used:
+            count["used"] += 1
+        else:
+            count[kind + "s"] += 1
+    for path, count in sorted(levels.items()):
+        print(f"trace: spares in {path.rstrip('/') or arguments.top}: {count['used']} used, "
+              f"{count['flops'] + count['gates']} tied and unloaded ({count['flops']} flops, {count['gates']} gates), "
+              f"{count['broken']} breaking the rule, {count['ties']} tie cells")
+    if not levels:
+        print(f"trace: no spare cells in {arguments.top}")
 
     # Count the spare flops against the layout's record
     # Each tile instance holds the tile's own spares.
@@ -413,18 +531,36 @@ def main():
     tile_made = spare_flop_count(arguments.tile_log) if arguments.tile_chains else 0
     if made is None or tile_made is None:
         print("trace: no spare cell record in the layout logs, so the spare flops are not counted")
-    elif made + tile_made * arguments.tile_chains // 2 != len(spares):
-        problems.append(f"{len(spares)} spare flops, the layout made "
+    elif made + tile_made * arguments.tile_chains // 2 != len(spare_flops):
+        problems.append(f"{len(spare_flops)} spare flops, the layout made "
                         f"{made + tile_made * arguments.tile_chains // 2}")
 
-    # Take the expected lengths from the stitch step
+    # Take the expected lengths from the stitch step or from the reference
     # Chains below --tile-chains run through the tiles, two to a tile, and
     # expect the tile's own lengths.
-    stitched = stitch_lengths(arguments.stitch_log)
-    tile = stitch_lengths(arguments.tile_log)
-    for index in range(arguments.tile_chains):
-        if index % 2 in tile:
-            stitched[index] = tile[index % 2]
+    reference = {}
+    if arguments.reference:
+        try:
+            recorded = json.loads(Path(arguments.reference).read_text())
+        except (OSError, ValueError) as error:
+            recorded = None
+            problems.append(f"reference {arguments.reference} cannot be read ({error})")
+        if recorded is not None and recorded.get("problems"):
+            problems.append(f"reference {arguments.reference} records {len(recorded['problems'])} problems")
+        for chain in (recorded or {}).get("chains", []):
+            if chain.get("length") is not None and chain.get("flops"):
+                reference[chain["index"]] = chain
+        missing_chains = [chain["index"] for chain in chains if chain["index"] not in reference]
+        if recorded is not None and missing_chains:
+            problems.append(f"reference {arguments.reference} has no traced chain {missing_chains[0]}")
+        stitched = {index: chain["length"] for index, chain in reference.items()}
+        print(f"trace: expected lengths and flop order from {arguments.reference}")
+    else:
+        stitched = stitch_lengths(arguments.stitch_log)
+        tile = stitch_lengths(arguments.tile_log)
+        for index in range(arguments.tile_chains):
+            if index % 2 in tile:
+                stitched[index] = tile[index % 2]
     for item in arguments.override:
         index, length = item.split("=")
         stitched[int(index)] = int(length)
@@ -435,7 +571,16 @@ def main():
         if index not in stitched:
             print(f"trace: chain {index} has no stitch record, so it expects its traced length")
         elif chain["length"] is not None and chain["length"] != chain["expected"]:
-            problems.append(f"chain {index}: traced {chain['length']} flops, stitched {chain['expected']}")
+            problems.append(f"chain {index}: traced {chain['length']} flops, expected {chain['expected']}")
+        if index in reference and chain["length"] is not None:
+            order = reference[index]["flops"]
+            for position, (have, want) in enumerate(zip(chain["flops"], order)):
+                if have != want:
+                    problems.append(f"chain {index}: flop {position} from scan_in is {have}, the reference has {want}")
+                    break
+            else:
+                if len(chain["flops"]) == len(order):
+                    print(f"trace: chain {index} holds the reference's {len(order)} flops in its order")
     if arguments.plusargs:
         if any(chain["expected"] is None for chain in chains):
             problems.append("no expected length for every chain, so nothing can be simulated")
@@ -448,7 +593,8 @@ def main():
         Path(arguments.json).write_text(json.dumps({"chains": chains, "problems": problems,
                                                     "scan_flops": len(working) - len(plain),
                                                     "plain_flops": len(plain),
-                                                    "spare_flops": len(spares)}, indent=1) + "\n")
+                                                    "spare_flops": len(spare_flops),
+                                                    "spares_used": sorted(used)}, indent=1) + "\n")
     for problem in problems:
         print(f"trace: ERROR {problem}")
     return 1 if problems else 0
