@@ -451,18 +451,41 @@ proc reached_pins {net} {
     return $found
 }
 
+# Read the list of used spares
+# Without SPARES_USED no spare is used, but a list that is named must be read.
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && [string trim $::env(SPARES_USED)] ne ""} {
+    if {[catch {
+        set channel [open $::env(SPARES_USED)]
+        set text [read $channel]
+        close $channel
+    } message]} {
+        fail "list of used spares $::env(SPARES_USED) cannot be read: $message"
+    } else {
+        foreach line [split $text "\n"] {
+            regsub {#.*} $line {} line
+            if {[string trim $line] ne ""} {
+                lappend used_spares [string trim $line]
+            }
+        }
+        puts "      [llength $used_spares] used spares listed in $::env(SPARES_USED)"
+    }
+} else {
+    puts "      no list of used spares, so every spare must be tied and unloaded"
+}
+
 # Sort the flops into working and spare ones
-# Spare flops, named spare_*, stand off the chains for later ECOs.
+# Spare flops, named spare_*, stand off the chains for later ECOs. A spare
+# flop that an ECO took into use is a working flop and joins a chain.
 set plain 0
 set scan_flops {}
-set spare_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    set spare [expr {[string match spare_* $name] && $name ni $used_spares}]
     if {[dict exists $twins $master]} {
         incr plain
-    } elseif {$master in $scan_masters && [string match spare_* [$inst getName]]} {
-        lappend spare_flops $inst
-    } elseif {$master in $scan_masters} {
+    } elseif {$master in $scan_masters && !$spare} {
         lappend scan_flops $inst
     }
 }
@@ -553,8 +576,15 @@ if {[llength $scan_flops] > 0 && [dict size $chained] != [llength $scan_flops]} 
     fail "[dict size $chained] of [llength $scan_flops] scan flops are in chains"
 }
 
-# Hold every spare flop off the chains, tied off and unloaded
+# Hold every spare cell to the spare rule
+# A listed spare needs a load and an input driven by logic. Every other
+# spare_ cell has each input on a tie net and its outputs open, where a
+# flop's RESET_B is high and its other inputs low. The spare tie cells drive
+# spare inputs alone, at most SPARE_TIE_FANOUT of them.
 set tie_cells [dict create [lindex [setting SPARE_TIE_LOW] 0] low [lindex [setting SPARE_TIE_HIGH] 0] high]
+set tie_fanout [setting SPARE_TIE_FANOUT]
+set reset_pin [setting SCAN_RESET_PIN]
+
 proc tie_level {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return open }
@@ -567,43 +597,179 @@ proc tie_level {iterm} {
     return "on [$net getName]"
 }
 
-set spare_faults 0
-foreach inst $spare_flops {
-    set name [$inst getName]
-    set faults {}
-    if {[dict exists $chained $name]} {
-        lappend faults "is on the chain from [dict get $chained $name]"
-    }
-    foreach {pin level} [list D low $data_pin low $enable_pin low [setting SCAN_RESET_PIN] high] {
-        set found [tie_level [$inst findITerm $pin]]
-        if {$found ne $level} {
-            lappend faults "$pin is $found, not tied $level"
+proc driven_by_logic {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && ![dict exists $::tie_cells [[[$pin getInst] getMaster] getName]]} {
+            return 1
         }
     }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || [llength [$clock_net getBTerms]] == 0} {
-        lappend faults "CLK is not on a clock port's net"
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} { return 1 }
     }
-    set q_net [[$inst findITerm Q] getNet]
-    if {$q_net ne "NULL"} {
-        foreach pin [$q_net getITerms] {
-            if {[$pin isInputSignal]} {
-                lappend faults "Q drives [[$pin getInst] getName]"
-            }
+    return 0
+}
+
+proc loads_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    set found {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend found "[[$pin getInst] getName] pin [[$pin getMTerm] getName]"
         }
-        foreach port [$q_net getBTerms] {
-            lappend faults "Q drives port [$port getName]"
-        }
     }
-    foreach fault $faults {
-        fail "spare flop $name $fault"
+    foreach port [$net getBTerms] {
+        lappend found "port [$port getName]"
     }
-    if {[llength $faults] > 0} {
-        incr spare_faults
+    return $found
+}
+
+# Collect the nets of the spare clock's tree
+# Before the tree is built the flops sit on the port's net, after it on a
+# leaf that buffers or inverters reach from the port.
+set clock_nets [dict create]
+set clock_term [$block findBTerm [setting SPARE_CLOCK]]
+if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+    fail "no spare clock port $::env(SPARE_CLOCK)"
+} else {
+    foreach branch [repeater_tree [$clock_term getNet]] {
+        dict set clock_nets [[lindex $branch 0] getName] 1
     }
 }
-if {$spare_faults == 0} {
-    pass "[llength $spare_flops] spare flops off the chains, tied off and unloaded"
+
+set spare_counts [dict create used 0 flops 0 gates 0 broken 0 ties 0]
+set spare_names {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set master [$inst getMaster]
+    set faults {}
+
+    # Check the tie cells
+    if {[dict exists $tie_cells [$master getName]]} {
+        dict incr spare_counts ties
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set loads [loads_of $iterm]
+            foreach load $loads {
+                if {![regexp {^(spare_\S+) pin } $load -> load_name]
+                    || [dict exists $tie_cells [[[$block findInst $load_name] getMaster] getName]]} {
+                    lappend faults "drives $load, which is no spare input"
+                }
+            }
+            if {[llength $loads] > $tie_fanout} {
+                lappend faults "drives [llength $loads] inputs, more than $tie_fanout"
+            }
+        }
+        foreach fault $faults {
+            fail "spare tie cell $name $fault"
+        }
+        if {[llength $faults] > 0} {
+            dict incr spare_counts broken
+        }
+        continue
+    }
+    lappend spare_names $name
+
+    # Sort the pins of a spare flop or gate
+    set flop [expr {[$master getName] in $scan_masters || [$master isSequential]}]
+    set kind [expr {$flop ? "flop" : "gate"}]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        if {$flop && [$mterm getName] eq "CLK"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            lappend inputs $iterm
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            lappend outputs $iterm
+        }
+    }
+    if {$flop} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || ![dict exists $clock_nets [$clock_net getName]]} {
+            lappend faults "CLK is not on the $::env(SPARE_CLOCK) tree"
+        }
+    }
+
+    # Check a used spare
+    if {$name in $used_spares} {
+        set loaded 0
+        foreach iterm $outputs {
+            if {[llength [loads_of $iterm]] > 0} { set loaded 1 }
+        }
+        set driven 0
+        foreach iterm $inputs {
+            if {[driven_by_logic $iterm]} { set driven 1 }
+        }
+        if {!$loaded} {
+            lappend faults "is listed as used, but its output drives nothing"
+        }
+        if {!$driven} {
+            lappend faults "is listed as used, but no input is driven by logic"
+        }
+        if {$flop && ![dict exists $chained $name]} {
+            lappend faults "is listed as used, but is on no chain"
+        }
+
+    # Check a tied spare
+    } else {
+        if {[dict exists $chained $name]} {
+            lappend faults "is on the chain from [dict get $chained $name]"
+        }
+        foreach iterm $inputs {
+            set pin [[$iterm getMTerm] getName]
+            set found [tie_level $iterm]
+            if {$flop} {
+                set wanted [expr {$pin eq $reset_pin ? "high" : "low"}]
+                if {$found ne $wanted} {
+                    lappend faults "$pin is $found, not tied $wanted"
+                }
+            } elseif {$found ni {low high}} {
+                lappend faults "$pin is $found, not tied"
+            }
+        }
+        foreach iterm $outputs {
+            foreach load [loads_of $iterm] {
+                lappend faults "[[$iterm getMTerm] getName] drives $load"
+            }
+        }
+    }
+
+    foreach fault $faults {
+        fail "spare $kind $name $fault"
+    }
+    if {[llength $faults] > 0} {
+        dict incr spare_counts broken
+    } elseif {$name in $used_spares} {
+        dict incr spare_counts used
+    } else {
+        dict incr spare_counts ${kind}s
+    }
+}
+
+# Refuse listed names that are no spare gate or flop
+foreach name $used_spares {
+    if {$name in $spare_names} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "listed spare $name is no cell of [$block getName]"
+    } else {
+        fail "listed spare $name is a [[$inst getMaster] getName], not a spare gate or flop"
+    }
+}
+
+set tied [expr {[dict get $spare_counts flops] + [dict get $spare_counts gates]}]
+set spare_summary [format "spares of %s: %d used, %d tied and unloaded (%d flops, %d gates), %d breaking the rule, %d tie cells" \
+    [$block getName] [dict get $spare_counts used] $tied [dict get $spare_counts flops] [dict get $spare_counts gates] \
+    [dict get $spare_counts broken] [dict get $spare_counts ties]]
+if {[dict get $spare_counts broken] == 0 && $tied + [dict get $spare_counts used] > 0} {
+    pass $spare_summary
+} else {
+    puts "      $spare_summary"
 }
 
 # Balance the chains of each clock
