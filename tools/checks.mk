@@ -11,7 +11,7 @@ THREADS ?= 4
 # its reset it never leaves X, and in_tready follows it.
 FOURSTATE_FAULT_FLOP ?= u_config_sync.primed
 
-.PHONY: scan-tile scan-top scan-fault scan-spare-fault fourstate fourstate-rtl-tiles fourstate-fault \
+.PHONY: scan-tile scan-top scan-fault scan-spare-fault scan-spare-gate-fault floorplan-spare-fault fourstate fourstate-rtl-tiles fourstate-fault \
     flat-timing-tile flat-timing-top flat-timing-fault
 
 # Scan shift through every chain
@@ -45,9 +45,83 @@ scan-spare-fault:
 	done
 	@grep -q '^trace: ERROR spare flop .* Q drives spare_' $(CHECKS_BUILD)/scan/spare_load/run.log
 	@grep -q '^trace: ERROR spare flop .* SCE is on scan_en, not tied low' $(CHECKS_BUILD)/scan/spare_enable/run.log
-	@grep -q '^scan: FAIL, the traced chains or spare flops break the rule' $(CHECKS_BUILD)/scan/spare_load/run.log
-	@grep -q '^scan: FAIL, the traced chains or spare flops break the rule' $(CHECKS_BUILD)/scan/spare_enable/run.log
+	@grep -q '^scan: FAIL, the traced chains or spare cells break the rule' $(CHECKS_BUILD)/scan/spare_load/run.log
+	@grep -q '^scan: FAIL, the traced chains or spare cells break the rule' $(CHECKS_BUILD)/scan/spare_enable/run.log
 	@echo "scan-spare-fault: the loaded and the untied spare flop were caught"
+
+# Spare gate faults on the top's routed netlist, each of which the check must catch
+# gate_load: a spare gate drives another; gate_untie: a spare gate's input
+# on scan_en; listed_tied: a tied spare in the list of used spares;
+# list_missing: a list that does not exist.
+SPARE_FAULTS = $(CHECKS_BUILD)/scan/spare_gates
+SPARE_FAULT_TOP = $(CHECKS_BUILD)/hussar_mgm/final/hussar_mgm.v
+SPARE_FAULT_LISTED = spare_c01_nand2_0
+
+scan-spare-gate-fault:
+	@rm -rf $(SPARE_FAULTS)
+	@mkdir -p $(addprefix $(SPARE_FAULTS)/,gate_load gate_untie listed_tied list_missing)
+	python3 tests/scan/load_spare.py --fault gate-load --spare spare_c02_inv_0 --load spare_c02_nand2_1 \
+	    $(SPARE_FAULT_TOP) $(SPARE_FAULTS)/gate_load/hussar_mgm.v
+	python3 tests/scan/load_spare.py --fault gate-untie --spare spare_c03_nor2_0 --net scan_en \
+	    $(SPARE_FAULT_TOP) $(SPARE_FAULTS)/gate_untie/hussar_mgm.v
+	python3 tests/faults/list_spare.py $(SPARE_FAULTS)/listed_tied/spares_used.txt $(SPARE_FAULT_LISTED)
+	for fault in gate_load gate_untie listed_tied list_missing; do \
+	    case $$fault in \
+	        gate_*) netlist=$(SPARE_FAULTS)/$$fault/hussar_mgm.v; list= ;; \
+	        *) netlist=$(SPARE_FAULT_TOP); list=$(SPARE_FAULTS)/$$fault/spares_used.txt ;; \
+	    esac; \
+	    NETLIST=$$netlist SPARES_USED=$$list BUILD_DIR=$(SPARE_FAULTS)/$$fault \
+	        SIMULATE=$(CHECKS_SIMULATE) THREADS=$(THREADS) tests/scan/run.sh top > $(SPARE_FAULTS)/$$fault/run.log 2>&1; \
+	    echo "$$fault: exit $$?"; \
+	    grep '^trace: ERROR\|^scan: FAIL\|passed,' $(SPARE_FAULTS)/$$fault/run.log; \
+	done
+	@grep -q '^trace: ERROR spare gate spare_c02_inv_0 Y drives spare_c02_nand2_1 pin A$$' $(SPARE_FAULTS)/gate_load/run.log
+	@grep -q '^trace: ERROR spare gate spare_c03_nor2_0 A is on scan_en, not tied$$' $(SPARE_FAULTS)/gate_untie/run.log
+	@grep -q '^trace: ERROR spare gate $(SPARE_FAULT_LISTED) is listed as used, but Y drives nothing$$' \
+	    $(SPARE_FAULTS)/listed_tied/run.log
+	@grep -q '^trace: ERROR list of used spares .* cannot be read' $(SPARE_FAULTS)/list_missing/run.log
+	@for fault in gate_load gate_untie listed_tied list_missing; do \
+	    grep -q '^scan: FAIL, the traced chains or spare cells break the rule' $(SPARE_FAULTS)/$$fault/run.log \
+	        && grep -q '^1 passed, 1 failed' $(SPARE_FAULTS)/$$fault/run.log \
+	        || { echo "scan-spare-gate-fault: $$fault was not caught"; exit 1; }; \
+	done
+	@echo "scan-spare-gate-fault: the loaded, the untied and the listed tied spare gate and the missing list were caught"
+
+# The same faults on copies of the placed top's DEF, for the floorplan check
+# The runs keep their logs apart from the layout's, whose records the scan
+# check reads.
+FLOORPLAN_FAULTS = $(CHECKS_BUILD)/floorplan/spare_gates
+FLOORPLAN_FAULT_DEF = $(CHECKS_BUILD)/hussar_mgm/3_place.def
+
+floorplan-spare-fault:
+	@rm -rf $(FLOORPLAN_FAULTS)
+	@mkdir -p $(addprefix $(FLOORPLAN_FAULTS)/,gate_load gate_untie listed_tied list_missing)
+	cp $(FLOORPLAN_FAULT_DEF) $(FLOORPLAN_FAULTS)/gate_load/hussar_mgm.def
+	python3 tests/faults/load_spare_gate.py $(FLOORPLAN_FAULTS)/gate_load/hussar_mgm.def spare_c02_inv_0 Y spare_c02_nand2_1 A
+	cp $(FLOORPLAN_FAULT_DEF) $(FLOORPLAN_FAULTS)/gate_untie/hussar_mgm.def
+	python3 tests/faults/untie_spare.py $(FLOORPLAN_FAULTS)/gate_untie/hussar_mgm.def scan_en spare_c03_nor2_0 A
+	python3 tests/faults/list_spare.py $(FLOORPLAN_FAULTS)/listed_tied/spares_used.txt $(SPARE_FAULT_LISTED)
+	for fault in gate_load gate_untie listed_tied list_missing; do \
+	    case $$fault in \
+	        gate_*) def=$(FLOORPLAN_FAULTS)/$$fault/hussar_mgm.def; list= ;; \
+	        *) def=$(FLOORPLAN_FAULT_DEF); list=$(FLOORPLAN_FAULTS)/$$fault/spares_used.txt ;; \
+	    esac; \
+	    SPARES_USED=$$list $(TOP_ORFS) WORK_HOME=$(FLOORPLAN_FAULTS)/$$fault/orfs NUM_CORES=$(THREADS) run \
+	        RUN_SCRIPT=$(CHECKS_ROOT)/flow/check_floorplan.tcl CHECK_DEF=$$def RUN_LOG_NAME_STEM=check_floorplan \
+	        > $(FLOORPLAN_FAULTS)/$$fault/run.log 2>&1; \
+	    echo "$$fault: exit $$?"; \
+	    grep '^FAIL\|spares of\|^Floorplan check' $(FLOORPLAN_FAULTS)/$$fault/run.log; \
+	done
+	@grep -q '^FAIL: spare gate spare_c02_inv_0 Y drives spare_c02_nand2_1 pin A$$' $(FLOORPLAN_FAULTS)/gate_load/run.log
+	@grep -q '^FAIL: spare gate spare_c03_nor2_0 A is on scan_en, not tied$$' $(FLOORPLAN_FAULTS)/gate_untie/run.log
+	@grep -q '^FAIL: spare gate $(SPARE_FAULT_LISTED) is listed as used, but its output drives nothing$$' \
+	    $(FLOORPLAN_FAULTS)/listed_tied/run.log
+	@grep -q '^FAIL: list of used spares .* cannot be read' $(FLOORPLAN_FAULTS)/list_missing/run.log
+	@for fault in gate_load gate_untie listed_tied list_missing; do \
+	    grep -q '^Floorplan check: [0-9]* failures' $(FLOORPLAN_FAULTS)/$$fault/run.log \
+	        || { echo "floorplan-spare-fault: $$fault was not caught"; exit 1; }; \
+	done
+	@echo "floorplan-spare-fault: the loaded, the untied and the listed tied spare gate and the missing list were caught"
 
 # Four states after reset, gate-level top with routed or RTL tiles
 fourstate:
