@@ -603,8 +603,9 @@ leaves. Each spare flop is clocked from a leaf of the ungated ``clk`` tree.
 The spare flops stand off the scan chains. Their ``D``, ``SCD`` and ``SCE``
 are tied low, so they load 0 on every ``clk`` edge and never take part in a
 shift. The scan check (``tests/scan/README.rst``) and the floorplan check
-fail on any spare flop that is on a chain, is not tied this way, has no
-clock or drives anything.
+hold every spare gate and flop to this tie-off, with its outputs open, and
+every spare tie cell to spare inputs alone, at most 8 of them. A spare flop
+must also have a clock and stay off the chains.
 
 The table gives each cluster's place in the level's own coordinates, as
 the layout log of the placement step prints it (``Spare cluster`` lines), and
@@ -719,10 +720,13 @@ on the spare and on the tie net that you take it off, because the database
 refuses to connect a pin to a dont_touch net. Then disconnect the inputs
 that you need from their tie nets, connect them and the output to the
 logic, and route the changed nets again. Take the cluster nearest the
-change, and the tile's own spares for a change inside the tile. When an
-ECO takes a spare flop into use, the scan check fails until that flop
-either joins a chain or loses its ``spare_`` name, so decide which as part
-of the ECO.
+change, and the tile's own spares for a change inside the tile. The ECO
+keeps each spare's name and lists every spare that it took into use in a
+file, one instance name a line, which both checks read through
+``SPARES_USED``. A listed spare must drive a load and have an input driven
+by logic, and a listed spare flop must join a chain. Without the list every
+spare must still be tied, so the checks fail on a spare that the ECO used
+but did not list, and on a listed one that it left tied.
 
 Antennas
 --------
