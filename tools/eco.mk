@@ -1,4 +1,4 @@
-# Release 1.1 ECO: synthesis of the patched RTL and the layout stage on the routed 1.0 top
+# Release 1.3 ECO: synthesis of the patched RTL and the metal-only stage on the routed 1.2 top
 
 ECO_BUILD = $(PROJECT_ROOT)/build/eco
 ECO_SOURCE = $(ECO_BUILD)/src
@@ -30,52 +30,77 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 
 # ---------------------------------------------------------------------------
-# Layout: the patch, placement, repair, routing and fill on the routed 1.0 top
+# Start: the rebuilt top must be release 1.2's layout
 
 ECO_LAYOUT = $(ECO_BUILD)/layout
+ECO_START = $(TOP_FINAL)/hussar_mgm.odb
+ECO_START_DEF = $(TOP_FINAL)/hussar_mgm.def
+ECO_START_GDS = $(TOP_FINAL)/hussar_mgm.gds
+ECO_RELEASE_DEF_DIGEST = $(PROJECT_ROOT)/eco/release12_def.sha256
+ECO_RELEASE_LAYERS = $(PROJECT_ROOT)/eco/release12_layers.txt
+ECO_WIRING_LAYERS = $(PROJECT_ROOT)/tests/eco/wiring_layers.txt
+ECO_LAYERS_SCRIPT = $(PROJECT_ROOT)/tests/eco/gds_layers.py
+ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Hold margin of the paths that the ECO makes, in ns, as the flow's HOLD_SLACK_MARGIN
-ECO_HOLD_MARGIN ?= 0.1
+# Masks that the ECO must leave as release 1.2 drew them
+ECO_HELD_LAYERS = Metal4.pin Metal4.text Metal4.nofill Via4 \
+    Metal5 Metal5.pin Metal5.text Metal5.nofill TopVia1 TopMetal1 TopMetal1.pin TopMetal1.text TopMetal1.nofill \
+    TopVia2 TopMetal2 TopMetal2.pin TopMetal2.text TopMetal2.nofill
 
-# The ECO's runs keep their logs apart from the 1.0 top's, whose stitch
+.PHONY: eco-start-check
+eco-start-check: $(ECO_BUILD)/start_check.log
+
+# The DEF is compared below its header, from the DIEAREA line on
+$(ECO_BUILD)/start_check.log: $(ECO_START_DEF) $(ECO_START_GDS) $(ECO_RELEASE_DEF_DIGEST) $(ECO_RELEASE_LAYERS) $(ECO_LAYERS_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "Comparing the rebuilt top with release 1.2"
+	@digest=$$(awk 'body || /^DIEAREA /{body=1; print}' $(ECO_START_DEF) | sha256sum | cut -d' ' -f1); \
+	    expected=$$(cut -d' ' -f1 $(ECO_RELEASE_DEF_DIGEST)); \
+	    echo "eco-start: DEF body $$digest, release 1.2 $$expected" | tee $@.new; \
+	    test -n "$$expected" && test "$$digest" = "$$expected" \
+	    || { echo "eco-start: FAIL, the rebuilt DEF is not release 1.2's"; exit 1; }
+	$(ECO_PYTHON) $(ECO_LAYERS_SCRIPT) $(ECO_START_GDS) --names $(ECO_WIRING_LAYERS) \
+	    --compare $(ECO_RELEASE_LAYERS) --expect-same >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	@tail -2 $@.new
+	@mv $@.new $@
+
+# ---------------------------------------------------------------------------
+# Layout: rewiring of spare cells on the routed 1.2 top, metal layers only
+
+# The ECO's runs keep their logs apart from the 1.2 top's, whose stitch
 # records the scan check reads.
 ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(ECO_BUILD)/orfs
 ECO_SCRIPTS = $(PROJECT_ROOT)/flow/hussar_mgm_eco
-ECO_START = $(TOP_FINAL)/hussar_mgm.odb
 ECO_LEFS = $(foreach size,1024x64 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
     $(TOP_TILE_LEF)
+ECO_BOTTOM_LAYER ?= Metal2
+ECO_TOP_LAYER ?= Metal3
 
-$(ECO_BUILD)/patch.tcl: $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_SCRIPTS)/netlist_patch.py
-	python3 $(ECO_SCRIPTS)/netlist_patch.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
-	    --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lef $(ECO_LEFS) --out $@ > $(ECO_BUILD)/patch.log 2>&1 || { cat $(ECO_BUILD)/patch.log; exit 1; }
-	@grep -v "^  " $(ECO_BUILD)/patch.log
+$(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/start_check.log $(ECO_START) FORCE
+	$(call stamp_inputs,$(ECO_START) $(TOP_FINAL)/hussar_mgm.sdc $(ECO_SCRIPTS)/metal_eco.tcl $(ECO_SCRIPTS)/rewire.tcl \
+	    $(TOP_CONFIG),$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER))
 
-$(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/patch.tcl $(ECO_START) FORCE
-	$(call stamp_inputs,$(ECO_BUILD)/patch.tcl $(ECO_START) $(TOP_FINAL)/hussar_mgm.sdc $(ECO_SCRIPTS)/eco.tcl $(TOP_CONFIG),$(ECO_HOLD_MARGIN))
-
-$(ECO_LAYOUT)/6_fill.odb: $(ECO_BUILD)/stamps/layout
-	@echo "Applying the ECO to the routed hussar_mgm"
+$(ECO_LAYOUT)/3_eco.odb: $(ECO_BUILD)/stamps/layout
+	@echo "Rewiring spare cells in the routed hussar_mgm"
 	@mkdir -p $(@D)
-	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl ODB_FILE=$(ECO_START) ECO_SDC=$(TOP_FINAL)/hussar_mgm.sdc \
-	    ECO_PATCH=$(ECO_BUILD)/patch.tcl ECO_DIR=$(ECO_LAYOUT) ECO_BUFFER=sg13g2_buf_2 \
-	    ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=eco \
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/metal_eco.tcl ODB_FILE=$(ECO_START) ECO_SDC=$(TOP_FINAL)/hussar_mgm.sdc \
+	    ECO_REWIRE=$(ECO_SCRIPTS)/rewire.tcl ECO_DIR=$(ECO_LAYOUT) \
+	    ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) RUN_LOG_NAME_STEM=eco \
 	    > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
-	@grep "^eco:\|^Scan chain" $(ECO_LAYOUT)/eco.log
+	@grep "^eco:" $(ECO_LAYOUT)/eco.log
 
-.PHONY: eco-patch eco-route
-eco-patch: $(ECO_BUILD)/patch.tcl
-eco-route: $(ECO_LAYOUT)/6_fill.odb
+.PHONY: eco-route
+eco-route: $(ECO_LAYOUT)/3_eco.odb
 
 # Final database, DEF, netlist and parasitics, and the GDS, by the flow's own
 # last stages
 ECO_FINAL = $(ECO_BUILD)/final
 ECO_RESULTS = $(ECO_BUILD)/orfs/results/ihp-sg13g2/hussar_mgm/base
 
-$(ECO_FINAL)/hussar_mgm.def $(ECO_FINAL)/hussar_mgm.v $(ECO_FINAL)/hussar_mgm.odb &: $(ECO_LAYOUT)/6_fill.odb
+$(ECO_FINAL)/hussar_mgm.def $(ECO_FINAL)/hussar_mgm.v $(ECO_FINAL)/hussar_mgm.odb &: $(ECO_LAYOUT)/3_eco.odb
 	@echo "Finishing the patched hussar_mgm"
 	@mkdir -p $(ECO_RESULTS) $(@D)
-	cp $(ECO_LAYOUT)/6_fill.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_LAYOUT)/3_eco.odb $(ECO_RESULTS)/5_route.odb
 	cp $(TOP_FINAL)/hussar_mgm.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
 	for ext in odb def v sdc spef; do cp $(ECO_RESULTS)/6_final.$$ext $(@D)/hussar_mgm.$$ext; done
@@ -85,8 +110,22 @@ $(ECO_FINAL)/hussar_mgm.gds: $(ECO_FINAL)/hussar_mgm.def
 	$(ECO_ORFS) do-gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.gds $@
 
+# Masks changed against release 1.2, which must spare the held layers
+$(ECO_BUILD)/layers.txt: $(ECO_FINAL)/hussar_mgm.gds $(ECO_RELEASE_LAYERS) $(ECO_LAYERS_SCRIPT)
+	$(ECO_PYTHON) $(ECO_LAYERS_SCRIPT) $< --names $(ECO_WIRING_LAYERS) --compare $(ECO_RELEASE_LAYERS) \
+	    --held $(ECO_HELD_LAYERS) --report $@.new > $(ECO_BUILD)/layers.log 2>&1 || { cat $(ECO_BUILD)/layers.log; exit 1; }
+	@grep "^layers:" $(ECO_BUILD)/layers.log | tail -n +3
+	@mv $@.new $@
+
+# Nets whose wires changed, the clock nets among them
+$(ECO_BUILD)/nets.txt: $(ECO_FINAL)/hussar_mgm.def $(ECO_START_DEF) $(PROJECT_ROOT)/tests/eco/def_nets.py
+	python3 tests/eco/def_nets.py --start $(ECO_START_DEF) --final $< --report $@.new \
+	    > $(ECO_BUILD)/nets.log 2>&1 || { cat $(ECO_BUILD)/nets.log; exit 1; }
+	@grep "^nets:" $(ECO_BUILD)/nets.log
+	@mv $@.new $@
+
 .PHONY: eco-layout
-eco-layout: $(ECO_FINAL)/hussar_mgm.gds
+eco-layout: $(ECO_FINAL)/hussar_mgm.gds $(ECO_BUILD)/layers.txt $(ECO_BUILD)/nets.txt
 
 # ---------------------------------------------------------------------------
 # Abstract, one timing view a corner and the constraints of each mode
