@@ -43,7 +43,7 @@ ECO_LAYERS_SCRIPT = $(PROJECT_ROOT)/tests/eco/gds_layers.py
 ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Masks that the ECO must leave as release 1.2 drew them
-ECO_HELD_LAYERS = Metal4.pin Metal4.text Metal4.nofill Via4 \
+ECO_HELD_LAYERS = Metal4 Metal4.pin Metal4.text Metal4.nofill Via3 Via4 \
     Metal5 Metal5.pin Metal5.text Metal5.nofill TopVia1 TopMetal1 TopMetal1.pin TopMetal1.text TopMetal1.nofill \
     TopVia2 TopMetal2 TopMetal2.pin TopMetal2.text TopMetal2.nofill
 
@@ -78,13 +78,13 @@ ECO_TOP_LAYER ?= Metal3
 
 $(ECO_BUILD)/stamps/layout: $(ECO_BUILD)/start_check.log $(ECO_START) FORCE
 	$(call stamp_inputs,$(ECO_START) $(TOP_FINAL)/hussar_mgm.sdc $(ECO_SCRIPTS)/metal_eco.tcl $(ECO_SCRIPTS)/rewire.tcl \
-	    $(TOP_CONFIG),$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER))
+	    $(PROJECT_ROOT)/tools/eco_route.tcl $(TOP_CONFIG),$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER))
 
 $(ECO_LAYOUT)/3_eco.odb: $(ECO_BUILD)/stamps/layout
 	@echo "Rewiring spare cells in the routed hussar_mgm"
 	@mkdir -p $(@D)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/metal_eco.tcl ODB_FILE=$(ECO_START) ECO_SDC=$(TOP_FINAL)/hussar_mgm.sdc \
-	    ECO_REWIRE=$(ECO_SCRIPTS)/rewire.tcl ECO_DIR=$(ECO_LAYOUT) \
+	    ECO_REWIRE=$(ECO_SCRIPTS)/rewire.tcl ECO_ROUTE_TCL=$(PROJECT_ROOT)/tools/eco_route.tcl ECO_DIR=$(ECO_LAYOUT) \
 	    ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) RUN_LOG_NAME_STEM=eco \
 	    > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
 	@grep "^eco:" $(ECO_LAYOUT)/eco.log
@@ -151,13 +151,25 @@ $(ECO_VIEWS)/hussar_mgm_%.sdc: $(ECO_FINAL)/hussar_mgm.odb $(TOP_SDC) $(TOP_PROJ
 eco-views: $(ECO_VIEWS)/hussar_mgm.lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/hussar_mgm_$(corner).lib) \
     $(ECO_VIEWS)/hussar_mgm_func.sdc $(ECO_VIEWS)/hussar_mgm_shift.sdc
 
-# Picture of the new cells in the routed top
-ECO_PICTURE = $(PROJECT_ROOT)/runs/hussar_mgm/eco_cells.png
+# Picture of the rewired spares, the gates that they join and the new wires
+ECO_PICTURE = $(PROJECT_ROOT)/runs/hussar_mgm/eco_threshold.png
 .PHONY: eco-picture
 eco-picture: $(ECO_FINAL)/hussar_mgm.def $(ECO_SCRIPTS)/picture.tcl
 	@mkdir -p $(ECO_BUILD)/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_STEM=$(ECO_BUILD)/images/eco_cells \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_STEM=$(ECO_BUILD)/images/eco_threshold \
+	    ECO_PICTURE_CELLS="spare_c01_nor2_1 spare_c01_mux2_0 _15434_ _15436_ _15437_" \
+	    ECO_PICTURE_NETS="eco_threshold_low eco_threshold_term _02740_ _02738_" \
 	    LEF_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	        $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ECO_LEFS)" \
 	    $(PICTURE_EXE) -no_init -exit $(ECO_SCRIPTS)/picture.tcl
-	cp $(ECO_BUILD)/images/eco_cells.png $(ECO_PICTURE)
+	cp $(ECO_BUILD)/images/eco_threshold.png $(ECO_PICTURE)
+
+# Register inputs whose function differs between the released and the
+# patched synthesis, from random simulation of both netlists
+.PHONY: eco-changes
+eco-changes: $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_SCRIPTS)/netlist_patch.py
+	python3 $(ECO_SCRIPTS)/netlist_patch.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) \
+	    --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lef $(ECO_LEFS) --out $(ECO_BUILD)/changes.tcl > $(ECO_BUILD)/changes.log 2>&1 \
+	    || { cat $(ECO_BUILD)/changes.log; exit 1; }
+	@grep -v "^  " $(ECO_BUILD)/changes.log
