@@ -10,12 +10,12 @@ gds = "build/eco/final/hussar_mgm.gds"
 
 # The routed release 1.2 top is the start of the ECO. The change rewires two
 # spare cells of cluster spare_c01 and three existing nets on Metal1 to
-# Metal4, so every cell, the clock tree and the masks from Via4 up must stay
+# Metal3, so every cell, the clock tree and the masks from Via3 up must stay
 # as release 1.2 drew them.
 [frozen]
 start = "build/hussar_mgm/final/hussar_mgm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only ECO on the routed release 1.2 top, so that its base-layer masks are used again"
 
 [[goal]]

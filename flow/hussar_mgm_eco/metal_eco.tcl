@@ -64,8 +64,8 @@ proc move_pin {inst_name pin net_name} {
 }
 
 # Let the global router follow the edits
-# The new wires are guided onto Metal2 and Metal3, where the nets that they
-# join already run, so that the upper masks keep release 1.2's drawing.
+# The new wires stay on Metal2 and Metal3, where the nets that they join
+# already run, so that the masks from Via3 up keep release 1.2's drawing.
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
 global_route -start_incremental
 
@@ -118,13 +118,14 @@ foreach name [lsort [dict keys $touched]] {
     }
 }
 puts "eco: [dict size $touched] nets to route"
+set eco_route_nets [lsort [dict keys $touched]]
+source $::env(ECO_ROUTE_TCL)
 global_route -end_incremental
 write_db $out_dir/1_global_route.odb
 
 # Route in detail within the flow's layers
 # A lower top layer makes the router route every net with wire above it
-# anew. The new guides lie on Metal2 and Metal3, and the router leaves them
-# only where a track is taken (a few wires on Metal4).
+# anew, so the changed nets get their own layer range instead.
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
