@@ -5,6 +5,7 @@
 # TOP=netlist (default) runs the routed top, TOP=rtl its RTL.
 # TILES=netlist (default) runs the routed tile in each tile instance, TILES=rtl its RTL.
 # TOP_NETLIST and TILE_NETLIST replace the netlists, for example by a faulty copy.
+# TESTBENCH replaces the testbench by a probed copy.
 
 set -u
 
@@ -20,7 +21,7 @@ work=${BUILD_DIR:-build/fourstate}/${top_view}_${tile_view}
 mkdir -p "$work"
 
 # Collect the design's views
-files=(tests/fourstate/fourstate_tb.sv)
+files=("${TESTBENCH:-tests/fourstate/fourstate_tb.sv}")
 case $top_view in
     netlist) files+=("${TOP_NETLIST:-build/hussar_mgm/final/hussar_mgm.v}") ;;
     rtl) files+=($(ls rtl/*.sv | grep -v '/mgm_tile')) ;;
