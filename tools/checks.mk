@@ -11,7 +11,12 @@ THREADS ?= 4
 # its reset it never leaves X, and in_tready follows it.
 FOURSTATE_FAULT_FLOP ?= u_config_sync.primed
 
+# Penalty register of the trace fault run
+# Its input is tied low, so stage B adds P2 without its top bit.
+FOURSTATE_TRACE_FAULT_FLOP ?= stage_b_p2[5]$$_DFF_P_
+
 .PHONY: scan-tile scan-top scan-fault scan-spare-fault scan-spare-gate-fault floorplan-spare-fault fourstate fourstate-rtl-tiles fourstate-fault \
+    fourstate-trace fourstate-trace-fault fourstate-fix-trial \
     flat-timing-tile flat-timing-top flat-timing-fault
 
 # Scan shift through every chain
@@ -141,6 +146,27 @@ fourstate-fault:
 	@grep -q '^fourstate: in_tready .*FAIL' $(CHECKS_BUILD)/fourstate/fault/run.log
 	@grep -q '^0 passed, 1 failed' $(CHECKS_BUILD)/fourstate/fault/run.log
 	@echo "fourstate-fault: the missing reset was caught"
+
+# Unknown result data traced to its first registers, and runs from defined starts
+fourstate-trace:
+	SIMULATE=$(CHECKS_SIMULATE) THREADS=$(THREADS) tests/fourstate/trace.sh
+
+# Tie one penalty register's input in a tile copy, which the defined starts must catch
+fourstate-trace-fault:
+	@mkdir -p $(CHECKS_BUILD)/fourstate/trace_fault
+	python3 tests/fourstate/tie_pin.py $(CHECKS_BUILD)/mgm_tile/final/mgm_tile.v \
+	    $(CHECKS_BUILD)/fourstate/trace_fault/mgm_tile.v '$(FOURSTATE_TRACE_FAULT_FLOP)' D 0
+	-TILE_NETLIST=$(CHECKS_BUILD)/fourstate/trace_fault/mgm_tile.v BUILD_DIR=$(CHECKS_BUILD)/fourstate/trace_fault/run \
+	    STARTS="random:1 0" SIMULATE=$(CHECKS_SIMULATE) THREADS=$(THREADS) tests/fourstate/trace.sh \
+	    > $(CHECKS_BUILD)/fourstate/trace_fault/run.log 2>&1
+	@grep -v '^    ' $(CHECKS_BUILD)/fourstate/trace_fault/run.log
+	@grep -q 'does not match the reference' $(CHECKS_BUILD)/fourstate/trace_fault/run.log
+	@grep -q '^0 passed, 1 failed' $(CHECKS_BUILD)/fourstate/trace_fault/run.log
+	@echo "fourstate-trace-fault: the tied penalty register was caught"
+
+# Proposed fix in copies: patched tile RTL, synthesized, and the top's penalty registers reset
+fourstate-fix-trial:
+	SIMULATE=$(CHECKS_SIMULATE) THREADS=$(THREADS) tests/fourstate/fix_trial.sh
 
 # Flat timing at sign-off's corners, one session a corner and mode
 FLAT_TIMING_BUILD ?= $(CHECKS_BUILD)/timing
