@@ -568,16 +568,25 @@ Weaknesses of these tests:
   their changed ports, so neither is proved equal to the fold. The first-row
   margin of two slots was checked only by the testbench, which fails with no
   margin.
-* The four-state simulation of the routed netlists no longer gives known
-  result data. With the routed tiles, 260 of the 260 results carry unknown
-  data bits, where release 1.0 had none, and with the tiles' RTL in their
-  place none do. The likely cause, not traced to a register, is the tile's
-  penalty and select registers: they have no reset and sit behind gates
-  whose enables compare them with their inputs, so at power-up the cell
-  models can see an unknown enable and keep them unknown, while the RTL
-  loads them at the first edge. The check itself
-  passes, because it judges the control outputs, which stay known. A reset
-  on those registers would remove the unknowns, and was not made.
+* The four-state simulation of the routed netlists does not give known
+  result data. With the routed tiles all 260 results carry unknown data
+  bits, where release 1.0 had none, and with the tiles' RTL none do. The
+  unknowns start in the tile's penalty registers (``p1_in``, ``p2_in``,
+  ``stage_a_p1``, ``stage_a_p2``, ``stage_b_p2``), which have no reset and
+  sit behind ``u_penalty_gate``, whose enable compares them with their
+  inputs. In path kind 1 the fill selects behind ``u_select_gate`` turn
+  unknown too, because its enable compares ``second_stored`` with a minimum
+  that is not yet filled. The kit's clock gate and flop models never give
+  these flops a clean edge, while the RTL loads them at an edge from 0 to X.
+  The circuit is right from any power-up state, because each gate is open
+  whenever a register behind it would change, and runs with every flop,
+  latch and SRAM word started at random, 0 or 1 give the RTL's results
+  (``make fourstate-trace``, ``runs/checks/05_fourstate_trace.rst``). The
+  check passes, because it judges the control outputs, which stay known.
+  Resets on the penalty registers of the tile and of the cost unit, with
+  ``second_stored`` clocked without the gate, removed the unknowns in a
+  trial (``make fourstate-fix-trial``). The tile is frozen in the next
+  release, so the fix waits for a release that changes the base layers.
 * Gates in front of the row buffer's slot and word registers were tried and
   withdrawn. The top-level testbench passed with them, but the row buffer's
   unit tests failed in the simulator used by sign-off and passed in Icarus,
