@@ -110,18 +110,21 @@ $(ECO_FINAL)/hussar_mgm.gds: $(ECO_FINAL)/hussar_mgm.def
 	$(ECO_ORFS) do-gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-# Masks changed against release 1.2, which must spare the held layers
-$(ECO_BUILD)/layers.txt: $(ECO_FINAL)/hussar_mgm.gds $(ECO_RELEASE_LAYERS) $(ECO_LAYERS_SCRIPT)
-	$(ECO_PYTHON) $(ECO_LAYERS_SCRIPT) $< --names $(ECO_WIRING_LAYERS) --compare $(ECO_RELEASE_LAYERS) \
-	    --held $(ECO_HELD_LAYERS) --report $@.new > $(ECO_BUILD)/layers.log 2>&1 || { cat $(ECO_BUILD)/layers.log; exit 1; }
-	@grep "^layers:" $(ECO_BUILD)/layers.log | tail -n +3
-	@mv $@.new $@
-
 # Nets whose wires changed, the clock nets among them
 $(ECO_BUILD)/nets.txt: $(ECO_FINAL)/hussar_mgm.def $(ECO_START_DEF) $(PROJECT_ROOT)/tests/eco/def_nets.py
 	python3 tests/eco/def_nets.py --start $(ECO_START_DEF) --final $< --report $@.new \
 	    > $(ECO_BUILD)/nets.log 2>&1 || { cat $(ECO_BUILD)/nets.log; exit 1; }
 	@grep "^nets:" $(ECO_BUILD)/nets.log
+	@mv $@.new $@
+
+# Masks changed against release 1.2, which must spare the held layers
+# Each changed layer is also drawn from both GDS inside the window of the
+# changed wires, to tell a new shape from a new drawing.
+$(ECO_BUILD)/layers.txt: $(ECO_FINAL)/hussar_mgm.gds $(ECO_BUILD)/nets.txt $(ECO_RELEASE_LAYERS) $(ECO_LAYERS_SCRIPT)
+	$(ECO_PYTHON) $(ECO_LAYERS_SCRIPT) $< --names $(ECO_WIRING_LAYERS) --compare $(ECO_RELEASE_LAYERS) \
+	    --held $(ECO_HELD_LAYERS) --against $(ECO_START_GDS) --window $(ECO_BUILD)/nets.txt \
+	    --report $@.new > $(ECO_BUILD)/layers.log 2>&1 || { cat $(ECO_BUILD)/layers.log; exit 1; }
+	@grep "^layers:" $(ECO_BUILD)/layers.log | tail -n +3
 	@mv $@.new $@
 
 .PHONY: eco-layout
