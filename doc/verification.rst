@@ -581,7 +581,7 @@ Weaknesses of these tests:
   The circuit is right from any power-up state, because each gate is open
   whenever a register behind it would change, and runs with every flop,
   latch and SRAM word started at random, 0 or 1 give the RTL's results
-  (``make fourstate-trace``, ``runs/checks/05_fourstate_trace.rst``). The
+  (``make fourstate-trace``, ``runs/checks/06_fourstate_trace.rst``). The
   check passes, because it judges the control outputs, which stay known.
   Resets on the penalty registers of the tile and of the cost unit, with
   ``second_stored`` clocked without the gate, removed the unknowns in a

@@ -76,7 +76,19 @@ def main():
         for layer in wiring_layers(before) | wiring_layers(final[name][1]):
             layers[layer] = layers.get(layer, 0) + 1
 
-    lines = [f"added {name}" for name in added] + [f"removed {name}" for name in removed]
+    points = []
+    for name in rerouted + added:
+        for wiring in (start[name][1] if name in start else "", final[name][1]):
+            wiring = re.sub(r"RECT \([^)]*\)", "", wiring)
+            points += [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)", wiring)]
+    lines = []
+    if points:
+        units = 1000
+        box = (min(x for x, _ in points) / units, min(y for _, y in points) / units,
+               max(x for x, _ in points) / units, max(y for _, y in points) / units)
+        lines.append("window {:.3f} {:.3f} {:.3f} {:.3f}".format(*box))
+        print("nets: changed wiring lies within ({:.3f} {:.3f}) ({:.3f} {:.3f}) um".format(*box))
+    lines += [f"added {name}" for name in added] + [f"removed {name}" for name in removed]
     lines += [f"pins changed {name}" for name in reconnected]
     lines += [f"rerouted {name}{' (clock)' if name in clocks else ''}" for name in rerouted]
     with open(arguments.report, "w") as report:

@@ -78,6 +78,25 @@ def digests(path, wiring):
     return result, counts, top
 
 
+def drawn_difference(path, reference, name, window):
+    """Area in um2 of the XOR of one layer's merged drawing inside a window."""
+    number, datatype = (int(value) for value in name.split("/"))
+    regions = []
+    for source in (path, reference):
+        layout = kdb.Layout()
+        options = kdb.LoadLayoutOptions()
+        layout.read(str(source), options)
+        index = layout.find_layer(number, datatype)
+        top = layout.top_cells()[0]
+        region = kdb.Region()
+        if index is not None:
+            box = window.to_itype(layout.dbu)
+            region = kdb.Region(top.begin_shapes_rec_touching(index, box)) & kdb.Region(box)
+        regions.append((region.merged(), layout.dbu))
+    (first, dbu), (second, _) = regions
+    return name, (first ^ second).area() * dbu * dbu
+
+
 def read_table(path):
     table = {}
     for line in Path(path).read_text().splitlines():
@@ -102,6 +121,8 @@ def main():
     parser.add_argument("--held", nargs="*", default=[], help="layers that must not differ")
     parser.add_argument("--expect-same", action="store_true", help="fail on any difference")
     parser.add_argument("--report", help="write the changed layers here")
+    parser.add_argument("--against", help="the reference GDS, for the drawn comparison of changed layers")
+    parser.add_argument("--window", help="file whose 'window X1 Y1 X2 Y2' line (um) bounds every change")
     arguments = parser.parse_args()
 
     names = {}
@@ -143,6 +164,26 @@ def main():
     print(f"layers: {len(changed)} of {len(set(reference) | set(result))} layers differ from {arguments.compare}")
     if arguments.report:
         Path(arguments.report).write_text("".join(f"{line}\n" for line in lines))
+
+    # Compare the drawing of each changed layer inside the window of the change
+    if arguments.against and arguments.window and changed:
+        box = None
+        for line in Path(arguments.window).read_text().splitlines():
+            if line.startswith("window "):
+                box = [float(value) for value in line.split()[1:5]]
+        if box is None:
+            print(f"layers: ERROR no window line in {arguments.window}")
+            return 1
+        margin = 5.0
+        window = kdb.DBox(box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+        drawn = [drawn_difference(arguments.gds, arguments.against, name, window) for name, _, _ in changed
+                 if name != PLACEMENT]
+        for name, area in drawn:
+            state = "drawn the same" if area == 0 else f"drawn differently over {area:.3f} um2"
+            print(f"layers: inside the window, {label(name)} is {state}")
+            lines.append(f"{label(name)}: inside the window {state}")
+        if arguments.report:
+            Path(arguments.report).write_text("".join(f"{line}\n" for line in lines))
 
     failed = False
     held = {number for number, name in names.items() if name in arguments.held}
