@@ -73,23 +73,26 @@ layout:
 extract:
 	tests/extract_parasitics.sh mgm_tile
 	tests/extract_parasitics.sh hussar_mgm
+	tests/extract_parasitics.sh hussar_mgm_eco
 
-# Whole sign-off of the tile and of the top, and the project's own checks
+# Whole sign-off of the tile and of the top after its ECO, and the project's own checks
 # SIGNOFF_FLAGS=--release makes both runs release runs.
 SIGNOFF_FLAGS ?=
 signoff: layout
+	$(MAKE) eco-layout
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" tests/run_signoff.sh
 
 # Views for chip integration
 # The parasitics and netlists are those of sign-off's extraction (make extract).
 HANDOFF ?= build/handoff
 HANDOFF_TILE_SIGNOFF ?= build/mgm_tile/extracted
-HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm/extracted
+HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm_eco/extracted
 PYTHON_EXE ?= python3
+# The top's views are those of the release 1.3 top, after its ECO.
 handoff: layout
-	$(MAKE) tile-mode-sdc top-views
+	$(MAKE) eco-layout tile-mode-sdc eco-views
 	HANDOFF=$(HANDOFF) TILE_SIGNOFF=$(HANDOFF_TILE_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
-	    TOP_FINAL=build/hussar_mgm/final TOP_VIEWS=build/hussar_mgm/views \
+	    TOP_FINAL=build/eco/final TOP_VIEWS=build/eco/views \
 	    PYTHON_EXE=$(PYTHON_EXE) flow/scripts/handoff.sh
 
 # Continuous integration
