@@ -336,3 +336,86 @@ are those of the project's own testbench and cases.
      - passed. The clone of ``2a57f5d`` lay beside the locked folder, and
        both levels' lock checks passed 3 of 3 items
        (``runs/release/03_release.rst``)
+
+Release 1.3 threshold ECO
+-------------------------
+
+Release 1.3 sends a result whose minimum equals the threshold as code 63, as
+a metal-only ECO on the routed release 1.2 top. The review of that request
+read it against the requirements, the project at release 1.2 and the locked
+cases, and its five findings were folded into the request before the work
+started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 28 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M-1
+     - The start of the ECO was to be shown by a checksum of release 1.2's
+       GDS, which no rebuild can match, because the GDS writer puts the time
+       into every structure's record.
+     - high
+     - The rebuilt DEF is held to a digest of release 1.2's DEF below its
+       header, and the rebuilt GDS to digests of each layer's shapes, which
+       leave the time stamps out (``eco/release12_def.sha256``,
+       ``eco/release12_layers.txt``). The same layer digests list the masks
+       that the ECO changed.
+     - ``make eco-start-check``, run by every ``make eco-layout``
+     - passed. The rebuilt top matched both digests, 0 of 39 layers
+       differing (``runs/hussar_mgm/10_eco_threshold.rst``)
+   * - M-2
+     - A bench that fails any case whose new rule changes no result would
+       fail nine of the twelve runs, the workload among them, since they
+       never reach their threshold.
+     - high
+     - Each case's plan gives the number of results that the rule changes,
+       and the bench fails on any difference and on a case planned to change
+       results that changes none. Cases planned at zero pass at zero.
+     - ``make eco-bench``, ``make eco-bench-released``, both in CI
+     - passed. 12 of 12 runs pass on the patched RTL, nine of them at 0, and
+       the bench fails ``config_change``, ``ring_reset`` and ``outside`` on
+       release 1.2's RTL (``runs/bench/04_threshold_bench.rst``)
+   * - M-3
+     - ``runs/signoff.csv`` held release 1.1's figures for the ECO's
+       configuration, four of them beyond the record check's 2% of release
+       1.2's layout, so the release run would fail on record alone.
+     - medium
+     - A whole recording run of ``signoff/hussar_mgm_eco.toml`` on the final
+       ECO'd layout renewed its rows before the release, and the release was
+       made from the commit that holds them.
+     - the record check of the release run
+     - see ``runs/release/04_release.rst``
+   * - M-4
+     - The scan and floorplan checks held only the spare flops to the spare
+       rule, so a spare gate given a load or an untied input by mistake, or a
+       spare that the ECO meant to use and left tied, passed.
+     - medium
+     - Both checks apply the rule to every ``spare_*`` cell. A cell in the
+       ECO's list of used spares must drive a load from a driven input, and
+       every other one must be tied and unloaded. The patched top's scan
+       check reads its chains from the start netlist, since a metal-only
+       stage logs none.
+     - planted faults ``scan_spare_gate_loaded``, ``scan_spare_gate_untied``,
+       ``scan_spare_listed_tied``, ``floorplan_spare_gate_loaded`` and
+       ``floorplan_spare_listed_tied`` of ``signoff/hussar_mgm_eco.toml``,
+       and ``make scan-spare-gate-fault`` and ``make floorplan-spare-fault``
+       on release 1.2
+     - passed. Every fault made its check fail, and the patched top passes
+       with 2 used spares and 318 tied and unloaded
+   * - M-5
+     - The request's limits of the threshold rule were unstated: every
+       minimum is even, because the left and up paths and the two diagonal
+       paths compute equal vectors, and it is at most 2 x 43 + 2 x 63 = 212.
+       The releases thus differ only at an even threshold from 0 to 212.
+     - low
+     - ``doc/interface.rst`` states the rule, the release that changed it and
+       these limits, and the patched model checks them on every case.
+     - ``model/test_model.py`` in the patched copy, and the generator's
+       minimum check, which refuses 31 and 214
+     - passed. Every minimum of the cases is even and at most 106

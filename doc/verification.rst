@@ -585,8 +585,9 @@ Weaknesses of these tests:
   check passes, because it judges the control outputs, which stay known.
   Resets on the penalty registers of the tile and of the cost unit, with
   ``second_stored`` clocked without the gate, removed the unknowns in a
-  trial (``make fourstate-fix-trial``). The tile is frozen in the next
-  release, so the fix waits for a release that changes the base layers.
+  trial (``make fourstate-fix-trial``). The tile is frozen in release 1.3,
+  a metal-only change at the top, so the fix waits for a release that
+  changes the base layers.
 * Gates in front of the row buffer's slot and word registers were tried and
   withdrawn. The top-level testbench passed with them, but the row buffer's
   unit tests failed in the simulator used by sign-off and passed in Icarus,
