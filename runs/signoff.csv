@@ -24,19 +24,20 @@ hussar_mgm_eco,bench_latency_spread_cycles,0
 hussar_mgm_eco,bench_outside_both,0
 hussar_mgm_eco,bench_outside_changed,0
 hussar_mgm_eco,bench_outside_limit,21
-hussar_mgm_eco,cell_area_um2,628075
+hussar_mgm_eco,bench_threshold_changed,0
+hussar_mgm_eco,cell_area_um2,641029
 hussar_mgm_eco,core_area_um2,1.05922e+07
 hussar_mgm_eco,die_area_um2,1.08956e+07
-hussar_mgm_eco,excepted_endpoints,1974
+hussar_mgm_eco,excepted_endpoints,2022
 hussar_mgm_eco,exceptions,10
-hussar_mgm_eco,hold_slack_ns,0.030393
+hussar_mgm_eco,hold_slack_ns,0.011525
 hussar_mgm_eco,max_delays_ns,9.8
 hussar_mgm_eco,period_ns,9.8
-hussar_mgm_eco,power_mw,186.397
-hussar_mgm_eco,setup_slack_ns,0.515319
-hussar_mgm_eco,synth_cells,19032
-hussar_mgm_eco,timed_endpoints,30910
-hussar_mgm_eco,wire_length_um,4.15927e+06
+hussar_mgm_eco,power_mw,175.24
+hussar_mgm_eco,setup_slack_ns,0.519908
+hussar_mgm_eco,synth_cells,19148
+hussar_mgm_eco,timed_endpoints,31054
+hussar_mgm_eco,wire_length_um,4.57677e+06
 mgm_tile,bench_cycles_per_pixel,3
 mgm_tile,bench_latency_cycles,20
 mgm_tile,bench_latency_spread_cycles,0
