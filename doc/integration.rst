@@ -728,6 +728,36 @@ by logic, and a listed spare flop must join a chain. Without the list every
 spare must still be tied, so the checks fail on a spare that the ECO used
 but did not list, and on a listed one that it left tied.
 
+Release 1.3 took two spares of ``spare_c01``, the cluster next to
+``u_selector``, into use for its threshold rule, and left every other spare
+tied. Its list is ``build/eco/layout/spares_used.txt``, written by the ECO's
+layout stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cluster
+     - Used in release 1.3
+     - Left as spares
+   * - top
+     - ``spare_c01``
+     - ``spare_c01_nor2_1``, ``spare_c01_mux2_0``
+     - 18 of 20: 5 inverters, 2 buffers, 3 NAND2, 2 NOR2, 2 A21OI, 2 A22OI,
+       1 MUX2 and the flop
+   * - top
+     - ``spare_c02`` to ``spare_c16``
+     - none
+     - 20 of 20 each
+   * - tile
+     - ``spare_c01`` to ``spare_c07``
+     - none
+     - 20 of 20 each, in every tile
+
+The top thus keeps 318 of its 320 spares (16 flops and 302 gates), and each
+tile its 140. The mux's ``A0`` stays on its tie-low net, which makes it an
+AND gate. The two tie-low nets that the spares left drive 4 and 6 inputs.
+
 Antennas
 --------
 

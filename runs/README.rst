@@ -278,6 +278,28 @@ run that decided something has a record beside the table.
      - 0 edges
      - 0, main rules
      - 641,029 um2, 175.24 mW
+   * - hussar_mgm_eco
+     - ``hussar_mgm/10_eco_threshold.rst``, trials 1 to 4, trial 4 kept
+     - release 1.3 metal-only ECO on the routed 1.2 top: two spares rewired,
+       no cell added, removed, resized or moved, 7 nets routed, 5 masks
+       changed (Metal1 to Metal3 with Via1 and Via2); the stage's own timing
+       on its extraction
+     - 0.561
+     - 0
+     - 0.060 (fast)
+     - incremental route of the changed nets
+     - not run
+     - 32,567 placed cells
+   * - hussar_mgm_eco
+     - ``hussar_mgm/10_eco_threshold.rst``, working tree at ``fb9549a``
+     - whole recording run, SIGNOFF PASS (32 passed), rows of
+       ``signoff.csv`` renewed
+     - 0.520
+     - 0
+     - 0.012 (fast)
+     - 0 edges
+     - 0, main rules
+     - 641,029 um2, 175.24 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
