@@ -291,7 +291,7 @@ run that decided something has a record beside the table.
      - not run
      - 32,567 placed cells
    * - hussar_mgm_eco
-     - ``hussar_mgm/10_eco_threshold.rst``, working tree at ``fb9549a``
+     - ``hussar_mgm/10_eco_threshold.rst``, working tree at ``54d88e0``
      - whole recording run, SIGNOFF PASS (32 passed), rows of
        ``signoff.csv`` renewed
      - 0.520

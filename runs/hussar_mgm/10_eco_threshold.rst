@@ -159,7 +159,7 @@ Sign-off of the patched top
 
 A whole recording run of ``signoff/hussar_mgm_eco.toml`` on this layout
 (``signoff run signoff/hussar_mgm_eco.toml --record``, working tree at
-``fb9549a`` to ``4c27ac6``, which differ in documents only) gave SIGNOFF
+``54d88e0``) gave SIGNOFF
 PASS with 32 checks passed and renewed the configuration's rows of
 ``runs/signoff.csv``. The release run of the same layout is recorded in
 ``runs/release/04_release.rst``.
