@@ -9,6 +9,25 @@ copies of the hardened tile ``mgm_tile`` and fourteen SRAMs are placed. This
 guide tells you how to place the block, connect it and time it in the chip.
 The behaviour at the ports is specified in :doc:`interface`.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes the threshold rule: a result whose minimum equals the
+threshold is now sent as code 63 as well (:doc:`interface`). The change is a
+metal-only ECO on the routed release 1.2 top, made from two spare cells of
+cluster ``spare_c01`` by rewiring (Spare cells below). For you the following
+changes:
+
+* The base layers and the masks from Via3 up are release 1.2's. Metal1 to
+  Metal3, Via1 and Via2 differ by the wires of seven nets next to
+  ``u_selector``, and Metal1 only by two via landing pads inside existing
+  pins (``runs/hussar_mgm/10_eco_threshold.rst``).
+* The top's GDS, DEF, netlist, SPEF and timing views are new files. The
+  tile's files are release 1.2's, unchanged.
+* Ports, pins, outline, scan chains, clock trees and every timing, power and
+  drop figure below are those of release 1.2. Setup and hold slack, the
+  clock figures and the power are unchanged to the figures given.
+
 Changes in release 1.2
 ----------------------
 
