@@ -24,9 +24,9 @@ changes:
   pins (``runs/hussar_mgm/10_eco_threshold.rst``).
 * The top's GDS, DEF, netlist, SPEF and timing views are new files. The
   tile's files are release 1.2's, unchanged.
-* Ports, pins, outline, scan chains, clock trees and every timing, power and
-  drop figure below are those of release 1.2. Setup and hold slack, the
-  clock figures and the power are unchanged to the figures given.
+* Ports, pins, outline, scan chains and clock trees are release 1.2's, and
+  sign-off measured the same setup and hold slack, clock figures, power and
+  static drop on the release 1.3 top as on release 1.2's.
 
 Changes in release 1.2
 ----------------------
