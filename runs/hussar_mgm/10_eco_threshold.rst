@@ -157,6 +157,12 @@ drawing four (Via1, Metal2, Via2, Metal3).
 Sign-off of the patched top
 ---------------------------
 
+The configuration passed sign-off's lock check at the first trial, before
+any other check was run on it::
+
+   signoff run signoff/hussar_mgm_eco.toml --only lock --out build/signoff/eco_lock
+   PASS  lock         2 of 2 items passed, 0 s
+
 A whole recording run of ``signoff/hussar_mgm_eco.toml`` on this layout
 (``signoff run signoff/hussar_mgm_eco.toml --record``, working tree at
 ``54d88e0``) gave SIGNOFF
