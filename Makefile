@@ -73,13 +73,14 @@ layout:
 extract:
 	tests/extract_parasitics.sh mgm_tile
 	tests/extract_parasitics.sh hussar_mgm
+	$(MAKE) eco-synth
 	tests/extract_parasitics.sh hussar_mgm_eco
 
 # Whole sign-off of the tile and of the top after its ECO, and the project's own checks
 # SIGNOFF_FLAGS=--release makes both runs release runs.
 SIGNOFF_FLAGS ?=
 signoff: layout
-	$(MAKE) eco-layout
+	$(MAKE) eco-synth eco-layout
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" tests/run_signoff.sh
 
 # Views for chip integration
