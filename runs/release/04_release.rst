@@ -126,9 +126,11 @@ The verdict lines, the lock checks' lines and the run's summary:
 
 Both lock checks compared the project with the locked folder beside the
 clone: 0 of 42 locked files missing or changed, and no pending row off the
-locked list. The tile's check has a third item, because a locked limits file
-bears the tile's configuration name. The ECO's configuration includes the
-locked top limits under its own name, so that item does not arise for it.
+locked list. The tile's check has a third item, that the locked limits file
+of its name is included. The ECO's configuration, named ``hussar_mgm_eco``,
+includes the locked top limits, and sign-off listed no such item for it.
+Release 1.1's clone had no locked folder beside it, so its lock checks were
+not applicable.
 The record check passed on the rows that the recording run renewed
 (``runs/hussar_mgm/10_eco_threshold.rst``, M-3 in
 ``doc/design_review.rst``).
