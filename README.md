@@ -20,43 +20,54 @@ in `runs/hussar_mgm/03_routed.rst` and `runs/mgm_tile/01_routed.rst`.
 
 ## Status
 
-**Release 1.2, signed off at commit `2a57f5d`.** `make signoff
+**Release 1.3, signed off at commit `a98a4c4`.** `make signoff
 SIGNOFF_FLAGS=--release` ran once, uninterrupted, in a clean clone of that
-commit placed beside the locked files, so that sign-off's lock check ran on
-both levels. It built both levels from the RTL and gave SIGNOFF PASS for the
-tile (`mgm_tile`, 30 passed) and for the top (`hussar_mgm`, 32
-passed), and every one of the project's own checks passed; `make handoff`
-and its read-back followed (`runs/release/03_release.rst`). A first release
-run at `9eea634` failed the top on the record check alone, because the top's
-cell area in `runs/signoff.csv` had not been renewed; it was renewed by a
-recording run on the same layout and the release run was repeated.
+commit placed beside the locked files. It built release 1.2's tile and top
+from the RTL, held the rebuilt top to release 1.2's DEF and layer digests,
+made the ECO on it, and gave SIGNOFF PASS for the tile (`mgm_tile`, 30
+passed) and for the patched top (`hussar_mgm_eco`, 33 passed), each with its
+lock check passing. Every one of the project's own checks passed, and `make
+handoff` and its read-back followed with the patched top's views
+(`runs/release/04_release.rst`). A first release run at `9f1022c` passed the
+tile and failed the top before any check, because `make signoff` did not yet
+synthesize the patched RTL that the ECO's configuration reads.
 
-Release 1.2 is a power re-spin with release 1.1's function. At the typical
-corner on the workload the tile takes 11.84 mW (13.09 in release 1.1, goal
-12.0) and the block 175.24 mW (186.40, goal 177.0), counted as sign-off
-counts it, with four tiles at the left-path tile's power. With two tiles of
-each path kind the block takes 174.09 mW. What changed since release 1.1:
+Release 1.3 changes the threshold rule only: a result whose minimum is at or
+above the threshold is sent as code 63, where release 1.2 sent code 63 only
+above it (`doc/interface.rst`). Every minimum is even and at most 212, so
+the releases differ only at an even threshold from 0 to 212. What changed
+since release 1.2:
 
-* Release 1.1's patches are folded into `rtl/`, `model/` and `tb/`, and the
-  testbench, its models and the cases equal the locked copies
-  (`runs/checks/04_fold.rst`).
-* The tile's penalty registers and predecessor selects sit behind clock
-  gates that open only when one of them would change, and both levels' clock
-  trees are built of inverters (the tile's with relaxed leaf slew and skew).
-* The row buffers store a waiting chunk once instead of twice, leave out the
-  SRAM reads that serve only first-row slots, and hold the fill of those
-  slots still. Their SRAM power gain is 1/H of the read power for frames of
-  H rows, 6% in the workload's 16-row frames.
-* Every change is proved equal to the fold commit at RTL, except the row
-  buffer's, which alter its registers and SRAM pins on purpose and are held
-  by the testbench and two planted faults (`runs/checks/05_rtl_equivalence.rst`).
-* Both levels hold spare cells, about 1% of their placed cells, and the
-  scan check keeps spare flops off the chains (`doc/integration.rst`).
-* Both outlines are fixed at release 1.0's coordinates.
+* The change is a metal-only ECO on the routed release 1.2 top: two spare
+  cells of the cluster next to the selector (`spare_c01_nor2_1`,
+  `spare_c01_mux2_0`) make the threshold compare's bit-0 term read at or
+  above. No cell was added, removed, resized or moved, seven nets were
+  routed, and no clock net was touched (`runs/hussar_mgm/10_eco_threshold.rst`).
+* Five masks changed by shapes (Metal1, Via1, Metal2, Via2, Metal3), and
+  Metal1's drawing is unchanged. The base layers and the masks from Via3 up
+  are release 1.2's, and so is the tile.
+* The RTL, model and testbench changes are patches in `eco/`, applied to a
+  copy, so the sources on main remain release 1.2's and `make layout` still
+  builds release 1.2. The patched testbench counts the results that the
+  rule changes against each case's plan (265, 1 and 280 in three runs, 0 in
+  nine), and fails on release 1.2's RTL (`runs/bench/04_threshold_bench.rst`).
+* The scan and floorplan checks hold every spare cell, gate or flop, to the
+  spare rule, with the ECO's list of used spares (`doc/integration.rst`).
+* The four-state run's unknown result data are traced to the tile's penalty
+  and select registers behind their clock gates. The cell models are
+  pessimistic there, and runs from defined starts give the RTL's results
+  (`runs/checks/06_fourstate_trace.rst`). The fix needs resets in the tile,
+  which is frozen in this release, so it waits for a release that changes
+  the base layers.
 
-The breakdown that chose the fixes is `runs/power/01_release11.rst`, and
-`runs/power/02_fixes.rst` gives each fix's gain, cells and slack. Releases
-1.0 and 1.1 are recorded in `runs/release/01_release.rst` and
+Release 1.2 stays buildable from commit `2a57f5d`: check it out in a clean
+clone and run `make signoff` there. On main, `make layout` builds release
+1.2's layout and `make signoff` adds the ECO.
+
+Release 1.2, a power re-spin with release 1.1's function, is recorded in
+`runs/release/03_release.rst`, with the breakdown that chose its fixes in
+`runs/power/01_release11.rst` and each fix's gain in `runs/power/02_fixes.rst`.
+Releases 1.0 and 1.1 are recorded in `runs/release/01_release.rst` and
 `runs/release/02_release.rst`.
 
 Two open items stand in `signoff/pending`, in three rows:
@@ -86,27 +97,30 @@ limits: the top's die is 4641.60 x 2347.38 um and each tile's 773.76 x
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 9.8 ns | 0.933 ns, 0.520 ns | `runs/release/03_release.rst` |
-| Hold at the fast corner: tile, top | >= 0 | 0.058 ns, 0.012 ns | `runs/release/03_release.rst` |
-| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.521 ns (top, slow, func), 0.012 ns (top, fast) | `runs/release/03_release.rst` |
-| Register-file read paths per tile, slow corner with OCV | >= 0 | 1.543 ns worst in each of the four tiles, 644.7 um longest net | `runs/release/03_release.rst` |
-| Power at the typical corner, workload: tile (path kind 0), top | <= 12.0 mW, <= 177.0 mW (release 1.2 goals) | 11.84 mW, 175.24 mW (13.09 and 186.40 in release 1.1) | `runs/release/03_release.rst`, `runs/power/02_fixes.rst` |
-| Power with two tiles of each path kind | none | 174.09 mW (tile kind 1 11.26 mW) | `runs/power/02_fixes.rst` |
-| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/03_release.rst`, bench |
+| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 9.8 ns | 0.933 ns, 0.520 ns | `runs/release/04_release.rst` |
+| Hold at the fast corner: tile, top | >= 0 | 0.058 ns, 0.012 ns | `runs/release/04_release.rst` |
+| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.521 ns (top, slow, func), 0.012 ns (top, fast) | `runs/release/04_release.rst` |
+| Register-file read paths per tile, slow corner with OCV | >= 0 | 1.543 ns worst in each of the four tiles, 644.7 um longest net | `runs/release/04_release.rst` |
+| Power at the typical corner, workload: tile (path kind 0), top | <= 12.0 mW, <= 177.0 mW | 11.84 mW, 175.24 mW (release 1.2: the same) | `runs/release/04_release.rst` |
+| Power with two tiles of each path kind | none | 174.09 mW (tile kind 1 11.26 mW), release 1.2's layout | `runs/power/02_fixes.rst` |
+| Metal-only ECO: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | `runs/release/04_release.rst` |
+| Metal-only ECO: nets rerouted, clock nets among them | <= 12, none | 7, 0 | `runs/release/04_release.rst` |
+| Metal-only ECO: masks unchanged | Via3 and up, base layers | held; 5 masks changed by shapes (Metal1 to Metal3, Via1, Via2), 4 by drawing | `runs/release/04_release.rst` |
+| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/04_release.rst`, bench |
 | Latency beyond 2 lines + 2 pixel times | <= 24 cycles, fixed | 20, spread 0 | same |
-| Results bit-exact against the model | every result | 12 of 12 runs pass | same |
-| Static IR drop: tile, top | <= 1.5% each | 0.087%, 0.137% | `runs/release/03_release.rst` |
+| Results bit-exact against the model | every result | 12 of 12 runs pass; the threshold rule changes 265, 1 and 280 results in three runs, as planned | same |
+| Static IR drop: tile, top | <= 1.5% each | 0.087%, 0.137% | `runs/release/04_release.rst` |
 | Starting utilization: tile, top | 58%, 52% | 57.8%, 52.0% | layout logs of the release run |
 | Channels between tiles | <= 30 um | 29.76 um | `runs/hussar_mgm/01_floorplan.rst` |
-| Die area: tile, top | 383,151 um2, 10,895,600 um2 | 383,150 um2, 10,895,599 um2 | `runs/release/03_release.rst` |
-| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/03_release.rst` |
-| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/03_release.rst` |
-| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/03_release.rst` |
-| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/03_release.rst` |
-| Scan chains shift through | every chain | 14 of 14 chains, 14,036 flops, 44 spare flops off the chains | `runs/release/03_release.rst` |
-| No control output unknown after reset | none | none, `scan_out` included | `runs/release/03_release.rst` |
-| Spare cells, about 1% of placed cells | about 1% | 189 in each tile, 432 at the top, with their tie cells | `doc/integration.rst` |
-| Placed cells, all levels | about 80,000 | 89,047 (32,567 top, 14,120 per tile) | `runs/release/03_release.rst` |
+| Die area: tile, top | 383,151 um2, 10,895,600 um2 | 383,150 um2, 10,895,599 um2 | `runs/release/04_release.rst` |
+| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/04_release.rst` |
+| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the patched top | `runs/release/04_release.rst` |
+| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top, patched RTL) | `runs/release/04_release.rst` |
+| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top, patched RTL) | `runs/release/04_release.rst` |
+| Scan chains shift through | every chain | 14 of 14 chains, 14,036 flops, the same as release 1.2's | `runs/release/04_release.rst` |
+| No control output unknown after reset | none | none, `scan_out` included | `runs/release/04_release.rst` |
+| Spare cells, about 1% of placed cells | about 1% | 189 in each tile, 432 at the top with their tie cells; 2 of the top's used by release 1.3 | `doc/integration.rst` |
+| Placed cells, all levels | about 80,000 | 89,047 (32,567 top, 14,120 per tile) | `runs/release/04_release.rst` |
 | Lanes per tile | 16 to 24 | 16 | `doc/plan.rst` |
 
 Weaknesses of the tests that remain are listed in `doc/verification.rst`.
@@ -120,27 +134,32 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-test, checks that the generated cases are current,
 compares the sources with release 1.1's patched copy, proves the RTL equal
 to the fold commit's, runs `signoff run --only
-lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the
+lock,design,bench,mutants,coverage` on the top, applies the release 1.3
+patches to a copy and runs `--only lock,design,bench` on it, shows that the
+patched testbench fails on release 1.2's RTL, runs `--only lock,design` on the
 tile, takes the tile through placement with its floorplan and scan check,
 proves the placed tile equal to its RTL, routes the tile and writes its
 views, synthesizes and places the top with the same check, and runs
-`signoff run --early` on both placed levels.
+`signoff run --early` on both placed levels. A clean clone passed it in
+about 6 minutes.
 
 | Target | Result |
 |---|---|
 | `make bench` | the top-level testbench on the RTL, 12 runs |
 | `make layout` | the tile and the top from RTL to GDS |
-| `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for each level in `build/handoff/LEVEL/` |
+| `make signoff` | `make layout`, the release 1.3 ECO (`make eco-synth eco-layout`), sign-off's extraction, a whole sign-off run of the tile and of the patched top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
+| `make eco-layout` | the release 1.3 ECO on the routed release 1.2 top, with the start check and the layer and net comparisons (`flow/hussar_mgm_eco/README.rst`) |
+| `make eco-bench`, `make eco-bench-released` | the patched testbench on the patched RTL, and on release 1.2's RTL, where it must fail |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for the tile and the patched top in `build/handoff/LEVEL/` |
 | `make handoff-readback` | the hand-off views read back in the timer and the placer |
 | `make unit-pictures` | the pictures of the placed levels coloured by unit |
 | `make rtl-equivalence` | the RTL proved equal to the fold commit's, top, tile and each module (`tests/equivalence/README.rst`); `rtl-equivalence-fault` runs the planted faults |
 | `make power-report` | the power tables by unit and kind from sign-off's power runs (`runs/power/`) |
 
-Releases 1.0 and 1.1 stay buildable from their commits: check out `9dab872`
-or `20476c2` in a clean clone and run `make signoff` there. Release 1.1's
-ECO is made by `make eco-layout` at its own commit, and the ECO scripts stay
-on main for later changes (`flow/hussar_mgm_eco/README.rst`).
+Earlier releases stay buildable from their commits: check out `9dab872`
+(1.0), `20476c2` (1.1) or `2a57f5d` (1.2) in a clean clone and run `make
+signoff` there. Release 1.1's ECO is made by `make eco-layout` at its own
+commit.
 
 Built files go to `build/`, which is never committed. Layout pictures and
 short excerpts of sign-off reports are kept under `runs/`, with the runs
