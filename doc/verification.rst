@@ -593,3 +593,67 @@ Weaknesses of these tests:
   unit tests failed in the simulator used by sign-off and passed in Icarus,
   and the cause was not found. The tile's two new gates pass the top-level
   and tile testbenches in both simulators and sign-off's gate-level runs.
+
+Release 1.3 threshold rule
+--------------------------
+
+The threshold rule of release 1.3 (:doc:`interface`) is tested on a patched
+copy of the sources, because the sources on main stay those of release 1.2,
+which ``make layout`` rebuilds as the ECO's start. ``eco/apply.sh`` applies
+the three patches in ``eco/`` to a copy in ``build/eco/src`` and generates
+the cases there with the patched model. The testbench, its models and the
+cases on main still equal the locked copies.
+
+The patched model marks each result that the new rule alone changes, and
+each case's plan gives their number. The patched testbench counts them,
+prints ``FIGURE threshold_changed``, and fails a run whose count differs
+from its plan or which is planned to change results and changes none. Nine
+runs, the workload among them, never reach their threshold and are planned
+at zero, which they pass. The patched generator adds frames to
+``config_change`` whose first results after a core reset and after a reset in
+test mode have a minimum equal to the threshold, a condition that no locked
+case holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Planned and counted on the patched RTL
+     - On release 1.2's RTL
+   * - ``config_change``
+     - 265 (204 in the locked frames)
+     - fails
+   * - ``ring_reset``
+     - 1
+     - fails
+   * - ``outside``
+     - 280
+     - fails
+   * - the other nine
+     - 0
+     - pass
+
+``make eco-bench-released`` passes only when the patched testbench fails on
+release 1.2's RTL, each failed run with a count that differs from its plan,
+and CI runs it (``runs/bench/04_threshold_bench.rst``). Sign-off's
+equivalence check proves the patched top's netlist equal to the patched RTL's
+own synthesis, and its frozen check holds every cell, the clock tree and the
+masks from Via3 up to release 1.2's layout.
+
+The scan and floorplan checks hold every spare cell to the spare rule. A
+spare named in the ECO's list must drive a load from an input driven by
+logic, and every other spare must be tied and unloaded. The patched top's
+scan check traces the chains of the ECO's start netlist and requires the
+same chains, flop for flop, in the patched netlist. Planted faults with a
+loaded spare gate, an untied spare gate and a listed spare left tied make
+the checks fail (``tests/scan/README.rst``).
+
+Weaknesses of these tests:
+
+* The bound of 212 on the minimum is argued in :doc:`interface` and checked
+  on the cases and 60 random frames of the patched model, where the largest
+  minimum was 106. No case reaches a threshold near 212.
+* No first result after a ring reset has a minimum equal to the threshold.
+* The patched copy's coverage and mutant runs are those of sign-off's runs
+  of ``signoff/hussar_mgm_eco.toml``. No mutant aims at the threshold compare
+  in particular.
