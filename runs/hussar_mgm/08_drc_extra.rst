@@ -189,12 +189,106 @@ not stopped when the guard stopped their driver at 13:16. They went on,
 alone, on that try's checked copy of the same GDS, and had run for
 3 h 44 min without ending.
 
+The release 1.3 top
+-------------------
+
+The extra rules were run on the patched top of release 1.3, in the working
+tree at ``1590f0a`` to ``e8cf90a`` (documents only between them), with the
+layout rebuilt by ``make layout`` and ``make eco-layout``::
+
+   signoff run signoff/hussar_mgm_drc.toml --only drc -D layout=build/eco/final --out build/signoff/top_drc_extra_eco13b
+
+A first try (``top_drc_extra_eco13``) ran beside the ECO's recording run. It
+ended LU.d and the metal deck, with the same results as below, and was then
+stopped by the project's memory guard when the recording run's own DRC and
+LVS came, so that the recording run could go on. Its LU.c, LU.c1 and
+front-end decks had been stopped by hand after 10 minutes to save memory,
+because they have never ended on the top. The second try ran alone from
+02:11, and its decks started at 02:23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Time
+     - Markers
+   * - ``extra2``
+     - LU.d
+     - 1,328 s
+     - 0
+   * - ``extra3``
+     - LU.d1
+     - 1,137 s
+     - 0
+   * - ``extra5``
+     - 88 rules of metal area, enclosure, slots and fill
+     - 571 s
+     - 8: 6 of M4.d and 2 of M3.d
+   * - ``extra1``
+     - LU.a
+     - 3,672 s
+     - 0
+   * - ``extra4``
+     - LU.c, LU.c1
+     - over 4,700 s, not ended
+     - not known
+   * - ``extra0``
+     - 179 rules of the front end
+     - over 4,700 s, not ended
+     - not known
+
+The run was stopped at 03:41, once LU.a had ended, with ``extra0`` and
+``extra4`` at 1 h 18 min. The main rules of this run were stopped with them.
+They passed on the same GDS in the release run's DRC check
+(``runs/release/04_release.rst``).
+
+.. code-block:: text
+
+   Rule LU.d: 0 error(s)
+   KLayout DRC run for maximum ruleSet completed in 1327.69 seconds
+   Rule LU.d1: 0 error(s)
+   KLayout DRC run for maximum ruleSet completed in 1136.62 seconds
+   Rule M3.d: 2 error(s)
+   Rule M4.d: 6 error(s)
+   Number of DRC errors for maximum rule set: 8
+   KLayout DRC run for maximum ruleSet completed in 570.68 seconds
+   Rule LU.a: 0 error(s)
+   KLayout DRC run for maximum ruleSet completed in 3671.59 seconds
+
+All eight markers lie inside the tiles, at their north edge (y 949.1 to
+951.8 um), and none near the ECO's wires (x 2548.8 to 2772.5, y 1188.6 to
+1218.4 um). Release 1.2 re-implemented the tile, so its vias stand
+elsewhere than in release 1.0's, and the markers moved with them. Each is a
+Metal3 or Metal4 shape that sign-off's checked copy of the top leaves without
+the tile's via cells. Measured on the delivered GDS, with the vias, every one
+passes the rule, and on the checked copy every one fails::
+
+   make drc-area-markers DRC_AREA_GDS=build/eco/final/hussar_mgm.gds DRC_AREA_RULE=M4.d \
+       DRC_AREA_LAYER=50/0 DRC_AREA_REPORT=build/signoff/top_drc_extra_eco13b/drc/extra5.lyrdb
+   area: pass marker at (2290.935, 949.100): merged polygon 0.1449 um2
+   area: pass marker at (2277.060, 950.105): merged polygon 0.1449 um2
+   ...
+   area: 6 passed, 0 failed
+   (M3.d, layer 30/0)
+   area: pass marker at (3808.365, 951.620): merged polygon 0.1449 um2
+   area: pass marker at (3265.965, 951.620): merged polygon 0.1449 um2
+   area: 2 passed, 0 failed
+
+   (the same on build/signoff/top_drc_extra_eco13b/drc/checked.gds)
+   area: 0 passed, 6 failed     (M4.d, down to 0.1359 um2)
+   area: 0 passed, 2 failed     (M3.d, 0.1040 um2)
+
+The M3.d markers are new with the release 1.2 tile and have the same cause,
+so they get a ``tool:`` row of their own beside the M4.d row in
+``signoff/pending``, with this check in their place.
+
 What was not run
 ----------------
 
-No deck of the extra rules has run to the end on the top for LU.a, LU.c,
-LU.c1 and the 179 front-end rules together in one run: LU.c and LU.c1 (``extra4``) and the 179 front-end rules (``extra0``) have not
-ended on the top on either machine. They ran over 4.5 h on the first machine
-and 3 h 44 min on the second, on one core each. The deck therefore stays in
-``signoff/pending``. The main rules and the other four decks are clean on the
-release 1.1 top apart from the four M4.d markers above.
+LU.c and LU.c1 (``extra4``) and the 179 front-end rules (``extra0``) have
+not ended on any top. They ran over 4.5 h on the first machine, 3 h 44 min on
+the second, and 1 h 18 min on the release 1.3 top, on one core each. The
+deck therefore stays in ``signoff/pending``. The main rules and the other
+four decks are clean on the release 1.1 and 1.3 tops apart from the area
+markers above, which measure within the rules on the delivered GDS.

@@ -70,7 +70,7 @@ Release 1.2, a power re-spin with release 1.1's function, is recorded in
 Releases 1.0 and 1.1 are recorded in `runs/release/01_release.rst` and
 `runs/release/02_release.rst`.
 
-Two open items stand in `signoff/pending`, in three rows:
+Two open items stand in `signoff/pending`, in four rows:
 
 * No input was found that makes the outside rule of release 1.1 change a
   result, so no test case fires it and the testbench also passes on the 1.0
@@ -78,17 +78,18 @@ Two open items stand in `signoff/pending`, in three rows:
   disparity wins (`runs/bench/03_eco_bench.rst`). The rule is proved equal
   to its synthesis by sign-off, proved unchanged since the fold, and checked
   by the testbench at its limit.
-* The kit's extra DRC rules did not finish on the top. Sign-off leaves them
+* The kit's extra DRC rules do not finish on the top. Sign-off leaves them
   out of a release of over 10,000 cells, and the top's whole runs leave them
-  out for their length. Their own runs on the 1.0 and 1.1 tops
-  (`signoff/hussar_mgm_drc.toml`) ended four of six decks: three latch-up
-  decks clean, and the metal deck with four Metal4 area markers inside the
-  tiles, which come from sign-off's copy of the tiles without their vias and
-  measure within the rule on the real GDS (a `tool:` row, with `make
-  drc-area-markers` in its place). LU.c and the 179 front-end rules ran for
-  hours without ending (`runs/hussar_mgm/08_drc_extra.rst`). They were not
-  run on the release 1.2 top. The tile's whole run keeps the extra rules and
-  passed them.
+  out for their length. Their own run on the release 1.3 top
+  (`signoff/hussar_mgm_drc.toml`) ended four of six decks, as on the 1.0 and
+  1.1 tops: the three latch-up decks LU.a, LU.d and LU.d1 clean, and the
+  metal deck with six Metal4 and two Metal3 area markers inside the tiles.
+  These come from sign-off's copy of the tiles without their vias and
+  measure within the rules on the delivered GDS (two `tool:` rows, with
+  `make drc-area-markers` in their place). LU.c and the 179 front-end rules
+  ran for hours without ending on every top
+  (`runs/hussar_mgm/08_drc_extra.rst`). The tile's whole run keeps the extra
+  rules and passed them.
 
 The RTL froze at commit `7d40217` and changed again in release 1.2, for
 power, with the breakdown as the reason. The outlines are part of the
