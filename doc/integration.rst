@@ -785,11 +785,11 @@ places an ``sg13g2_antennanp`` diode beside each tile input and each gate
 that a tile drives (``flow/hussar_mgm/tile_antennas.tcl``). The router adds
 diodes and jumpers where its own check finds a violation. The top's LEF
 carries antenna areas for its pins, which your router should read.
-Sign-off's antenna check passed in the release 1.1 runs of both levels
-(``runs/release/02_release.rst``). In the same release the stricter antenna
+Sign-off's antenna check passed in the release 1.3 runs of both levels
+(``runs/release/04_release.rst``). In the same release the stricter antenna
 check found no violation on the patched top's GDS, with the tiles and SRAMs
 inside (``make eco-antenna-strict``), nor on the tile's GDS
-(``make antenna-strict-tile``); its failure on a bad input is recorded in
+(``make antenna-strict-tile``). Its failure on a bad input is recorded in
 ``runs/checks/02_closure_checks.rst``.
 
 What is not delivered
@@ -806,14 +806,13 @@ without it:
 * a timing model for any mode other than ``func`` and ``shift``, such as
   scan capture at speed
 
-Both levels passed their release 1.1 runs (``runs/release/02_release.rst``).
-The release runs left out the kit's extra DRC rules, as sign-off does at a
-release of over 10,000 cells. The tile's whole run on the same layout ran
-them and passed (``runs/mgm_tile/03_signoff.rst``). On the top they have not
-run to the end: their own runs on the release 1.0 top and on the patched
-top each ended four of six decks, LU.a, LU.d and LU.d1 without a marker and
-the metal deck with four Metal4 area markers that sign-off's copy of the
-tiles makes and that measure within the rule on the delivered GDS. The decks
-of LU.c, LU.c1 and the front-end rules have not ended
-(``runs/hussar_mgm/08_drc_extra.rst``). DRC and LVS of the top took the tiles
-and SRAMs as black boxes.
+Both levels passed their release 1.3 runs (``runs/release/04_release.rst``).
+The top's release run left out the kit's extra DRC rules, as sign-off does at
+a release of over 10,000 cells, and the tile's release run kept them and
+passed. On the top they have not run to the end: their own runs on the
+release 1.0, 1.1 and 1.3 tops each ended four of six decks, LU.a, LU.d and
+LU.d1 without a marker and the metal deck with area markers on Metal4 (and,
+on release 1.3's tiles, Metal3) that sign-off's copy of the tiles makes and
+that measure within the rules on the delivered GDS. The decks of LU.c, LU.c1
+and the front-end rules have not ended (``runs/hussar_mgm/08_drc_extra.rst``).
+DRC and LVS of the top took the tiles and SRAMs as black boxes.
