@@ -807,9 +807,9 @@ without it:
   scan capture at speed
 
 Both levels passed their release 1.3 runs (``runs/release/04_release.rst``).
-The top's release run left out the kit's extra DRC rules, as sign-off does at
-a release of over 10,000 cells, and the tile's release run kept them and
-passed. On the top they have not run to the end: their own runs on the
+Both release runs left out the kit's extra DRC rules, as sign-off does at a
+release of over 10,000 cells. The tile's whole run outside a release ran them
+on the same tile layout and passed. On the top they have not run to the end: their own runs on the
 release 1.0, 1.1 and 1.3 tops each ended four of six decks, LU.a, LU.d and
 LU.d1 without a marker and the metal deck with area markers on Metal4 (and,
 on release 1.3's tiles, Metal3) that sign-off's copy of the tiles makes and

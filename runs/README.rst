@@ -300,6 +300,35 @@ run that decided something has a record beside the table.
      - 0 edges
      - 0, main rules
      - 641,029 um2, 175.24 mW
+   * - mgm_tile
+     - ``release/04_release.rst``, clean clone of ``a98a4c4``
+     - release run, SIGNOFF PASS (30 passed, lock 3 of 3), release 1.2's
+       tile layout
+     - 0.933
+     - 0
+     - 0.058 (fast)
+     - 0 edges
+     - 0, main rules
+     - 233,629 um2, 11.84 mW
+   * - hussar_mgm_eco
+     - ``release/04_release.rst``, clean clone of ``a98a4c4``
+     - release run of the patched top, SIGNOFF PASS (33 passed, lock 2 of 2)
+     - 0.520
+     - 0
+     - 0.012 (fast)
+     - 0 edges
+     - 0, main rules
+     - 641,029 um2, 175.24 mW
+   * - hussar_mgm_eco
+     - ``hussar_mgm/08_drc_extra.rst``, working tree at ``e8cf90a``
+     - the kit's extra DRC rules alone on the patched top; four of six decks
+       ended, two stopped after 1 h 18 min
+     - not timed
+     - 
+     - 
+     - 
+     - 6 M4.d and 2 M3.d markers, measured 0.1449 um2 on the delivered GDS
+     - 
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
