@@ -258,7 +258,7 @@ run that decided something has a record beside the table.
      - 0
      - 0.058 (fast)
      - 0 edges
-     - 0, extra rules included
+     - 0, main rules (sign-off leaves the extra rules out of a release)
      - 233,629 um2, 11.84 mW
    * - hussar_mgm
      - ``release/03_release.rst``, clean clone of ``9eea634``
