@@ -6,6 +6,8 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import mgm_model as model  # noqa: E402
 
@@ -141,6 +143,15 @@ def edge_pair(width, height, rng, shift=6):
     left = [[250 - 4 * x if x <= 50 else right[y][x - shift] for x in range(width)]
             for y in range(height)]
     return left, right
+
+
+# measure a scene
+
+def corner_minimum(pair, p1, p2):
+    left, right = (np.array(image) for image in pair)
+    config = model.Config(p1=p1, p2=p2, threshold=255, width=left.shape[1], height=left.shape[0])
+    best, _ = model.choose_frame(left, right, config)
+    return int(best[0, 0])
 
 
 # place idle slots, keyed by pixel index
@@ -299,6 +310,19 @@ def config_change():
     # would leave out.
     case.ring(p1=9, p2=27, threshold=170, width=64, height=136)
     case.frame(64, 10)
+
+    # Set the threshold to the minimum of pixel (0, 0) and send the same pair
+    # after a core reset in mid-row and after one in test mode, so that the
+    # first result after each reset lies exactly at the threshold.
+    pair = case.image(64, 8)
+    threshold = corner_minimum(pair, p1=11, p2=28)
+    case.ring(p1=11, p2=28, threshold=threshold, width=64, height=8)
+    case.send(pair, count=5 * 64 + 33)
+    case.core_reset(5, phase=2)
+    case.send(pair)
+    case.send(pair, count=4 * 64 + 20)
+    case.core_reset(4, test_mode=True)
+    case.send(pair)
     return case
 
 
@@ -512,6 +536,14 @@ def check_outside(case, results):
         raise ValueError(f"{case.name}: built to fire the outside rule, and it changes no result")
 
 
+def check_minimum(case, results):
+    """Refuse a case whose minimum is odd or above 212, which the threshold rule's limits exclude."""
+    wrong = [result for result in results if result.tdata >> 8 & 1 or result.tdata >> 8 > 212]
+    if wrong:
+        first = wrong[0]
+        raise ValueError(f"{case.name}: minimum {first.tdata >> 8} at ({first.x}, {first.y})")
+
+
 def render(case):
     events = case.events + [model.End()]
     results = model.expected_results(events, timed=case.timed)
@@ -521,6 +553,7 @@ def render(case):
             raise ValueError(f"{case.name}: {len(wrong)} results without offset "
                              f"{case.uniform_offset}")
     check_outside(case, results)
+    check_minimum(case, results)
     stimulus = [HEADER] + [f"{model.encode(event):016x}" for event in events]
     expected = [HEADER] + [f"{result.encode():016x}" for result in results]
 
@@ -528,6 +561,9 @@ def render(case):
     changed = sum(result.changed for result in results)
     both = sum(result.both for result in results)
     plan = [HEADER, f"{int(case.fires) << 63 | both << 24 | changed:016x}"]
+
+    # add the results that release 1.3's threshold rule changes
+    plan.append(f"{sum(result.at_threshold for result in results):016x}")
     return ("\n".join(stimulus) + "\n", "\n".join(expected) + "\n", "\n".join(plan) + "\n",
             results)
 
@@ -556,9 +592,10 @@ def main():
         changed = sum(result.changed for result in results)
         both = sum(result.both for result in results)
         limit = sum(result.x > 0 and result.tdata & 63 == result.x for result in results)
+        at_threshold = sum(result.at_threshold for result in results)
         print(f"{case.name:14s} {pixels:6d} pixels {len(results):6d} results "
               f"{timed:6d} timed {unmatched:5d} code 63 {changed:4d} outside {both:4d} both "
-              f"{limit:5d} at d = x  ~{cycles} cycles", flush=True)
+              f"{limit:5d} at d = x {at_threshold:4d} at threshold  ~{cycles} cycles", flush=True)
 
         if arguments.check:
             for file_name, text in (("stim.hex", stimulus), ("expect.hex", expected),

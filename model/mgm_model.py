@@ -134,8 +134,9 @@ def outside(chosen):
 
 
 def select(best, chosen, threshold):
-    # From release 1.1 a match outside the right image is sent as code 63.
-    rejected = (best > threshold) | outside(chosen)
+    # From release 1.1 a match outside the right image is sent as code 63, and
+    # from release 1.3 a minimum at the threshold is rejected too.
+    rejected = (best >= threshold) | outside(chosen)
     return best << 8 | np.where(rejected, NO_MATCH, chosen)
 
 
@@ -244,17 +245,28 @@ class Result:
         return self.chosen > self.x
 
     @property
+    def threshold_rejects(self):
+        return self.tdata >> 8 >= self.threshold
+
+    @property
     def changed(self):
         """The outside rule alone sends code 63, where release 1.0 sent the match."""
-        return self.outside and self.tdata >> 8 <= self.threshold
+        return self.outside and not self.threshold_rejects
 
     @property
     def both(self):
-        return self.outside and self.tdata >> 8 > self.threshold
+        return self.outside and self.threshold_rejects
+
+    @property
+    def at_threshold(self):
+        """Release 1.3's threshold rule alone sends code 63, where release 1.2 sent the match."""
+        return self.tdata >> 8 == self.threshold and not self.outside
 
     def encode(self):
-        return (self.segment << 56 | self.beat << 36 | self.offset << 20
-                | int(self.both) << 19 | int(self.changed) << 18
+        if self.beat >= 1 << 19:
+            raise ValueError(f"beat {self.beat} does not fit the 19-bit field")
+        return (self.segment << 56 | int(self.at_threshold) << 55 | self.beat << 36
+                | self.offset << 20 | int(self.both) << 19 | int(self.changed) << 18
                 | int(self.tuser) << 17 | int(self.tlast) << 16 | self.tdata)
 
 

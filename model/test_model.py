@@ -170,7 +170,7 @@ def scalar_frame(left, right, config):
             total = [2 * (straight[x, y][d] + diagonal[x, y][d]) for d in range(48)]
             best = min(total)
             chosen = total.index(best)
-            disparity = chosen if best <= config.threshold and chosen <= x else 63
+            disparity = chosen if best < config.threshold and chosen <= x else 63
             row.append(best << 8 | disparity)
         words.append(row)
     return words
@@ -182,7 +182,8 @@ def test_scalar_cross_check():
     left = [[right[y][x - 9] if x >= 9 else rng.getrandbits(8) for x in range(64)]
             for y in range(8)]
     left[3][20:30] = [77] * 10
-    for config in (model.Config(8, 32, 200, 64, 8), model.Config(63, 5, 30, 64, 8)):
+    for config in (model.Config(8, 32, 200, 64, 8), model.Config(63, 5, 30, 64, 8),
+                   model.Config(8, 32, 0, 64, 8)):
         words = model.disparity_frame(left, right, config)
         assert words.tolist() == scalar_frame(left, right, config)
 
@@ -211,6 +212,57 @@ def test_outside_select():
     assert model.select(best, chosen, 100).tolist() == [[20 << 8, 30 << 8 | 63, 96 << 8 | 2,
                                                          150 << 8 | 63]]
     assert model.outside(chosen).tolist() == [[False, True, False, False]]
+
+
+def test_threshold_select():
+    best = np.array([[0, 94, 96, 98, 96]])
+    chosen = np.array([[0, 1, 1, 1, 5]])
+
+    # send a minimum at or above the threshold as code 63, keeping the cost
+    assert model.select(best, chosen, 96).tolist() == [[0, 94 << 8 | 1, 96 << 8 | 63,
+                                                        98 << 8 | 63, 96 << 8 | 63]]
+    assert model.select(best, chosen, 97).tolist() == [[0, 94 << 8 | 1, 96 << 8 | 1,
+                                                        98 << 8 | 63, 96 << 8 | 63]]
+    assert (model.select(best, chosen, 0) & 63 == 63).all()
+
+
+def test_threshold_changes():
+    """A result is marked exactly where release 1.2's rule sends another word."""
+    rng = random.Random(8)
+    marked = 0
+    for threshold in (0, 2, 40, 96, 212):
+        config = model.Config(p1=rng.randrange(64), p2=rng.randrange(40),
+                              threshold=threshold, width=64, height=8)
+        events = [model.Ring(config.pack())] + frame_events(64, 8, seed=threshold) + [model.End()]
+        for result in model.expected_results(events, timed=False):
+            cost, chosen = result.tdata >> 8, result.chosen
+            released = 63 if cost > threshold or chosen > result.x else chosen
+            assert result.at_threshold == (released != result.tdata & 63)
+            assert not (result.at_threshold and result.changed)
+            marked += result.at_threshold
+    assert marked > 0
+    print(f"{marked} marked", end=" ", flush=True)
+
+
+def test_minimum_even_and_bounded():
+    """Every minimum is even and at most 2 x 43 + 2 x 63 = 212."""
+    rng = np.random.default_rng(9)
+    largest = 0
+    for number in range(60):
+        height, width = 10, 64
+        left = rng.integers(0, 256, (height, width))
+        right = rng.integers(0, 256, (height, width))
+        if number % 3 == 1:
+            left = 255 - right
+        elif number % 3 == 2:
+            left = rng.integers(0, 2, (height, width)) * 255
+        p1, p2 = int(rng.integers(0, 64)), int(rng.integers(0, 40))
+        cost = model.matching_costs(model.census(left), model.census(right))
+        best, _ = model.choose(model.aggregate(cost, p1, p2))
+        assert (best % 2 == 0).all()
+        largest = max(largest, int(best.max()))
+    assert largest <= 212
+    print(f"largest minimum {largest}", end=" ", flush=True)
 
 
 def test_outside_on_ideal_costs():
