@@ -31,26 +31,24 @@ run_step() {
 # Sign off the tile first, since the top reads its views
 run_step extract_tile tests/extract_parasitics.sh mgm_tile
 run_step mgm_tile $signoff_command run signoff/mgm_tile.toml $flags --out build/signoff/mgm_tile
-run_step extract_top tests/extract_parasitics.sh hussar_mgm_eco
+run_step extract_top tests/extract_parasitics.sh hussar_mgm
 
 # Check the antennas of the top's GDS beside the top's run
-# The top that is signed off is the release 1.2 top with its metal-only ECO.
-echo "== antenna_strict: make eco-antenna-strict, in the background"
+echo "== antenna_strict: make antenna-strict, in the background"
 antenna_start=$SECONDS
-make --no-print-directory eco-antenna-strict > build/signoff/antenna_strict.log 2>&1 &
+make --no-print-directory antenna-strict > build/signoff/antenna_strict.log 2>&1 &
 antenna_job=$!
-run_step hussar_mgm_eco $signoff_command run signoff/hussar_mgm_eco.toml $flags --out build/signoff/hussar_mgm_eco
+run_step hussar_mgm $signoff_command run signoff/hussar_mgm.toml $flags --out build/signoff/hussar_mgm
 
 # Run the project's own checks
 run_step scan_tile make --no-print-directory scan-tile
-run_step scan_top make --no-print-directory eco-scan
-run_step fourstate make --no-print-directory eco-fourstate
+run_step scan_top make --no-print-directory scan-top
+run_step fourstate make --no-print-directory fourstate
 run_step floorplan_tile make --no-print-directory tile-check
 run_step floorplan_top make --no-print-directory top-check
-run_step floorplan_eco make --no-print-directory eco-check
 run_step regfile_tile make --no-print-directory tile-regfile-routed
 run_step flat_timing_tile make --no-print-directory flat-timing-tile
-run_step flat_timing_top make --no-print-directory eco-flat-timing
+run_step flat_timing_top make --no-print-directory flat-timing-top
 run_step antenna_strict_tile make --no-print-directory antenna-strict-tile
 if wait $antenna_job; then
     results+=("antenna_strict: pass ($((SECONDS - antenna_start)) s)")

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Fold of release 1.1 against its patched copy
+# Fold of release 1.3 against its patched copy
 
 set -eu
 cd "$(dirname "$0")/../.."
-release=${RELEASE:-20476c2}
-fold=${FOLD:-1ae235a}
+release=${RELEASE:-a98a4c4}
+fold=${FOLD:-d405692}
 work=${BUILD_DIR:-build/fold}
 
 # Make the patched copy from the release's own commit
@@ -16,7 +16,7 @@ trap 'git worktree remove --force "$work/release"; git worktree remove --force "
 (cd "$work/release" && eco/apply.sh "$PWD/../patched" "$PWD/../patched.json" > ../apply.log)
 echo "fold: patched copy of $release in $work/patched"
 
-# Take the RTL from the fold commit, since later power changes alter it, and
+# Take the RTL from the fold commit, since later timing changes alter it, and
 # the model, testbench and cases from the working tree, which keep them
 rtl_root="$work/fold"
 echo "fold: rtl/ from $fold, model/, tb/ and tests/cases/ from the working tree"
