@@ -8,8 +8,6 @@ include tools/flow.mk
 include tools/top.mk
 include tools/equivalence.mk
 include tools/checks.mk
-include tools/eco.mk
-include tools/eco_checks.mk
 
 .PHONY: all ci model cases bench signoff-early signoff-function layout signoff handoff
 
@@ -26,32 +24,31 @@ cases:
 bench:
 	tests/run_bench.sh
 
-# Release 1.3 testbench on the patched copy in build/eco/src
-# eco-bench-released passes only when the patched bench fails on the released
-# RTL, and every run that fails reports a threshold count that differs from
-# its plan, so that a bench that cannot run does not pass.
-ECO_BENCH_BUILD = $(PROJECT_ROOT)/build/eco/bench
-RELEASED_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+# Planted mutant of the threshold compare
+# The mutant turns the selector's compare back into release 1.2's
+# (best_cost > threshold). It passes only when the bench fails on the mutant,
+# and every run that fails reports a threshold count that differs from its
+# plan, so that a bench that cannot run does not pass.
+MUTANT_BUILD = $(PROJECT_ROOT)/build/mutant_threshold
+DESIGN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
 
-.PHONY: eco-source eco-bench eco-bench-released
+.PHONY: threshold-mutant
 
-eco-source: $(ECO_BUILD)/design.json
-
-eco-bench: eco-source
-	cd build/eco/src && BUILD_DIR=$(ECO_BENCH_BUILD) tests/run_bench.sh
-
-eco-bench-released: eco-source
-	@mkdir -p $(ECO_BENCH_BUILD)_released
-	cd build/eco/src && RTL="$(addprefix $(PROJECT_ROOT)/,$(RELEASED_RTL))" \
-	    BUILD_DIR=$(ECO_BENCH_BUILD)_released tests/run_bench.sh 2>&1 | tee $(ECO_BENCH_BUILD)_released/summary.log
-	@if ! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed' $(ECO_BENCH_BUILD)_released/summary.log; then \
-	    echo "eco-bench-released: the patched bench did not fail on the released RTL"; exit 1; fi
-	@for run in $$(sed -nE 's/^([a-z_]+) +FAIL .*/\1/p' $(ECO_BENCH_BUILD)_released/summary.log); do \
-	    if ! grep -q 'threshold rule counts differ' $(ECO_BENCH_BUILD)_released/$$run.log; then \
-	        echo "eco-bench-released: $$run failed without a threshold count error"; exit 1; fi; \
+threshold-mutant:
+	@rm -rf $(MUTANT_BUILD) && mkdir -p $(MUTANT_BUILD)/rtl
+	cp $(addprefix $(PROJECT_ROOT)/,$(DESIGN_RTL)) $(MUTANT_BUILD)/rtl/
+	patch -s -d $(MUTANT_BUILD) -p1 < tests/faults/threshold_compare.patch
+	-RTL="$(addprefix $(MUTANT_BUILD)/rtl/,$(notdir $(DESIGN_RTL)))" BUILD_DIR=$(MUTANT_BUILD)/bench \
+	    tests/run_bench.sh > $(MUTANT_BUILD)/summary.log 2>&1
+	@cat $(MUTANT_BUILD)/summary.log
+	@if ! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed' $(MUTANT_BUILD)/summary.log; then \
+	    echo "threshold-mutant: FAIL, the bench did not fail on the mutant"; exit 1; fi
+	@for run in $$(sed -nE 's/^([a-z_]+) +FAIL .*/\1/p' $(MUTANT_BUILD)/summary.log); do \
+	    if ! grep -q 'threshold rule counts differ' $(MUTANT_BUILD)/bench/$$run.log; then \
+	        echo "threshold-mutant: FAIL, $$run failed without a threshold count error"; exit 1; fi; \
 	done
-	@echo "eco-bench-released: the patched bench failed on the released RTL in these runs:"
-	@grep -E '^[a-z_]+ +FAIL' $(ECO_BENCH_BUILD)_released/summary.log
+	@echo "threshold-mutant: the bench failed on the mutant in these runs:"
+	@grep -E '^[a-z_]+ +FAIL' $(MUTANT_BUILD)/summary.log
 
 # Sign-off checks that need no layout
 signoff-function:
@@ -73,27 +70,23 @@ layout:
 extract:
 	tests/extract_parasitics.sh mgm_tile
 	tests/extract_parasitics.sh hussar_mgm
-	$(MAKE) eco-synth
-	tests/extract_parasitics.sh hussar_mgm_eco
 
-# Whole sign-off of the tile and of the top after its ECO, and the project's own checks
+# Whole sign-off of the tile and of the top, and the project's own checks
 # SIGNOFF_FLAGS=--release makes both runs release runs.
 SIGNOFF_FLAGS ?=
 signoff: layout
-	$(MAKE) eco-synth eco-layout
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" tests/run_signoff.sh
 
 # Views for chip integration
 # The parasitics and netlists are those of sign-off's extraction (make extract).
 HANDOFF ?= build/handoff
 HANDOFF_TILE_SIGNOFF ?= build/mgm_tile/extracted
-HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm_eco/extracted
+HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm/extracted
 PYTHON_EXE ?= python3
-# The top's views are those of the release 1.3 top, after its ECO.
 handoff: layout
-	$(MAKE) eco-layout tile-mode-sdc eco-views
+	$(MAKE) tile-mode-sdc top-views
 	HANDOFF=$(HANDOFF) TILE_SIGNOFF=$(HANDOFF_TILE_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
-	    TOP_FINAL=build/eco/final TOP_VIEWS=build/eco/views \
+	    TOP_FINAL=build/hussar_mgm/final TOP_VIEWS=build/hussar_mgm/views \
 	    PYTHON_EXE=$(PYTHON_EXE) flow/scripts/handoff.sh
 
 # Continuous integration
@@ -215,18 +208,23 @@ power-faults: power-sram
 	    BUILD_DIR=$(POWER_BUILD) tests/power/faults.sh
 
 # RTL equivalence with the reference commit, clock gates read as enables
-RTL_REFERENCE ?= 1ae235a
+RTL_REFERENCE ?= d405692
 RTL_EQUIVALENCE_BUILD = build/rtl_equivalence
 RTL_CASES_BUILD = build/rtl_equivalence_cases
-.PHONY: rtl-equivalence rtl-equivalence-fault rtl-equivalence-gate-case
+.PHONY: rtl-equivalence rtl-equivalence-fault rtl-equivalence-outside-fault rtl-equivalence-gate-case
 
 rtl-equivalence:
 	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_EQUIVALENCE_BUILD) tests/equivalence/run.sh
 
 # Both planted faults must make the check fail
-rtl-equivalence-fault:
+rtl-equivalence-fault: rtl-equivalence-outside-fault
 	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_select_gate fail mgm_tile
 	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_column_count fail mgm_selector
+
+# No test fires the outside rule, so only the proof guards it: dropping the
+# outside term from the selector's result must make the check fail
+rtl-equivalence-outside-fault:
+	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_outside_term fail mgm_selector
 
 rtl-equivalence-gate-case:
 	BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/gate_case.sh

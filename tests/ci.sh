@@ -45,10 +45,9 @@ step model_selftest python3 model/test_model.py
 step cases_current python3 model/gen_cases.py --check
 step fold_compare tests/fold/compare.sh
 step rtl_equivalence make --no-print-directory rtl-equivalence
+step outside_term_fault make --no-print-directory rtl-equivalence-outside-fault
 step function_top verdict build/signoff/ci_function_top run signoff/hussar_mgm.toml --only lock,design,bench,mutants,coverage
-step eco_source make --no-print-directory eco-source
-step function_eco verdict build/signoff/ci_function_eco run signoff/hussar_mgm_eco.toml --only lock,design,bench
-step eco_bench_released make --no-print-directory eco-bench-released
+step threshold_mutant make --no-print-directory threshold-mutant
 step function_tile verdict build/signoff/ci_function_tile run signoff/mgm_tile.toml --only lock,design
 step tile_place make --no-print-directory tile-ci
 step tile_equivalence make --no-print-directory tile-equivalence

@@ -39,15 +39,30 @@ for name in json.load(open(os.path.join(root, design)))["files"]:
 PY
 }
 
-# Read the units that differ on purpose, each with its reason
+# Read the units that differ on purpose, each with the points that may
+# differ and its reason
 declare -A reasons
+declare -A allowed
 if [ -f "$changed" ]; then
-    while read -r unit reason; do
+    while read -r unit points reason; do
         [[ -z "$unit" || "$unit" == \#* ]] && continue
-        [ -n "$reason" ] || { echo "rtl-equivalence: FAIL, $changed gives $unit no reason"; exit 1; }
+        [ -n "$reason" ] || { echo "rtl-equivalence: FAIL, $changed gives $unit no points or no reason"; exit 1; }
         reasons[$unit]=$reason
+        allowed[$unit]=$points
     done < "$changed"
 fi
+
+# Tell whether every differing point of a unit is one that may differ
+# The verdict's points are a comma list, with the paired stage's after
+# "paired:"; both parts must lie within the allowed list.
+points_allowed() {
+    local found=$1 list=$2 point
+    [ "$found" != "-" ] || return 1
+    for point in $(echo "$found" | sed 's/paired://g' | tr ',' ' '); do
+        [[ ",$list," == *",$point,"* ]] || { echo "    point $point may not differ"; return 1; }
+    done
+    return 0
+}
 
 # Run every proof of the list
 failed=0
@@ -74,7 +89,9 @@ while read -r proof top design boxes; do
         | tee -a "$work/verdicts.txt"
     if [ "$verdict" = "equal" ]; then
         passed=$((passed + 1))
-    elif [ -n "${reasons[$proof]:-}" ]; then
+    elif [ -n "${reasons[$proof]:-}" ] && [ "$verdict" = "differs" ] \
+            && points_allowed "$points" "${allowed[$proof]}" | tee -a "$work/verdicts.txt" \
+            && [ "${PIPESTATUS[0]}" -eq 0 ]; then
         listed=$((listed + 1))
         echo "    changed on purpose: ${reasons[$proof]}" | tee -a "$work/verdicts.txt"
     else
