@@ -133,6 +133,17 @@ module mgm_cost_unit (
   always_ff @(posedge clk) begin
     if (chunk_active) begin
       cost_data <= costs;
+    end
+  end
+
+  // Reset the penalties that go to the tiles, because each tile's penalty
+  // gate compares them with its own reset registers, and an unknown penalty
+  // would keep that gate's enable unknown in four-state simulation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_p1 <= 6'd0;
+      cfg_p2 <= 6'd0;
+    end else if (chunk_active) begin
       cfg_p1 <= census_p1;
       cfg_p2 <= census_p2;
     end

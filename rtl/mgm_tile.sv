@@ -154,12 +154,22 @@ module mgm_tile (
     .gated_clk   (penalty_clk)
   );
 
-  always_ff @(posedge penalty_clk) begin
-    p1_in <= cfg_p1;
-    p2_in <= cfg_p2;
-    stage_a_p1 <= p1_in;
-    stage_a_p2 <= p2_in;
-    stage_b_p2 <= stage_a_p2;
+  // Reset the penalty registers, because an enable that compares unknown
+  // registers stays unknown in four-state simulation and never loads them.
+  always_ff @(posedge penalty_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_in <= 6'd0;
+      p2_in <= 6'd0;
+      stage_a_p1 <= 6'd0;
+      stage_a_p2 <= 6'd0;
+      stage_b_p2 <= 6'd0;
+    end else begin
+      p1_in <= cfg_p1;
+      p2_in <= cfg_p2;
+      stage_a_p1 <= p1_in;
+      stage_a_p2 <= p2_in;
+      stage_b_p2 <= stage_a_p2;
+    end
   end
 
   // Count fill chunks, fills and compute slots
@@ -200,7 +210,6 @@ module mgm_tile (
   // They change about once a slot, and path kind 0 never sets its fill
   // selects.
   assign select_change = (second_select_next != second_select)
-                      || (second_stored_next != second_stored)
                       || (fill_select_next != stage_a_fill_select)
                       || (stage_a_fill_select != stage_b_fill_select);
 
@@ -223,7 +232,11 @@ module mgm_tile (
     end
   end
 
-  always_ff @(posedge select_clk) begin
+  // Clock the stored minimum on every edge
+  // A minimum is unknown in four-state simulation until its vector is filled,
+  // so comparing it in the select gate's enable would leave the selects
+  // unknown.
+  always_ff @(posedge clk) begin
     second_stored <= second_stored_next;
   end
 
