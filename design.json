@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.8, "target_ns": 9.8},
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
     {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

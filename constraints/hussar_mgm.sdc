@@ -9,12 +9,12 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set mode func
 }
-set core_period [dict get {func 9.8 shift 40.0} $mode]
+set core_period [dict get {func 8.333 shift 40.0} $mode]
 set ring_period 40.0
 
 # Bound crossings and asynchronous inputs by the functional core period, in
 # shift mode too
-set crossing_bound 9.8
+set crossing_bound 8.333
 
 # Find the registers of a crossing
 # The RTL names are matched after flattening, where ? stands for the

@@ -9,7 +9,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set mode func
 }
-set core_period [dict get {func 9.8 shift 40.0} $mode]
+set core_period [dict get {func 8.333 shift 40.0} $mode]
 
 # Core clock
 create_clock -name clk -period $core_period [get_ports clk]

@@ -12,8 +12,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.8,
-      "target_ns": 9.8
+      "period_ns": 8.333,
+      "target_ns": 8.333
     }
   ],
   "reset": {

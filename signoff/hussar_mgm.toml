@@ -6,12 +6,18 @@ synth = "build/hussar_mgm/synth/hussar_mgm.v"
 def = "build/hussar_mgm/final/hussar_mgm.def"
 gds = "build/hussar_mgm/final/hussar_mgm.gds"
 
-# Release 1.2 power goal: the typical corner, mode func, the whole workload
-# run, with each tile counted at its own run's power as in release 1.1
-# (186.4 mW there)
+# Release 1.4, the 120 MHz grade: the constraints set the core clock to
+# 8.333 ns, under the 9.8 ns ceiling of the locked limits
+[[goal]]
+figure = "period_ns"
+max = 8.333
+
+# Release 1.4 power goal: release 1.2's 177.0 mW scaled to 120 MHz
+# (177.0 x 120/102), at the typical corner, mode func, the whole workload run,
+# with each tile counted at its own run's power as in release 1.2
 [[goal]]
 figure = "power_mw"
-max = 177.0
+max = 208.2
 
 # Planted faults of the project's own checks
 [[fault]]

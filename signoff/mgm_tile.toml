@@ -51,11 +51,18 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
-# Release 1.2 power goal: the typical corner, mode func, the whole workload
-# run, measured through dut.u_tile_left as in release 1.1 (13.09 mW there)
+# Release 1.4, the 120 MHz grade: the constraints set the core clock to
+# 8.333 ns, under the 9.8 ns ceiling of the locked limits
+[[goal]]
+figure = "period_ns"
+max = 8.333
+
+# Release 1.4 power goal: release 1.2's 12.0 mW scaled to 120 MHz
+# (12.0 x 120/102), at the typical corner, mode func, the whole workload run,
+# measured through dut.u_tile_left as in release 1.2
 [[goal]]
 figure = "power_mw"
-max = 12.0
+max = 14.1
 
 # Planted faults of the project's own checks
 [[fault]]

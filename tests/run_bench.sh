@@ -11,7 +11,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build_dir=${BUILD_DIR:-build/bench}
-period_ns=${PERIOD_NS:-9.8}
+period_ns=${PERIOD_NS:-8.333}
 jobs=${JOBS:-4}
 
 # take the sources from design.json, or RTL to try other ones

@@ -17,9 +17,10 @@ set ports {
   {scan_en input 1} {scan_in input 2} {scan_out output 2}
 }
 
-# Give each tile port the tile's own share of the period (9.8 ns less the 6.0 ns
-# outside and 0.3 ns of uncertainty), so that the top sees its real budget.
-set inside_ns 3.5
+# Give each tile port the tile's own share of the period (8.333 ns less the
+# 6.0 ns outside and 0.3 ns of uncertainty), so that the top sees its real
+# budget.
+set inside_ns 2.0
 
 proc bit_names {name bits} {
   if {$bits == 1} {

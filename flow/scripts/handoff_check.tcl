@@ -108,7 +108,7 @@ if {$::env(HANDOFF_STEP) eq "views"} {
     close $stream
     read_verilog $probe
     link_design probe
-    create_clock -name clk -period 9.8 [get_ports clock]
+    create_clock -name clk -period 8.333 [get_ports clock]
     set_propagated_clock [all_clocks]
     set_input_delay 0 -clock clk [get_ports data_in]
     set_output_delay 0 -clock clk [get_ports data_out]

@@ -4,7 +4,7 @@
 
 module fourstate_tb;
 
-  localparam real CorePeriod = 9.8;
+  localparam real CorePeriod = 8.333;
   localparam real RingPeriod = 40.0;
   localparam int Width = 64;
   localparam int Height = 8;

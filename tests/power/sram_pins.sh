@@ -8,7 +8,7 @@ cd "$root"
 
 simulate=${SIMULATE:-$root/tools/simulate.sh}
 test_name=${TEST:-workload}
-period_ns=${PERIOD_NS:-9.8}
+period_ns=${PERIOD_NS:-8.333}
 work=${BUILD_DIR:-build/power}/sram_pins
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"

@@ -10,7 +10,7 @@ module smoke_tb;
   localparam int PIXELS = FRAMES * WIDTH * HEIGHT;
   localparam int LATENCY = 20;
   localparam int DELAY = 3 * (2 * WIDTH + 2) + LATENCY;
-  localparam real PERIOD = 9.8;
+  localparam real PERIOD = 8.333;
   localparam real RING_PERIOD = 40.0;
 
   logic        clk = 1'b0;
