@@ -69,6 +69,10 @@ export CAP_MARGIN = 20
 # Placement and scan chains
 # Bits 0 to 7 of the scan ports belong to the tiles' own chains.
 export PLACE_DENSITY = 0.60
+# Hold each SRAM's capture flops beside its data pins (capture_regions.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/capture_regions.tcl
+export CAPTURE_REGION_DEPTH = 30
+export CAPTURE_REGION_GAP = 6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = {scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} \
                      {scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] clk} \
