@@ -35,7 +35,13 @@ TOP_FLOORPLAN_INPUTS = $(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE
     $(addprefix $(TOP_PROJECT)/flow/scripts/,tracks.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS = $(TOP_BUILD)/2_4_floorplan_pdn.odb $(TOP_BUILD)/2_floorplan.sdc $(TOP_CONFIG) \
     $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_PROJECT)/flow/scripts/scan_stitch.tcl \
-    $(TOP_PROJECT)/flow/scripts/spare_cells.tcl
+    $(TOP_PROJECT)/flow/scripts/spare_cells.tcl $(TOP_SCRIPTS)/capture_regions.tcl
+# laypnr's tree builder stops with CTS-0900 ("the tree does not reach its
+# root") on the top at 8.333 ns with the 8.333 ns tile's views, and builds the
+# tree with -no_timing, which leaves out its own timing-driven choices. CTS_ARGS
+# replaces the flow's arguments, so the config's settings are repeated here.
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+    -sink_clustering_size 8 -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} -no_timing
 TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.sdc $(TOP_CONFIG) $(TOP_SDC) \
     $(addprefix $(TOP_SCRIPTS)/,sram_clock_detach.tcl sram_clock_attach.tcl post_cts.tcl) \
     $(TOP_PROJECT)/flow/scripts/post_cts.tcl
@@ -124,13 +130,13 @@ top-check-built:
 
 # Clock tree, with the SRAMs hung on it and timing repaired at both corners
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb FORCE
-	$(call stamp_inputs,$(TOP_CTS_INPUTS))
+	$(call stamp_inputs,$(TOP_CTS_INPUTS),$(TOP_CTS_ARGS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	@echo "Building the clock tree of hussar_mgm"
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.sdc $(TOP_RESULTS)/
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) do-cts CTS_ARGS='$(TOP_CTS_ARGS)'
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/
 
 $(TOP_BUILD)/4_cts.sdc: $(TOP_BUILD)/4_cts.odb
