@@ -28,6 +28,20 @@ says = "scan: FAIL"
 needs = ["build/hussar_mgm/final/hussar_mgm.v", "build/mgm_tile/final/mgm_tile.v"]
 
 [[fault]]
+name = "scan_spare_gate_loaded"
+build = "python3 tests/scan/load_spare.py --fault gate-load --spare spare_c02_inv_0 --load spare_c02_nand2_1 build/hussar_mgm/final/hussar_mgm.v build/hussar_mgm/final/hussar_mgm.v"
+command = "make --no-print-directory scan-top"
+says = "trace: ERROR spare gate spare_c02_inv_0 Y drives"
+needs = ["build/hussar_mgm/final/hussar_mgm.v", "build/mgm_tile/final/mgm_tile.v"]
+
+[[fault]]
+name = "scan_spare_gate_untied"
+build = "python3 tests/scan/load_spare.py --fault gate-untie --spare spare_c03_nor2_0 --net scan_en build/hussar_mgm/final/hussar_mgm.v build/hussar_mgm/final/hussar_mgm.v"
+command = "make --no-print-directory scan-top"
+says = "trace: ERROR spare gate spare_c03_nor2_0 A is on scan_en, not tied"
+needs = ["build/hussar_mgm/final/hussar_mgm.v", "build/mgm_tile/final/mgm_tile.v"]
+
+[[fault]]
 name = "fourstate_reset_tied"
 build = "python3 tests/fourstate/tie_reset.py build/hussar_mgm/final/hussar_mgm.v build/hussar_mgm/final/hussar_mgm.v u_config_sync.primed"
 command = "make --no-print-directory fourstate"
@@ -46,6 +60,13 @@ name = "floorplan_pin_moved"
 build = "python3 tests/faults/move_pin.py build/hussar_mgm/3_place.def ring_in"
 command = "make --no-print-directory top-check-built"
 says = "is on the south edge"
+needs = ["build/hussar_mgm/3_place.def"]
+
+[[fault]]
+name = "floorplan_spare_gate_loaded"
+build = "python3 tests/faults/load_spare_gate.py build/hussar_mgm/3_place.def spare_c02_inv_0 Y spare_c02_nand2_1 A"
+command = "make --no-print-directory top-check-built"
+says = "spare gate spare_c02_inv_0 Y drives"
 needs = ["build/hussar_mgm/3_place.def"]
 
 [[fault]]
