@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      - 
-     - Core clock, 102 MHz (9.8 ns)
+     - Core clock, 120 MHz (8.333 ns) from release 1.4, three times the pixel clock; 102 MHz (9.8 ns) up to release 1.3
    * - ``rst_n``
      - in
      - 1
@@ -32,7 +32,7 @@ Ports
      - in
      - 1
      - clk
-     - High in the core cycle that ends on a rising edge of the 34 MHz pixel clock
+     - High in the core cycle that ends on a rising edge of the pixel clock (40 MHz at 120 MHz, 34 MHz at 102 MHz)
    * - ``in_tdata``
      - in
      - 16

@@ -2,7 +2,7 @@ Design plan
 ===========
 
 hussar-mgm is the More Global Matching aggregation block of the stereo camera
-SoC. It is built in IHP SG13G2 at 102 MHz as a top level, ``hussar_mgm``, with
+SoC. It is built in IHP SG13G2 at 120 MHz (102 MHz up to release 1.3) as a top level, ``hussar_mgm``, with
 fourteen SRAMs and four copies of one hardened aggregation tile, ``mgm_tile``.
 What is seen at the ports is specified in :doc:`interface`. This page gives
 the internal organisation, the cycle schedule, and the floorplan and clocking.
@@ -360,7 +360,7 @@ Clocks and resets
      - Period
      - Registers
    * - ``clk``
-     - 9.8 ns (102 MHz), 40 ns in shift mode
+     - 8.333 ns (120 MHz) from release 1.4, 9.8 ns (102 MHz) before; 40 ns in shift mode
      - everything except the ring
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
@@ -375,8 +375,9 @@ stable for at least two core cycles before the copy, so the bus needs no
 separate synchronizer. ``constraints/hussar_mgm.sdc`` bounds the paths from
 the held register to the copy, from the toggle to the first synchronizer
 stage, and from the ring's released reset to its core-side synchronizer with
-``set_max_delay 9.8 -ignore_clock_latency``, and removes their hold checks.
-The bound stays at 9.8 ns in shift mode.
+``set_max_delay 8.333 -ignore_clock_latency`` (one core period; 9.8 ns up to
+release 1.3), and removes their hold checks. The bound stays at one
+functional core period in shift mode.
 
 Each reset pin has its own synchronizer (``mgm_reset_sync``) on the clock of
 its domain. It asserts at once and releases after two clock edges. With
@@ -475,7 +476,8 @@ the flops is threaded as a serpentine through columns about 40 um wide, so a
 chain starts and ends near its ports on the north edge. The tile's floorplan
 check holds its two chains within 10% of each other's length.
 
-Two modes are timed. In ``func``, ``clk`` runs at 9.8 ns and ``ring_clk`` at
+Two modes are timed. In ``func``, ``clk`` runs at 8.333 ns (9.8 ns up to
+release 1.3) and ``ring_clk`` at
 40 ns, with ``scan_en`` and ``scan_mode`` at 0. In ``shift`` both clocks run
 at 40 ns with ``scan_en`` and ``scan_mode`` at 1. The RTL ties
 ``scan_out[13:8]`` low, because the top's chains are stitched only after
@@ -630,10 +632,13 @@ crowd them.
 **SRAM read path.** At the slow corner the SRAM data arrives 7.3 ns after its
 clock. With 0.3 ns of setup uncertainty, the 5% late derate on the macro's
 delay (7.67 ns) and about 0.3 ns of setup for a scan flop at the slow corner
-(``sg13g2_sdfrbpq_1`` in the PDK's Liberty), the 9.8 ns cycle leaves about 1.5
-ns for the wire to the capture flop and for skew between the macro's clock pin
-and the flop. That is why the capture flops are placed at the SRAM pins with
-no logic in between, in both the census feeder and the row buffers.
+(``sg13g2_sdfrbpq_1`` in the PDK's Liberty), the 9.8 ns cycle of releases 1.0
+to 1.3 leaves about 1.5 ns for the wire to the capture flop and for skew
+between the macro's clock pin and the flop, and the 8.333 ns cycle of release
+1.4 about 0.06 ns, to which the SRAM's clock lead of 0.5 ns is added. That is
+why the capture flops have no logic in front of them, in both the census
+feeder and the row buffers, and why from release 1.4 the layout holds them
+in a region beside each SRAM's data pins (``flow/hussar_mgm/capture_regions.tcl``).
 
 **Port budgets of the tile.** Each data port of the tile gets 6.0 ns outside
 the tile, counted from the mean clock arrival at the tile's registers
@@ -646,6 +651,15 @@ met all paths, ports included, with 1.209 ns of setup slack at sign-off
 broadcast from one register to all four tiles, whose band is 3,184 um wide,
 so the farthest pins lie about 1.6 mm from the middle of the spine. Only the
 top's timing checks that side.
+
+At 8.333 ns (release 1.4) the tile keeps the 6.0 ns outside, which leaves it
+2.03 ns inside with the uncertainty, still ample for a pin and a register
+beside it. The budget was derived again from the routed top at 8.333 ns: the
+latest arrival at a tile input is 4.04 ns after the mean clock arrival at the
+top's registers (``ctl_chunk[0]`` at ``u_tile_upright``), and the earliest
+required time at a tile output leaves the top 3.98 ns (``agg_valid`` of
+``u_tile_upright``), so the top uses at most two thirds of its share
+(``runs/grade120/02_closure.rst``).
 
 Outline and RTL freeze
 ----------------------
