@@ -140,4 +140,52 @@ foreach clock [all_clocks] {
         }
     }
 }
+
+# Planned clock offset of the SRAMs
+# Each SRAM's clock pin hangs on a branch that switches SRAM_CLOCK_LEAD before
+# the mean of the register leaves (sram_clock_attach.tcl). The lead gives its
+# read paths time and takes it from the paths into its inputs, so both sides'
+# worst setup slack at the slow corner is listed with the lead.
+set register_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && [string is double $arrival]} {
+        set register_sum [expr {$register_sum + $arrival}]
+        incr register_count
+    }
+}
+if {$register_count > 0} {
+    set register_mean [expr {$register_sum / $register_count}]
+    note [format "\nSRAM clock offset at the slow corner: register mean %.3f ns over %d clock pins" \
+        $register_mean $register_count]
+    note [format "  %-40s %9s %9s %12s %12s" SRAM "Clock pin" Lead "Read slack" "Input slack"]
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set clock_pin [get_pins -quiet "$name/A_CLK"]
+        if {$clock_pin eq ""} continue
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set read_slack ""
+        foreach pin [get_pins -quiet "$name/A_DOUT*"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && [string is double $slack] && ($read_slack eq "" || $slack < $read_slack)} {
+                set read_slack $slack
+            }
+        }
+        set input_slack ""
+        foreach pattern {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*} {
+            foreach pin [get_pins -quiet "$name/$pattern"] {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && [string is double $slack] && ($input_slack eq "" || $slack < $input_slack)} {
+                    set input_slack $slack
+                }
+            }
+        }
+        set read_text [expr {$read_slack eq "" ? "-" : "[format %.3f $read_slack]"}]
+        set input_text [expr {$input_slack eq "" ? "-" : "[format %.3f $input_slack]"}]
+        note [format "  %-40s %9.3f %9.3f %12s %12s" $name $arrival [expr {$register_mean - $arrival}] \
+            $read_text $input_text]
+    }
+}
 close $report
