@@ -182,8 +182,10 @@ if {$register_count > 0} {
                 }
             }
         }
-        set read_text [expr {$read_slack eq "" ? "-" : "[format %.3f $read_slack]"}]
-        set input_text [expr {$input_slack eq "" ? "-" : "[format %.3f $input_slack]"}]
+        set read_text -
+        if {$read_slack ne ""} { set read_text [format %.3f $read_slack] }
+        set input_text -
+        if {$input_slack ne ""} { set input_text [format %.3f $input_slack] }
         note [format "  %-40s %9.3f %9.3f %12s %12s" $name $arrival [expr {$register_mean - $arrival}] \
             $read_text $input_text]
     }
