@@ -220,6 +220,7 @@ rtl-equivalence:
 rtl-equivalence-fault: rtl-equivalence-outside-fault
 	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_select_gate fail mgm_tile
 	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_column_count fail mgm_selector
+	REFERENCE=$(RTL_REFERENCE) BUILD_DIR=$(RTL_CASES_BUILD) tests/equivalence/case.sh fault_pair_swap fail mgm_row_buffer
 
 # No test fires the outside rule, so only the proof guards it: dropping the
 # outside term from the selector's result must make the check fail

@@ -37,6 +37,7 @@ module mgm_row_buffer (
   logic         pair_clock_1;
   logic [191:0] entry_0;
   logic [191:0] entry_1;
+  logic [191:0] pair_word;
   logic [95:0]  chunk_out;
   logic         output_clock;
   logic         chunk_odd;
@@ -189,14 +190,22 @@ module mgm_row_buffer (
   end
 
   // Select the chunk by position
-  always_comb begin
-    case (pop_index)
-      2'd0:    chunk_out = entry_0[95:0];
-      2'd1:    chunk_out = entry_0[191:96];
-      2'd2:    chunk_out = entry_1[95:0];
-      default: chunk_out = entry_1[191:96];
-    endcase
+  // The pair is selected first, bit by bit, in kit multiplexers that
+  // synthesis keeps, so that this level takes both of its data inputs from
+  // one SRAM's capture flops and sits beside them at that SRAM's pins. Only
+  // one wire per bit then leaves each SRAM, and the lower SRAM's bits cross
+  // the tile once. Written as a plain select, synthesis merged this level
+  // with the next into gates that mix two SRAMs' bits.
+  for (genvar bit_index = 0; bit_index < 192; bit_index++) begin : g_pair
+    sg13g2_mux2_1 u_pair (
+      .A0 (entry_0[bit_index]),
+      .A1 (entry_1[bit_index]),
+      .S  (pop_index[1]),
+      .X  (pair_word[bit_index])
+    );
   end
+
+  assign chunk_out = pop_index[0] ? pair_word[191:96] : pair_word[95:0];
 
   // Register the chunk toward the tile
   mgm_clock_gate u_output_gate (
