@@ -419,3 +419,89 @@ started.
      - ``model/test_model.py`` in the patched copy, and the generator's
        minimum check, which refuses 31 and 214
      - passed. Every minimum of the cases is even and at most 106
+
+Release 1.4 120 MHz grade
+-------------------------
+
+Release 1.4 clocks the block at 120 MHz (8.333 ns), three times a 40 MHz
+pixel clock, as a drop-in for release 1.3. A reading of the request before
+work started found five faults, each with a failing case. Each is entered
+here with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 28 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G-1
+     - No test fires the outside rule, so only the RTL proof guards it. A
+       proof against release 1.2's fold commit would list every unit changed
+       since then as changed on purpose, and a retimed unit would differ from
+       any reference, so a dropped outside term could pass unseen.
+     - high
+     - ``make rtl-equivalence`` proves against the release 1.4 fold commit
+       ``d405692``, and a unit listed as changed on purpose passes only when
+       it differs in its listed points alone
+       (``tests/equivalence/changed.txt``). A retimed unit would be proved
+       against the fold with its moved registers added to the reference; no
+       timing fix of this release moved a register, so none was needed.
+     - ``make rtl-equivalence`` and the planted fault
+       ``make rtl-equivalence-outside-fault``, which drops the outside term
+       from the selector's result, both in CI
+     - passed. 13 units equal, 3 changed in their listed points (the
+       resets), and the fault fails the check at ``mgm_selector``
+   * - G-2
+     - The locked tile bench checks the cycles at the tile's pins (costs at
+       C_p + k, fills at C_p - 1 + k, path costs at C_p + 4 + k), so the
+       tile's 16 lanes and its stages cannot change to win time.
+     - high
+     - The tile keeps its ports, lanes and stages. Its timing at 8.333 ns
+       comes from synthesis and placement aimed at the new period; no RTL
+       change of the tile was needed for timing.
+     - the tile's bench in sign-off's run of ``signoff/mgm_tile.toml``
+       (``[[extra_bench]]``) and its setup slack
+     - see ``runs/grade120/02_closure.rst``
+   * - G-3
+     - The first read budget left out the SRAM clock lead of about 0.5 ns,
+       and the census feeder's reads cannot take two cycles: during frame
+       overlap it reads the input and flush columns in consecutive cycles,
+       and its write-back needs the input read's data in the next.
+     - high
+     - Every SRAM read stays one-cycle. Each SRAM's capture flops, the outer
+       row-buffer SRAMs' included, are held in a region beside its data
+       pins (``flow/hussar_mgm/capture_regions.tcl``), and the lead of 0.5
+       ns stays. ``make top-clock`` lists each SRAM's lead with the slack of
+       its read paths and of the paths into its inputs, which give up the
+       time.
+     - sign-off's setup slack of the top, and the clock report
+     - see ``runs/grade120/02_closure.rst``
+   * - G-4
+     - Release 1.1's buffer clock tree in the tile gave 0.26 ns more slack,
+       but about 1.0 mW more per tile at 120 MHz, beyond the tile's power
+       goal of 14.1 mW.
+     - medium
+     - The tile keeps release 1.2's inverter tree, and no timing fix uses
+       the tree.
+     - the tile's power goal in sign-off's run (``power_mw`` at most 14.1)
+     - see ``runs/grade120/02_closure.rst``
+   * - G-5
+     - The locked folder now holds release 1.3's testbench and cases, which
+       release 1.3 kept as a patch. The source comparison against release
+       1.1's patched copy no longer holds, and a rebuild of release 1.3 from
+       ``a98a4c4`` beside the new lock would fail its lock check.
+     - medium
+     - ``tests/fold/compare.sh`` compares main's fold with release 1.3's
+       patched copy made from ``a98a4c4``. The README tells how to build
+       release 1.3 from ``a98a4c4`` in a clean clone without the locked
+       folder beside it, where sign-off skips the lock check.
+     - CI step ``fold_compare``; a run of sign-off's lock and design checks
+       in a clone of ``a98a4c4`` without the locked folder
+     - passed. 18, 4, 3 and 36 files equal in ``rtl/``, ``model/``, ``tb/``
+       and ``tests/cases/``. Without the locked folder the lock check is
+       not applicable and the design check asks for ``make signoff``'s
+       patched synthesis first, as in release 1.3

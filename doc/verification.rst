@@ -568,8 +568,9 @@ Weaknesses of these tests:
   their changed ports, so neither is proved equal to the fold. The first-row
   margin of two slots was checked only by the testbench, which fails with no
   margin.
-* The four-state simulation of the routed netlists does not give known
-  result data. With the routed tiles all 260 results carry unknown data
+* Up to release 1.3 the four-state simulation of the routed netlists did
+  not give known result data; release 1.4 adds the resets below, and its
+  check counts the unknown result bits. Up to release 1.3:  With the routed tiles all 260 results carry unknown data
   bits, where release 1.0 had none, and with the tiles' RTL none do. The
   unknowns start in the tile's penalty registers (``p1_in``, ``p2_in``,
   ``stage_a_p1``, ``stage_a_p2``, ``stage_b_p2``), which have no reset and
@@ -657,3 +658,54 @@ Weaknesses of these tests:
 * The patched copy's coverage and mutant runs are those of sign-off's runs
   of ``signoff/hussar_mgm_eco.toml``. No mutant aims at the threshold compare
   in particular.
+
+Release 1.4 120 MHz grade
+-------------------------
+
+Release 1.4 folds release 1.3's patches into ``rtl/``, ``model/``, ``tb/``
+and the case generator (commit ``d405692``), so the sources on main are
+release 1.3's function and ``tb/`` and ``tests/cases/`` equal the locked
+files. ``tests/fold/compare.sh`` (CI step ``fold_compare``) makes release
+1.3's patched copy from commit ``a98a4c4`` and finds all 18, 4, 3 and 36
+files of ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` equal. The bench
+passes 12 of 12 on the fold, with the threshold counts of their plans (265,
+1, 280 and nine at 0).
+
+The RTL changes after the fold, each held by a test or a proof:
+
+* The resets that the four-state trace called for
+  (``runs/checks/06_fourstate_trace.rst``): the tile's penalty registers and
+  the cost unit's ``cfg_p1`` and ``cfg_p2`` reset to 0, and the tile's
+  ``second_stored`` loads on every edge. ``make rtl-equivalence`` proves the
+  tile as a whole equal to the fold from reset, and lists ``mgm_tile``,
+  ``mgm_cost_unit`` and ``top`` as changed in these registers alone: a unit
+  listed in ``tests/equivalence/changed.txt`` passes only when every point
+  that differs is one that it names. ``make fourstate`` with the routed
+  tiles now reports 0 of 260 results with unknown data bits.
+* The row buffer selects each entry pair bit by bit in kit multiplexers
+  (``sg13g2_mux2_1``), so that the layout can hold them beside each SRAM's
+  pins with its capture flops. Its cycles are unchanged, and ``make
+  rtl-equivalence`` proves ``mgm_row_buffer`` equal to the fold directly.
+
+No test fires the outside rule, so the proof is its guard. The planted
+fault ``tests/equivalence/cases/fault_outside_term.patch`` drops the outside
+term from the selector's result, and ``make rtl-equivalence-outside-fault``
+(in CI) passes only when the proof then fails at ``mgm_selector``; it did.
+No timing fix of release 1.4 moved a register, so no retimed unit needed a
+reference with its moved registers added.
+
+The planted mutant ``tests/faults/threshold_compare.patch`` turns the
+threshold compare back into release 1.2's (``best_cost >`` the threshold).
+``make threshold-mutant`` (in CI) runs the locked bench on it and passes only
+when runs fail with a threshold count that differs from their plan:
+``config_change``, ``ring_reset`` and ``outside`` fail, and the nine runs
+planned at 0 pass. This covers the weakness that no mutant aimed at the
+threshold compare.
+
+Weaknesses of these tests:
+
+* The bound of 212 on the minimum is still checked only on the cases and 60
+  random frames of the model, and no first result after a ring reset has a
+  minimum equal to the threshold.
+* The threshold mutant is one mutant of the compare; the other directions
+  (``<``, ``<=``) were not planted.
