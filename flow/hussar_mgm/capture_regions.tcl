@@ -6,7 +6,10 @@
 # tile from the registers that feed the tile, and the placer drew their
 # capture flops 730 um away, next to the tile's pins. Every flop whose D pin
 # an SRAM's read data drives is therefore held in a region beside that SRAM's
-# data pins, and the full cycle after it carries the data across.
+# data pins, and the full cycle after it carries the data across. The gates
+# that read two or more of an SRAM's capture flops, the first level of the row
+# buffer's chunk multiplexer, join them, so that one wire per bit leaves the
+# region.
 #
 # CAPTURE_REGION_DEPTH is the region's depth in um, CAPTURE_REGION_GAP its
 # distance from the macro's edge, beyond the macro halo.
@@ -56,6 +59,34 @@ foreach inst [$block getInsts] {
   if {[llength $flops] == 0} {
     error "capture regions: [$inst getName] drives no flop from its read data pins"
   }
+  set flops [lsort -unique $flops]
+
+  # Take along each gate that reads two or more of these flops, the first
+  # level of the row buffer's chunk multiplexer, so that one wire per bit
+  # leaves the region
+  set outputs {}
+  foreach flop $flops {
+    set q [$flop findITerm Q]
+    if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+      lappend outputs [$q getNet]
+    }
+  }
+  set readers [dict create]
+  foreach net $outputs {
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {![$load isInputSignal] || [[$load_inst getMaster] isSequential] || [[$load_inst getMaster] isBlock]} {
+        continue
+      }
+      dict incr readers [$load_inst getName]
+    }
+  }
+  set gates {}
+  dict for {name count} $readers {
+    if {$count >= 2} {
+      lappend gates [$block findInst $name]
+    }
+  }
 
   # Put the region on the side of the macro where its data pins lie
   set macro [$inst getBBox]
@@ -81,16 +112,16 @@ foreach inst [$block getInsts] {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
-  foreach flop [lsort -unique $flops] {
-    $group addInst $flop
+  foreach member [concat $flops $gates] {
+    $group addInst $member
     incr members
   }
   incr regions
-  puts [format "capture regions: %s, %d flops, %s of the macro, %.1f to %.1f x %.1f to %.1f um" \
-    [$inst getName] [llength [lsort -unique $flops]] $side \
+  puts [format "capture regions: %s, %d flops and %d gates, %s of the macro, %.1f to %.1f x %.1f to %.1f um" \
+    [$inst getName] [llength $flops] [llength $gates] $side \
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
 }
 if {$regions != 14} {
   error "capture regions: found $regions SRAMs, expected 14"
 }
-puts "capture regions: $members flops in $regions regions"
+puts "capture regions: $members cells in $regions regions"

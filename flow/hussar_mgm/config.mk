@@ -61,10 +61,11 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_check.tcl
 
 # Repair
-# Keep drivers 20% under their capacitance limit. Without it, the flops that
-# drive the SRAMs' data pins across a tile came out up to 10% over the limit
-# once extracted at maximum RC.
-export CAP_MARGIN = 20
+# Keep drivers 30% under their capacitance limit. With no margin, the flops
+# that drive the SRAMs' data pins across a tile came out up to 10% over the
+# limit once extracted at maximum RC, and with 20% one of the row buffers'
+# pair multiplexers that drive a tile crossing came out 3% over at 8.333 ns.
+export CAP_MARGIN = 30
 
 # Placement and scan chains
 # Bits 0 to 7 of the scan ports belong to the tiles' own chains.
@@ -118,10 +119,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # The SRAMs' clock pins hang on branches of their own that switch this many ns
 # before the register leaves, which eases their read paths and the hold of
-# their inputs. A branch has a buffer every 250 um, and its slew at the slow
-# corner is held to 0.2 ns, near the 150 ps that sign-off allows at the
-# typical corner.
-export SRAM_CLOCK_LEAD = 0.5
+# their inputs. At 8.333 ns the capture flops sit at the SRAM pins on leaves
+# that switch early themselves, so 0.5 ns left the read paths 0.05 ns in the
+# flow; 0.8 ns gives them 0.2 ns, and the paths into the SRAMs, which give up
+# the time, keep more than 1 ns (make top-clock). A branch has a buffer every
+# 250 um, and its slew at the slow corner is held to 0.2 ns, near the 150 ps
+# that sign-off allows at the typical corner.
+export SRAM_CLOCK_LEAD = 0.8
 export SRAM_CLOCK_SLEW = 0.2
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_SPACING = 250
