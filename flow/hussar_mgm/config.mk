@@ -138,6 +138,9 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # Global routing, with keep-outs and the tiles' antenna diodes
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# Repair slew and capacitance on the routed wires (route_eco.tcl)
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
+export ROUTE_ECO_MARGIN = 20
 
 # Fill
 # Decap cells break rule M1.b next to some cells, so fill uses fill cells only.
