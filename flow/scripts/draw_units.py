@@ -35,9 +35,9 @@ DESIGNS = {
             # Timing-critical registers of the 120 MHz grade, placed by the
             # data flow: each SRAM's capture flops beside its data pins, and
             # the cost unit's broadcast registers on the spine to the tiles
-            ("SRAM capture flops", "#000000",
-             r"^u_(rb_(left|up|upleft|upright)\.entry_[01]|census_feeder\.(flush|input)_(left|right))\["),
-            ("cost broadcast registers", "#ffd700",
+            ("SRAM capture flops and pair multiplexers", "#000000",
+             r"^u_(rb_(left|up|upleft|upright)\.(entry_[01]|g_pair)|census_feeder\.(flush|input)_(left|right))\["),
+            ("cost broadcast registers and cost logic", "#ffd700",
              r"^u_cost_unit\.(cost_data|cost_valid|cfg_p1|cfg_p2|ctl_chunk|ctl_first_col|ctl_last_col|ctl_first_row)\b"),
             ("census feeder", "#1f77b4", r"^u_census_feeder\."),
             ("cost unit", "#ff7f0e", r"^u_cost_unit\."),
