@@ -9,13 +9,46 @@ copies of the hardened tile ``mgm_tile`` and fourteen SRAMs are placed. This
 guide tells you how to place the block, connect it and time it in the chip.
 The behaviour at the ports is specified in :doc:`interface`.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a 120 MHz grade of release 1.3: ``clk`` runs at 8.333 ns,
+three times a 40 MHz pixel clock, and everything else at the block's edge
+stays as released. For you the following changes:
+
+* The clock period in the constraints and in the timing views is 8.333 ns
+  (Clocks below). The port budgets stay in nanoseconds: 4.0 ns outside for
+  the west stream, 4.4 ns for the east stream, 20 ns for the ring, and half
+  the period for scan data (4.17 ns in function mode).
+* The latency stays 20 cycles beyond 2 lines + 2 pixel times, which at
+  8.333 ns is 166.7 ns, and a pixel time is 25 ns (Latency below).
+* Power grows with the clock (Power below).
+* Both levels were built again, so every GDS, netlist, SPEF, Liberty view
+  and abstract is a new file, the scan chains were stitched again, and the
+  spare cells stand at new places. Outlines, pins, supply pins and keep-outs
+  are release 1.3's.
+* The function is release 1.3's threshold rule, now built from the RTL. The
+  tile's penalty registers and the cost unit's ``cfg_p1`` and ``cfg_p2``
+  reset to 0, so four-state simulation of the routed netlists gives known
+  results.
+
+A chip that clocks release 1.4 at 102 MHz (9.8 ns) may do so: setup was
+closed at 8.333 ns and hold does not depend on the period. The port budgets
+are in nanoseconds and hold at 9.8 ns as they are; only the scan data budget,
+half the period, grows to 4.9 ns. The latency is then 196 ns beyond 2 lines
++ 2 pixel times, as in release 1.3, and power falls to about 102/120 of the
+figures below, since leakage is a few microwatts. The hand-off constraints
+name 8.333 ns; a chip at 102 MHz replaces the period in them and keeps the
+rest. The ring-to-core and reset bounds of 8.333 ns are tighter than the
+9.8 ns that release 1.3 met, so they hold at 102 MHz too.
+
 Changes in release 1.3
 ----------------------
 
 Release 1.3 changes the threshold rule: a result whose minimum equals the
 threshold is now sent as code 63 as well (:doc:`interface`). The change is a
 metal-only ECO on the routed release 1.2 top, made from two spare cells of
-cluster ``spare_c01`` by rewiring (Spare cells below). For you the following
+cluster ``spare_c01`` by rewiring (``runs/hussar_mgm/10_eco_threshold.rst``). For you the following
 changes:
 
 * The base layers and the masks from Via3 up are release 1.2's. Metal1 to
@@ -56,41 +89,46 @@ Power
 
 Sign-off measures power at the typical corner (1.2 V, 25 C), in function
 mode, over the whole ``workload`` run of the top's testbench: three 64 x 16
-frames, one pixel every three cycles at 102 MHz. Each tile counts at the
+frames, one pixel every three cycles at 120 MHz. Each tile counts at the
 power of the tile's own run, which measures the tile through the left-path
-copy (path kind 0). The diagonal copies do other work and take less.
+copy (path kind 0). The diagonal copies do other work and take less. The
+figures are those of release 1.4's recording run
+(``runs/grade120/02_closure.rst``); the release 1.3 column is release 1.3's
+measurement at 102 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 1.1 (mW)
-     - Release 1.2 (mW)
+     - Release 1.3 at 102 MHz (mW)
+     - Release 1.4 at 120 MHz (mW)
    * - fourteen SRAMs
-     - 93.64
      - 89.48
+     - 104.45
    * - top's own cells, clock tree included
-     - 40.40
      - 38.42
+     - 47.60
    * - one tile, path kind 0 (left and up copies)
-     - 13.09
      - 11.84
+     - 14.03
    * - one tile, path kind 1 (up-left and up-right copies)
-     - 12.37
      - 11.26
+     - 13.34
    * - block, four tiles at kind 0 (sign-off's figure)
-     - 186.40
      - 175.24
+     - 208.18
    * - block, two tiles of each kind
-     - 184.95
      - 174.09
+     - 206.79
 
-The SRAM figure depends on the frame height. The row buffers leave out the
-reads of each frame's first row, which no result uses, so for frames of H
-rows the SRAMs' read power falls by 1/H against release 1.1: by 6% in the
-workload's 16-row frames and by 0.2% at 480 rows. The breakdown by unit and the
-fixes are recorded in ``runs/power/01_release11.rst`` and
-``runs/power/02_fixes.rst``.
+Release 1.4's goals are release 1.2's scaled by the clock: 208.2 mW for the
+block and 14.1 mW for a tile. Clocked at 102 MHz, release 1.4 draws about
+102/120 of its figures, about 177 mW for the block, since leakage is a few
+microwatts. The SRAM figure depends on the frame height: the row buffers
+leave out the reads of each frame's first row, which no result uses, so for
+frames of H rows the SRAMs' read power falls by 1/H against a buffer that
+reads every row. The breakdown by unit and kind is in
+``runs/grade120/02_closure.rst``.
 
 Hand-off files
 --------------
@@ -215,13 +253,13 @@ output as loaded with 20 fF. Every minimum (hold) budget is 0.0 ns.
      - north, middle
      - Metal4
      - 
-     - 9.8 ns period (40 ns in shift mode)
+     - 8.333 ns period (40 ns in shift mode)
    * - ``rst_n``
      - in
      - north, middle
      - Metal4
      - none
-     - 9.8 ns maximum delay to the synchronizer, no hold check
+     - 8.333 ns maximum delay to the synchronizer, no hold check
    * - ``scan_mode``
      - in
      - north, middle
@@ -233,7 +271,7 @@ output as loaded with 20 fF. Every minimum (hold) budget is 0.0 ns.
      - north, middle
      - Metal4
      - ``clk``
-     - half the period (4.9 ns, or 20 ns in shift mode)
+     - half the period (4.17 ns, or 20 ns in shift mode)
    * - ``ring_clk``
      - in
      - north, west part
@@ -245,7 +283,7 @@ output as loaded with 20 fF. Every minimum (hold) budget is 0.0 ns.
      - north, west part
      - Metal4
      - none
-     - 9.8 ns maximum delay to the synchronizer, no hold check
+     - 8.333 ns maximum delay to the synchronizer, no hold check
    * - ``ring_in``, ``ring_shift``, ``ring_update``
      - in
      - north, west part
@@ -263,7 +301,7 @@ output as loaded with 20 fF. Every minimum (hold) budget is 0.0 ns.
      - north, west part
      - Metal4
      - ``clk``
-     - half the period (4.9 ns, or 20 ns in shift mode)
+     - half the period (4.17 ns, or 20 ns in shift mode)
    * - ``scan_in[13]``, ``scan_out[13]``
      - in, out
      - north, west part
@@ -275,7 +313,7 @@ output as loaded with 20 fF. Every minimum (hold) budget is 0.0 ns.
      - north, above the tile that owns each pair
      - Metal4
      - ``clk``
-     - half the period (4.9 ns, or 20 ns in shift mode)
+     - half the period (4.17 ns, or 20 ns in shift mode)
 
 The clocks have 0.3 ns of setup and 0.05 ns of hold uncertainty, and the
 timing is derated by 5% late and 5% early.
@@ -370,9 +408,9 @@ Clocks
      - Shift mode
      - Source
    * - ``clk``
-     - 9.8 ns (102 MHz)
+     - 8.333 ns (120 MHz)
      - 40 ns (25 MHz)
-     - the clock from which the 34 MHz pixel clock is divided by three
+     - the clock from which the 40 MHz pixel clock is divided by three
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
@@ -382,9 +420,8 @@ The block has its own clock trees, and the SRAMs' clock pins are part of
 them. The Liberty models state the insertion delay of each clock as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so your clock tree
 can balance the ``clk`` pin against the registers of the rectifier and the
-post-filter. Sign-off measured these figures in function mode in the
-release run of release 1.1 (``runs/release/02_release.rst``, clocks group
-of the top's report):
+post-filter. Sign-off measured these figures in function mode in release
+1.4's recording run (``runs/grade120/02_closure.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -394,25 +431,48 @@ of the top's report):
      - typical
      - fast
    * - Mean arrival of ``clk`` at the registers
-     - 2.711 ns
-     - 1.708 ns
-     - 1.156 ns
+     - 2.444 ns
+     - 1.525 ns
+     - 1.003 ns
    * - Mean arrival of ``ring_clk`` at the registers
-     - 0.872 ns
-     - 0.551 ns
-     - 0.378 ns
-   * - Skew of the port registers of ``clk``
-     - 0.122 ns
-     - 0.086 ns
-     - 0.065 ns
+     - 0.612 ns
+     - 0.397 ns
+     - 0.278 ns
 
-The arrivals are means over the top's own registers. The skew over all 6,260
-registers of ``clk`` is 0.487 ns at the slow corner, against 0.344 ns in
-release 1.0, and the largest clock slew is 77 ps at the typical corner,
-against 64 ps. Both grew at the ``first_result`` registers, whose branch
-also drives the ECO's new clock leaf (``runs/hussar_mgm/07_eco.rst``). The
-arrival at a tile's registers adds the latency of the tile's own view to the
-arrival at its pin, so it is an estimate.
+The skew of the port registers of ``clk`` is 0.136 ns and the skew over all
+registers of ``clk`` 0.252 ns, and the largest clock slew is 62 ps at the
+typical corner. The SRAMs' clock pins switch 0.24 to 0.93 ns before the mean
+of the registers at the slow corner, a planned offset that gives their
+read paths time (``make top-clock``). The arrival at a tile's registers adds
+the latency of the tile's own view to the arrival at its pin, so it is an
+estimate.
+
+Latency
+-------
+
+A result leaves the east port 2 lines + 2 pixel times + 20 cycles of
+``clk`` after its pixel entered on the west port (:doc:`interface`). A pixel
+time is three cycles. The testbench measures the 20 cycles with no spread in
+every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pixel time
+     - 20 cycles
+     - Two lines of 640 pixels
+   * - 120 MHz (8.333 ns), release 1.4
+     - 25.0 ns
+     - 166.7 ns
+     - 32.0 us
+   * - 102 MHz (9.8 ns), releases up to 1.3, or release 1.4 clocked slower
+     - 29.4 ns
+     - 196.0 ns
+     - 37.6 us
+
+The line times hold where the rectifier sends a pixel every three cycles
+with no blanking; blanking between lines lengthens a line by its own length.
 
 West stream and ``in_phase``
 ----------------------------
@@ -631,7 +691,7 @@ the layout log of the placement step prints it (``Spare cluster`` lines), and
 the unit that it serves. The tile's lane clusters sit next to the mean place
 of a lane's registers, as do the top's clusters of its control units, and the
 rest are spread over the standard-cell area, clear of macros and keep-outs.
-The places are those of release 1.2's layouts, and they move with each new
+The places are those of release 1.4's layouts, and they move with each new
 placement.
 
 .. list-table::
@@ -643,19 +703,19 @@ placement.
      - Next to
    * - ``spare_c01``
      - tile
-     - 52.8, 359.1
+     - 57.6, 347.8
      - lane 2 (``g_lane[2]``)
    * - ``spare_c02``
      - tile
-     - 655.7, 366.7
+     - 647.5, 366.7
      - lane 13 (``g_lane[13]``)
    * - ``spare_c03``
      - tile
-     - 233.3, 370.4
+     - 230.4, 359.1
      - lane 5 (``g_lane[5]``)
    * - ``spare_c04``
      - tile
-     - 449.3, 355.3
+     - 420.5, 362.9
      - lane 8 (``g_lane[8]``)
    * - ``spare_c05``
      - tile
@@ -671,19 +731,19 @@ placement.
      - register file, east
    * - ``spare_c01``
      - top
-     - 2547.8, 1186.9
+     - 2452.8, 1126.4
      - ``u_selector``
    * - ``spare_c02``
      - top
-     - 1105.9, 1273.9
+     - 1053.6, 1315.4
      - ``u_sequencer``
    * - ``spare_c03``
      - top
-     - 1162.6, 1349.5
+     - 1146.2, 1387.3
      - ``u_config_sync``
    * - ``spare_c04``
      - top
-     - 1155.8, 1409.9
+     - 1126.6, 1436.4
      - ``u_config_ring``
    * - ``spare_c05``
      - top
@@ -747,35 +807,11 @@ by logic, and a listed spare flop must join a chain. Without the list every
 spare must still be tied, so the checks fail on a spare that the ECO used
 but did not list, and on a listed one that it left tied.
 
-Release 1.3 took two spares of ``spare_c01``, the cluster next to
-``u_selector``, into use for its threshold rule, and left every other spare
-tied. Its list is ``build/eco/layout/spares_used.txt``, written by the ECO's
-layout stage.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Cluster
-     - Used in release 1.3
-     - Left as spares
-   * - top
-     - ``spare_c01``
-     - ``spare_c01_nor2_1``, ``spare_c01_mux2_0``
-     - 18 of 20: 5 inverters, 2 buffers, 3 NAND2, 2 NOR2, 2 A21OI, 2 A22OI,
-       1 MUX2 and the flop
-   * - top
-     - ``spare_c02`` to ``spare_c16``
-     - none
-     - 20 of 20 each
-   * - tile
-     - ``spare_c01`` to ``spare_c07``
-     - none
-     - 20 of 20 each, in every tile
-
-The top thus keeps 318 of its 320 spares (16 flops and 302 gates), and each
-tile its 140. The mux's ``A0`` stays on its tie-low net, which makes it an
-AND gate. The two tie-low nets that the spares left drive 4 and 6 inputs.
+Release 1.3 took two spares of the top's ``spare_c01`` into use by a
+metal-only ECO. Release 1.4 builds its threshold rule from the RTL, so no
+spare is in use: the top keeps all 320 of its spares (16 flops and 304
+gates) and each tile its 140, every one tied and unloaded, as the scan and
+floorplan checks of the release 1.4 runs require.
 
 Antennas
 --------
