@@ -465,7 +465,9 @@ here with its fix and the test or run that covers it.
        change of the tile was needed for timing.
      - the tile's bench in sign-off's run of ``signoff/mgm_tile.toml``
        (``[[extra_bench]]``) and its setup slack
-     - see ``runs/grade120/02_closure.rst``
+     - passed. The tile's bench passes its 6 runs, and the tile meets
+       8.333 ns with 0.116 ns of setup slack at sign-off
+       (``runs/grade120/02_closure.rst``)
    * - G-3
      - The first read budget left out the SRAM clock lead of about 0.5 ns,
        and the census feeder's reads cannot take two cycles: during frame
@@ -479,7 +481,10 @@ here with its fix and the test or run that covers it.
        its read paths and of the paths into its inputs, which give up the
        time.
      - sign-off's setup slack of the top, and the clock report
-     - see ``runs/grade120/02_closure.rst``
+     - passed. The top's worst setup path is a census feeder read, 0.114 ns,
+       with one-cycle reads only; the SRAMs' leads are 0.24 to 0.93 ns and
+       the paths into them keep at least 1.32 ns
+       (``runs/grade120/02_closure.rst``)
    * - G-4
      - Release 1.1's buffer clock tree in the tile gave 0.26 ns more slack,
        but about 1.0 mW more per tile at 120 MHz, beyond the tile's power
@@ -488,7 +493,8 @@ here with its fix and the test or run that covers it.
      - The tile keeps release 1.2's inverter tree, and no timing fix uses
        the tree.
      - the tile's power goal in sign-off's run (``power_mw`` at most 14.1)
-     - see ``runs/grade120/02_closure.rst``
+     - passed. 14.03 mW with the inverter tree, whose clock power is
+       1.70 mW (``runs/grade120/02_closure.rst``)
    * - G-5
      - The locked folder now holds release 1.3's testbench and cases, which
        release 1.3 kept as a patch. The source comparison against release
