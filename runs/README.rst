@@ -329,6 +329,51 @@ run that decided something has a record beside the table.
      - 
      - 6 M4.d and 2 M3.d markers, measured 0.1449 um2 on the delivered GDS
      - 
+   * - mgm_tile
+     - ``grade120/01_diagnosis.rst``, working tree at ``8c63745`` with the clock at 8.333 ns
+     - placed and routed at 8.333 ns before any fix
+     - 0.239 (flow)
+     - 0
+     - 0.011 (fast)
+     - 0 edges
+     - not run
+     - 63.2% placed
+   * - hussar_mgm
+     - ``grade120/01_diagnosis.rst``, same tree
+     - placed at 8.333 ns with ideal clocks, and routed with the 9.8 ns tile's views
+     - -1.116 placed, -0.163 routed (flow)
+     - -164.99 placed, -1.938 routed
+     - 0.089 (fast)
+     - not counted
+     - not run
+     - 607,835 um2 placed, 52.8%
+   * - hussar_mgm
+     - ``grade120/02_closure.rst``, steps ``ee6cc89`` to ``9693f13``
+     - capture regions, pair multiplexers, SRAM lead, routed ECO, each routed in the flow
+     - see the record
+     - 0
+     - see the record
+     - TopMetal1 175 to 858 congested edges
+     - 0 (router)
+     - 
+   * - mgm_tile
+     - ``grade120/02_closure.rst``, working tree at ``b347721``
+     - whole recording run, SIGNOFF PASS (29 passed)
+     - 0.116
+     - 0
+     - 0.036 (fast)
+     - 0 edges
+     - 0, extra rules included
+     - 236,430 um2, 14.03 mW
+   * - hussar_mgm
+     - ``grade120/02_closure.rst``, same tree
+     - whole recording run, SIGNOFF PASS (31 passed), 14 of 14 own checks
+     - 0.114
+     - 0
+     - 0.059 (fast)
+     - 0 edges
+     - 0, main rules
+     - 645,573 um2, 208.18 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
