@@ -569,8 +569,13 @@ Weaknesses of these tests:
   margin of two slots was checked only by the testbench, which fails with no
   margin.
 * Up to release 1.3 the four-state simulation of the routed netlists did
-  not give known result data; release 1.4 adds the resets below, and its
-  check counts the unknown result bits. Up to release 1.3:  With the routed tiles all 260 results carry unknown data
+  not give known result data. Release 1.4 adds the resets below, its run
+  gives 0 of 260 results with unknown data bits. The check was made to fail
+  on any such result after the release run, which judged only the control
+  outputs and printed the count; the planted fault
+  ``fourstate_tile_penalty_unreset`` (one tile penalty flop without its
+  reset) gives 260 of 260 unknown and fails it. Up to
+  release 1.3, with the routed tiles all 260 results carried unknown data
   bits, where release 1.0 had none, and with the tiles' RTL none do. The
   unknowns start in the tile's penalty registers (``p1_in``, ``p2_in``,
   ``stage_a_p1``, ``stage_a_p2``, ``stage_b_p2``), which have no reset and

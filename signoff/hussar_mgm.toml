@@ -48,6 +48,15 @@ command = "make --no-print-directory fourstate"
 says = "unknown in"
 needs = ["build/hussar_mgm/final/hussar_mgm.v", "build/mgm_tile/final/mgm_tile.v"]
 
+# One penalty flop of the tile without its reset leaves every result's data
+# unknown in the four-state run, which the check must fail
+[[fault]]
+name = "fourstate_tile_penalty_unreset"
+build = "python3 tests/fourstate/tie_reset.py build/mgm_tile/final/mgm_tile.v build/mgm_tile/final/mgm_tile.v p1_in"
+command = "make --no-print-directory fourstate"
+says = "results with unknown data bits, FAIL"
+needs = ["build/hussar_mgm/final/hussar_mgm.v", "build/mgm_tile/final/mgm_tile.v"]
+
 [[fault]]
 name = "floorplan_outline_moved"
 build = "python3 tests/faults/move_outline.py build/hussar_mgm/3_place.def"

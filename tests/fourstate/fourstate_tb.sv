@@ -181,6 +181,12 @@ module fourstate_tb;
         failures++;
         $display("fourstate: no result came out, so the outputs were never exercised, FAIL");
       end
+      // From release 1.4 every register that feeds a result is reset or
+      // loaded before it is read, so the result data must be known too
+      if (unknown_data != 0) begin
+        failures++;
+        $display("fourstate: %0d results with unknown data bits, FAIL", unknown_data);
+      end
       if (failures == 0) begin
         $display("fourstate: PASS");
       end else begin
