@@ -685,6 +685,16 @@ first-row slots left out). The latency and the schedule at the ports are
 unchanged. Since release 1.2 the floorplan scripts take the outlines below
 as fixed coordinates instead of sizing them from the cell area.
 
+Release 1.3 changed the threshold compare by a metal-only ECO, with its RTL
+as a patch. Release 1.4 folds that patch into ``rtl/`` (commit ``d405692``)
+and changes the RTL twice, each with its reason: resets on the tile's
+penalty registers and the cost unit's ``cfg_p1`` and ``cfg_p2``, with
+``second_stored`` clocked on every edge, from the four-state trace
+(``runs/checks/06_fourstate_trace.rst``); and the row buffer's pair select
+written as kit multiplexers, from the 120 MHz closure
+(``runs/grade120/02_closure.rst``). Neither changes a cycle at the ports or
+in the schedule, and the outlines below stay.
+
 .. list-table::
    :header-rows: 1
 
