@@ -287,9 +287,46 @@ captured or the pop index turns. The clock tree adds 0.39 mW for the SRAMs'
 longer lead branches, and the tile 0.10 mW for its repairs at 8.333 ns. The
 SRAMs draw 0.82 mW less. The top's own internal power excludes the SRAMs
 here (26.33 mW = 130.65 mW less 104.32 mW of the SRAMs' internal power), as in
-release 1.2's table. Each timing step's power was not measured on its own:
-only the final layout's power was, so the share of each step in the 2.02 mW
-is not known.
+release 1.2's table. Each step's layout was built again afterwards in a clone at its commit
+(8 threads, as every run here) and measured by ``signoff run
+signoff/hussar_mgm.toml --only power``. The clone had no sign-off run of
+the tile on its own tile GDS, so these runs count the tiles at nothing; the
+figures are the top's own cells and SRAMs, and the last one equals the
+recording run's 208.18 mW less four tiles of 14.03 mW.
+
+.. list-table:: Power of each step, top without its tiles
+   :header-rows: 1
+
+   * - Step
+     - Routed setup WNS, flow (ns)
+     - Power (mW)
+     - Standard cells placed
+   * - no fix: commit ``aadaa64`` with the capture regions taken out
+     - -0.085
+     - 153.10
+     - 29,042
+   * - capture regions (``aadaa64``)
+     - 0.241
+     - 152.36
+     - 27,428
+   * - pair multiplexers (``e90994c``)
+     - 0.064
+     - 151.68
+     - 27,497
+   * - SRAM lead 0.8 ns, 30% capacitance margin (``1b05a69``)
+     - 0.122
+     - 152.10
+     - 27,525
+   * - routed ECO (``9693f13``), the final layout, DEF identical to the
+       recording run's
+     - 0.123
+     - 152.05
+     - 27,525 before the ECO's 12 cells
+
+No step raised the top's power by more than 0.5 mW, and the timing fixes
+together took 1.05 mW off the unfixed layout at 8.333 ns: shorter read wires
+need fewer and smaller repair buffers. The 1.85 mW that the row buffers draw
+over release 1.3 scaled comes with the clock, not with a fix.
 
 Not done
 --------
