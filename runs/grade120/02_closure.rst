@@ -280,12 +280,10 @@ its top and tile runs and on ``signoff run signoff/mgm_tile_upleft.toml
      - 0.008
 
 The block draws 2.02 mW more than release 1.3 scaled by the clock, 0.02 mW
-under its goal. Of that, 1.85 mW is in the row buffers: their capture flops
-now stand at the SRAM pins, and the 768 pair multiplexers drive wires to the
-chunk multiplexers next to the tiles, which toggle whenever a new pair is
-captured or the pop index turns. The clock tree adds 0.39 mW for the SRAMs'
-longer lead branches, and the tile 0.10 mW for its repairs at 8.333 ns. The
-SRAMs draw 0.82 mW less. The top's own internal power excludes the SRAMs
+under its goal. By unit, the row buffers draw 1.85 mW more, the clock tree
+0.39 mW more and each tile 0.10 mW more (0.40 mW for the four), while the
+SRAMs draw 0.82 mW less; which of the row buffers' cells take the 1.85 mW
+was not measured. The top's own internal power excludes the SRAMs
 here (26.33 mW = 130.65 mW less 104.32 mW of the SRAMs' internal power), as in
 release 1.2's table. Each step's layout was built again afterwards in a clone at its commit
 (8 threads, as every run here) and measured by ``signoff run
@@ -325,8 +323,9 @@ recording run's 208.18 mW less four tiles of 14.03 mW.
 
 No step raised the top's power by more than 0.5 mW, and the timing fixes
 together took 1.05 mW off the unfixed layout at 8.333 ns: shorter read wires
-need fewer and smaller repair buffers. The 1.85 mW that the row buffers draw
-over release 1.3 scaled comes with the clock, not with a fix.
+need fewer and smaller repair buffers. So the 1.85 mW that the row buffers
+draw over release 1.3 scaled is not the price of a timing fix: the layout
+without the fixes drew more.
 
 Not done
 --------
