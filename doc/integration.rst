@@ -197,9 +197,9 @@ Note the following points before you use the files:
 
 ``make handoff-readback`` reads every Liberty view, abstract, netlist,
 constraint file and SPEF back in the timer and the placer. It is run for a
-release, not in CI, and in release 1.1 it read every view of the patched
-top and of the tile without a failure, 10 checks passed
-(``runs/release/02_release.rst``).
+release, not in CI, and in release 1.4 it read every view of the top and of
+the tile without a failure, 10 checks passed
+(``runs/release/05_release.rst``).
 
 Outline and pins
 ----------------
@@ -367,8 +367,8 @@ block's TopMetal2 supply pins down to every cell inside, the tiles' cells
 included. Sign-off shares this budget between the two levels and holds each
 level to its share with ideal supplies at that level's own pins
 (``signoff/hussar_mgm.limits.toml`` and ``signoff/mgm_tile.limits.toml``).
-The measured figures are those of the release 1.1 runs
-(``runs/release/02_release.rst``).
+The measured figures are those of the release 1.4 runs
+(``runs/release/05_release.rst``), at 120 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -381,17 +381,16 @@ The measured figures are those of the release 1.1 runs
    * - ``hussar_mgm``
      - the block's TopMetal2 pins
      - 1.5%
-     - 0.151%
-     - release 1.1 run of the patched top
-       (``runs/release/02_release.rst``)
+     - 0.162%
+     - release 1.4 run (``runs/release/05_release.rst``)
    * - ``mgm_tile``
      - the tile's Metal5 pins
      - 1.5%
-     - 0.092%
-     - release 1.1 run (``runs/release/02_release.rst``)
+     - 0.122%
+     - release 1.4 run (``runs/release/05_release.rst``)
 
 From the block's pins to a cell in a tile the two levels add up to about
-0.24%. Both figures are estimates, because the SRAMs enter the analysis
+0.28% at 120 MHz. Both figures are estimates, because the SRAMs enter the analysis
 through their abstracts. The SoC's grid above the block's pins is not part
 of this budget. Your grid must join every ``VDD`` and ``VSS`` strap at the
 west and east edges, because the analysis held every TopMetal2 pin shape at
@@ -821,10 +820,10 @@ places an ``sg13g2_antennanp`` diode beside each tile input and each gate
 that a tile drives (``flow/hussar_mgm/tile_antennas.tcl``). The router adds
 diodes and jumpers where its own check finds a violation. The top's LEF
 carries antenna areas for its pins, which your router should read.
-Sign-off's antenna check passed in the release 1.3 runs of both levels
-(``runs/release/04_release.rst``). In the same release the stricter antenna
-check found no violation on the patched top's GDS, with the tiles and SRAMs
-inside (``make eco-antenna-strict``), nor on the tile's GDS
+Sign-off's antenna check passed in the release 1.4 runs of both levels
+(``runs/release/05_release.rst``). In the same release the stricter antenna
+check found no violation on the top's GDS, with the tiles and SRAMs inside
+(``make antenna-strict``), nor on the tile's GDS
 (``make antenna-strict-tile``). Its failure on a bad input is recorded in
 ``runs/checks/02_closure_checks.rst``.
 
@@ -842,7 +841,7 @@ without it:
 * a timing model for any mode other than ``func`` and ``shift``, such as
   scan capture at speed
 
-Both levels passed their release 1.3 runs (``runs/release/04_release.rst``).
+Both levels passed their release 1.4 runs (``runs/release/05_release.rst``).
 Both release runs left out the kit's extra DRC rules, as sign-off does at a
 release of over 10,000 cells. The tile's whole run outside a release ran them
 on the same tile layout and passed. On the top they have not run to the end: their own runs on the
@@ -851,4 +850,5 @@ LU.d1 without a marker and the metal deck with area markers on Metal4 (and,
 on release 1.3's tiles, Metal3) that sign-off's copy of the tiles makes and
 that measure within the rules on the delivered GDS. The decks of LU.c, LU.c1
 and the front-end rules have not ended (``runs/hussar_mgm/08_drc_extra.rst``).
+Their own run has not been made on the release 1.4 top.
 DRC and LVS of the top took the tiles and SRAMs as black boxes.

@@ -374,6 +374,24 @@ run that decided something has a record beside the table.
      - 0 edges
      - 0, main rules
      - 645,573 um2, 208.18 mW
+   * - mgm_tile
+     - ``release/05_release.rst``, clean clone of ``bd1bba1``
+     - release run, SIGNOFF PASS (30 passed, lock 3 of 3)
+     - 0.116
+     - 0
+     - 0.036 (fast)
+     - 0 edges
+     - 0, main rules
+     - 236,425 um2, 14.03 mW
+   * - hussar_mgm
+     - ``release/05_release.rst``, clean clone of ``bd1bba1``
+     - release run, SIGNOFF PASS (32 passed, lock 3 of 3), 14 of 14 own checks
+     - 0.114
+     - 0
+     - 0.059 (fast)
+     - 0 edges
+     - 0, main rules
+     - 645,573 um2, 208.18 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
