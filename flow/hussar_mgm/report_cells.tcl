@@ -47,6 +47,8 @@ proc cell_group {inst} {
         tile_antenna_*   tile_antenna
         ANTENNA_*        router_antenna
         scan_out_buffer_* scan_out
+        remap*           remap
+        spare_*          spare
     } {
         if {[string match $pattern $name]} { return $group }
     }
@@ -88,19 +90,30 @@ proc net_driver {net} {
     return NULL
 }
 
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
 # Count by group and master
 set groups [dict create]
 set masters [dict create]
+set areas [dict create]
 set fillers 0
+set filler_area 0.0
 set names {}
 foreach inst [$block getInsts] {
     set group [cell_group $inst]
+    set master [$inst getMaster]
     if {$group eq "filler"} {
         incr fillers
+        set filler_area [expr {$filler_area + [master_area $master]}]
         continue
     }
     dict incr groups $group
-    dict incr masters "$group [[$inst getMaster] getName]"
+    dict incr masters "$group [$master getName]"
+    if {![dict exists $areas $group]} { dict set areas $group 0.0 }
+    dict set areas $group [expr {[dict get $areas $group] + [master_area $master]}]
     lappend names "[$inst getName] $group"
 }
 
@@ -127,18 +140,34 @@ proc note {text} {
 note "cells: [$block getName] from $odb_file"
 # Count standard cells as sign-off does, without fillers, taps and macros
 set placed 0
+set placed_area 0.0
 dict for {group count} $groups {
-    if {$group ni {tap macro}} { incr placed $count }
+    if {$group ni {tap macro}} {
+        incr placed $count
+        set placed_area [expr {$placed_area + [dict get $areas $group]}]
+    }
 }
 set kept [expr {[dict exists $groups synthesis] ? [dict get $groups synthesis] : 0}]
 set macros [expr {[dict exists $groups macro] ? [dict get $groups macro] : 0}]
+set taps [expr {[dict exists $groups tap] ? [dict get $groups tap] : 0}]
 note [format "cells: %d standard cells, %d from the netlist, %d added by layout, %d macros, %d fillers" \
     $placed $kept [expr {$placed - $kept}] $macros $fillers]
-
-note "\nGroup            Cells"
-foreach group [lsort [dict keys $groups]] {
-    note [format "%-16s %6d" $group [dict get $groups $group]]
+note [format "cells: standard cell area %.0f um2, without %d fillers (%.0f um2), %d tap cells (%.0f um2) and %d macros (%.0f um2)" \
+    $placed_area $fillers $filler_area $taps [expr {$taps ? [dict get $areas tap] : 0}] \
+    $macros [expr {$macros ? [dict get $areas macro] : 0}]]
+if {$placed_area <= 0} {
+    puts "cells: ERROR no standard cell area in $odb_file"
+    exit 1
 }
+
+# Share is of the standard cell area, so taps and macros get none
+note "\nGroup            Cells   Area um2  Share"
+foreach group [lsort [dict keys $groups]] {
+    set area [dict get $areas $group]
+    set share [expr {$group in {tap macro} ? "-" : [format "%.1f%%" [expr {100.0 * $area / $placed_area}]]}]
+    note [format "%-16s %6d %10.0f %6s" $group [dict get $groups $group] $area $share]
+}
+note [format "%-16s %6d %10.0f %6s" "standard cells" $placed $placed_area 100.0%]
 
 note "\nGroup            Master                          Cells"
 foreach key [lsort [dict keys $masters]] {
@@ -154,6 +183,113 @@ if {[dict exists $groups other]} {
         if {[llength $examples] == 5} break
     }
     note "\ncells: [dict get $groups other] cells of no known group, such as $examples"
+}
+
+# Name the unit of a cell from its RTL hierarchy prefix
+# Only synthesis cells and macros have one. Unnamed synthesis cells (_N_)
+# return nothing and are placed by their cone below.
+proc name_unit {inst} {
+    set group [cell_group $inst]
+    set name [$inst getName]
+    if {$group ni {synthesis macro} || [regexp {^_[0-9]+_$} $name]} { return "" }
+    if {[string first . $name] < 0} {
+        return [expr {$group eq "macro" ? "" : "top level"}]
+    }
+    return [lindex [split $name .] 0]
+}
+
+# Collect the units of the named cells that a cell reaches
+# The walk goes through unnamed synthesis cells and repair buffers, and
+# skips clock nets, whose loads belong to every unit.
+set unit_index [dict create]
+proc unit_bit {inst} {
+    set unit [name_unit $inst]
+    if {$unit eq ""} { return 0 }
+    if {![dict exists $::unit_index $unit]} {
+        dict set ::unit_index $unit [dict size $::unit_index]
+    }
+    return [expr {1 << [dict get $::unit_index $unit]}]
+}
+
+proc passes {inst} {
+    set group [cell_group $inst]
+    if {$group eq "synthesis"} { return [regexp {^_[0-9]+_$} [$inst getName]] }
+    return [expr {$group in {rebuffer hold fanout max_cap load_slew port_buffer remap}}]
+}
+
+proc cone_mask {inst direction} {
+    set key "$direction [$inst getName]"
+    if {[info exists ::cone($key)]} { return $::cone($key) }
+    set ::cone($key) 0
+    set mask 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+        if {$direction eq "out" && [$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+                if {![$other isInputSignal]} continue
+                set next [$other getInst]
+                set bit [unit_bit $next]
+                set mask [expr {$mask | ($bit ? $bit : ([passes $next] ? [cone_mask $next out] : 0))}]
+            }
+        } elseif {$direction eq "in" && [$iterm isInputSignal]} {
+            set next [net_driver $net]
+            if {$next eq "NULL"} continue
+            set bit [unit_bit $next]
+            set mask [expr {$mask | ($bit ? $bit : ([passes $next] ? [cone_mask $next in] : 0))}]
+        }
+    }
+    set ::cone($key) $mask
+    return $mask
+}
+
+proc single_unit {mask} {
+    dict for {unit index} $::unit_index {
+        if {$mask == (1 << $index)} { return $unit }
+    }
+    return ""
+}
+
+# Count standard cells by unit
+# Layout's own cells stay out of the units, as the table by group gives them.
+foreach inst [$block getInsts] { unit_bit $inst }
+set unit_cells [dict create]
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+    set group [cell_group $inst]
+    if {$group in {filler tap macro}} continue
+    set unit [name_unit $inst]
+    set how named
+    if {$group ne "synthesis"} {
+        set unit "added by layout"
+        set how layout
+    } elseif {$unit eq ""} {
+        set how cone
+        set unit [single_unit [cone_mask $inst out]]
+        if {$unit eq ""} { set unit [single_unit [cone_mask $inst in]] }
+        if {$unit eq ""} { set unit "several or no units" }
+    }
+    dict incr unit_cells "$unit $how"
+    dict incr unit_cells "$unit all"
+    if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + [master_area [$inst getMaster]]}]
+}
+
+note "\nUnit                  Named   Cone  Cells   Area um2  Share"
+set unit_total 0
+foreach unit [concat [lsort [dict keys $unit_index]] {{several or no units} {added by layout}}] {
+    if {![dict exists $unit_area $unit]} continue
+    set counts {}
+    foreach how {named cone all} {
+        lappend counts [expr {[dict exists $unit_cells "$unit $how"] ? [dict get $unit_cells "$unit $how"] : 0}]
+    }
+    incr unit_total [lindex $counts end]
+    set area [dict get $unit_area $unit]
+    note [format "%-20s %6d %6d %6d %10.0f %5.1f%%" $unit {*}$counts $area [expr {100.0 * $area / $placed_area}]]
+}
+if {$unit_total != $placed} {
+    puts "cells: ERROR $unit_total cells by unit against $placed standard cells"
+    exit 1
 }
 
 # Classify hold buffers by the pins they lead to
