@@ -50,6 +50,56 @@ threshold-mutant:
 	@echo "threshold-mutant: the bench failed on the mutant in these runs:"
 	@grep -E '^[a-z_]+ +FAIL' $(MUTANT_BUILD)/summary.log
 
+# Planted mutant of the threshold compare, one step early
+# The mutant also sends code 63 when the minimum is one below the threshold.
+# No locked case has such a minimum, so the locked bench passes it, and the
+# selector's unit bench must catch it instead. The target passes only when
+# the unit bench passes on rtl/ and fails on the mutant, every failed run with
+# errors at a minimum one below the threshold alone.
+MUTANT_EARLY_BUILD = $(PROJECT_ROOT)/build/mutant_threshold_early
+MUTANT_EARLY_SIZE = SLOTS=20000 FOUR_STATE_SLOTS=2000
+
+.PHONY: threshold-mutant-early
+
+threshold-mutant-early:
+	@rm -rf $(MUTANT_EARLY_BUILD) && mkdir -p $(MUTANT_EARLY_BUILD)/rtl
+	cp $(PROJECT_ROOT)/rtl/mgm_selector.sv $(MUTANT_EARLY_BUILD)/rtl/
+	patch -s -d $(MUTANT_EARLY_BUILD) -p1 < tests/faults/threshold_early.patch
+	$(MUTANT_EARLY_SIZE) BUILD_DIR=$(MUTANT_EARLY_BUILD)/unchanged tests/selector/run_tests.sh \
+	    > $(MUTANT_EARLY_BUILD)/unchanged.log 2>&1 || { cat $(MUTANT_EARLY_BUILD)/unchanged.log; \
+	    echo "threshold-mutant-early: FAIL, the unit bench fails on rtl/"; exit 1; }
+	@tail -n 1 $(MUTANT_EARLY_BUILD)/unchanged.log
+	-$(MUTANT_EARLY_SIZE) SELECTOR_RTL=$(MUTANT_EARLY_BUILD)/rtl/mgm_selector.sv BUILD_DIR=$(MUTANT_EARLY_BUILD)/selector \
+	    tests/selector/run_tests.sh > $(MUTANT_EARLY_BUILD)/summary.log 2>&1
+	@cat $(MUTANT_EARLY_BUILD)/summary.log
+	@failed=$$(sed -nE 's/^[0-9]+ passed, ([0-9]+) failed$$/\1/p' $(MUTANT_EARLY_BUILD)/summary.log); \
+	runs=$$(sed -nE 's/^FAIL  ([a-z0-9_]+)  .*/\1/p' $(MUTANT_EARLY_BUILD)/summary.log); \
+	if [ -z "$$failed" ] || [ "$$failed" -eq 0 ]; then \
+	    echo "threshold-mutant-early: FAIL, the unit bench did not fail on the mutant"; exit 1; fi; \
+	if [ "$$(echo $$runs | wc -w)" -ne "$$failed" ]; then \
+	    echo "threshold-mutant-early: FAIL, $$failed failures, but not all of them are finished runs"; exit 1; fi; \
+	for run in $$runs; do \
+	    log=$(MUTANT_EARLY_BUILD)/selector/logs/$$run.log; \
+	    if ! grep -q '^selector: FAIL, ' $$log || ! grep -q '^ERROR .*one below the threshold$$' $$log \
+	        || grep '^ERROR' $$log | grep -vq 'one below the threshold$$'; then \
+	        echo "threshold-mutant-early: FAIL, $$run failed without errors one below the threshold"; exit 1; fi; \
+	done
+	@echo "threshold-mutant-early: the unit bench failed on the mutant in these runs:"
+	@grep -E '^FAIL  ' $(MUTANT_EARLY_BUILD)/summary.log
+
+# The tile is reused as released: its routed DEF must be release 1.4's
+TILE_RELEASED_DEF ?= build/mgm_tile/final/mgm_tile.def
+TILE_RELEASED_SHA256 = a58dec4fd43b6eec6e12858e9f5a9a572ed32bc3e18cd978d2951addb52548c9
+.PHONY: tile-released
+tile-released:
+	@test -f $(TILE_RELEASED_DEF) || { echo "tile-released: FAIL, $(TILE_RELEASED_DEF) is missing"; exit 1; }
+	@sum=$$(sha256sum $(TILE_RELEASED_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(TILE_RELEASED_SHA256)" ]; then \
+	    echo "tile-released: $(TILE_RELEASED_DEF) is release 1.4's routed tile"; \
+	else \
+	    echo "tile-released: FAIL, $(TILE_RELEASED_DEF) has SHA-256 $$sum, not release 1.4's $(TILE_RELEASED_SHA256)"; exit 1; \
+	fi
+
 # Sign-off checks that need no layout
 signoff-function:
 	$(SIGNOFF) run signoff/hussar_mgm.toml --only lock,design,bench --out build/signoff/function_top

@@ -240,8 +240,11 @@ final count.
        costs (uniform, narrow ranges that give many equal sums, only 0 and
        63, all 63, and mixes of these) and with and without gaps between
        slots, checking the minimum sum, the lowest disparity on ties, the
-       threshold and the flags. Four-state runs catch
-       a stage that loads at the wrong time.
+       threshold rule, the outside rule against a column followed from the
+       flags, and the flags. Every third threshold equals the minimum or
+       the minimum plus one, so that a compare one step late or one step
+       early changes results. Four-state runs catch a stage that loads at
+       the wrong time.
      - 14 passed, 0 failed
    * - ``tests/smoke/run.sh``
      - Two 64 x 8 frames through the whole block, with results from the
@@ -591,9 +594,8 @@ Weaknesses of these tests:
   check passes, because it judges the control outputs, which stay known.
   Resets on the penalty registers of the tile and of the cost unit, with
   ``second_stored`` clocked without the gate, removed the unknowns in a
-  trial (``make fourstate-fix-trial``). The tile is frozen in release 1.3,
-  a metal-only change at the top, so the fix waits for a release that
-  changes the base layers.
+  trial (``runs/checks/06_fourstate_trace.rst``), and release 1.4 makes
+  these changes in ``rtl/``.
 * Gates in front of the row buffer's slot and word registers were tried and
   withdrawn. The top-level testbench passed with them, but the row buffer's
   unit tests failed in the simulator used by sign-off and passed in Icarus,
@@ -692,10 +694,13 @@ The RTL changes after the fold, each held by a test or a proof:
   pins with its capture flops. Its cycles are unchanged, and ``make
   rtl-equivalence`` proves ``mgm_row_buffer`` equal to the fold directly.
 
-No test fires the outside rule, so the proof is its guard. The planted
-fault ``tests/equivalence/cases/fault_outside_term.patch`` drops the outside
-term from the selector's result, and ``make rtl-equivalence-outside-fault``
-(in CI) passes only when the proof then fails at ``mgm_selector``; it did.
+No test at the block's ports fires the outside rule, so the proof is its
+guard. The planted fault ``tests/equivalence/cases/fault_outside_term.patch``
+drops the outside term from the selector's result, and ``make
+rtl-equivalence-outside-fault`` (in CI) passes only when the proof then fails
+at ``mgm_selector``; it did. The selector's unit testbench fires the rule at
+the selector's own ports, on drawn path costs, and fails 12 of its 14 runs
+on the same fault (``runs/bench/05_threshold_early.rst``).
 No timing fix of release 1.4 moved a register, so no retimed unit needed a
 reference with its moved registers added.
 
@@ -707,10 +712,27 @@ when runs fail with a threshold count that differs from their plan:
 planned at 0 pass. This covers the weakness that no mutant aimed at the
 threshold compare.
 
+The planted mutant ``tests/faults/threshold_early.patch`` makes the compare
+fire one step early (``best_cost + 1 >=`` the threshold), so a result whose
+minimum is one below its threshold also becomes code 63. The locked bench
+passes all 12 runs on it, because no locked case has such a result. The
+selector's unit testbench catches it in all 14 runs, with every error at a
+minimum one below the threshold. ``make threshold-mutant-early`` (in CI)
+passes only when the unit testbench passes on ``rtl/`` and fails in that way
+on the mutant (``runs/bench/05_threshold_early.rst``).
+
 Weaknesses of these tests:
 
 * The bound of 212 on the minimum is still checked only on the cases and 60
   random frames of the model, and no first result after a ring reset has a
   minimum equal to the threshold.
-* The threshold mutant is one mutant of the compare; the other directions
-  (``<``, ``<=``) were not planted.
+* The locked bench catches a threshold compare that fires one step late,
+  but not one that fires one step early, because no locked case has a
+  result whose minimum is one below its threshold. The selector's unit
+  testbench covers that direction (``make threshold-mutant-early``), at the
+  selector's ports only.
+* The selector's unit testbench still followed release 1.0's rules, without
+  the outside rule and with code 63 only above the threshold, until it was
+  brought up to date with the early mutant. On the release 1.4 RTL it had
+  failed all 14 runs.
+* Inverted compares (``<``, ``<=``) were not planted.

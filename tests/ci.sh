@@ -48,10 +48,12 @@ step rtl_equivalence make --no-print-directory rtl-equivalence
 step outside_term_fault make --no-print-directory rtl-equivalence-outside-fault
 step function_top verdict build/signoff/ci_function_top run signoff/hussar_mgm.toml --only lock,design,bench,mutants,coverage
 step threshold_mutant make --no-print-directory threshold-mutant
+step threshold_mutant_early make --no-print-directory threshold-mutant-early
 step function_tile verdict build/signoff/ci_function_tile run signoff/mgm_tile.toml --only lock,design
 step tile_place make --no-print-directory tile-ci
 step tile_equivalence make --no-print-directory tile-equivalence
 step tile_layout make --no-print-directory tile-layout
+step tile_released make --no-print-directory tile-released
 step top_synth make --no-print-directory top-synth
 step top_place make --no-print-directory top-ci
 step early_tile verdict build/signoff/ci_early_tile run signoff/mgm_tile.toml --early build/mgm_tile/placed.def

@@ -4,13 +4,23 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/selector
+build=${BUILD_DIR:-$root/build/selector}
 jobs=${JOBS:-4}
 slots=${SLOTS:-200000}
+four_state_slots=${FOUR_STATE_SLOTS:-20000}
+
+# take the selector from rtl/, or SELECTOR_RTL to try another one
+selector=${SELECTOR_RTL:-$root/rtl/mgm_selector.sv}
+if [ ! -f "$selector" ]; then
+  echo "selector: missing $selector"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "selector: testing $selector"
 
 sources=(
   "$root/tests/selector/tb_mgm_selector.sv"
-  "$root/rtl/mgm_selector.sv"
+  "$selector"
   "$root/rtl/mgm_clock_gate.sv"
   "$root/tb/models/sg13g2_slgcp_1.v"
 )
@@ -66,7 +76,7 @@ if iverilog -g2012 -o "$build/tb_mgm_selector.vvp" -s tb_mgm_selector "${sources
   > "$build/logs/icarus_build.log" 2>&1; then
   for gaps in 0 1; do
     name=icarus_g${gaps}
-    run_case "$name" vvp -n "$build/tb_mgm_selector.vvp" +gaps=$gaps +slots=20000 +seed=$seed
+    run_case "$name" vvp -n "$build/tb_mgm_selector.vvp" +gaps=$gaps +slots=$four_state_slots +seed=$seed
     seed=$((seed + 1))
   done
 else

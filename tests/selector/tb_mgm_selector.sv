@@ -14,7 +14,7 @@ module tb_mgm_selector;
   int style = 0;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic        slot_valid = 1'b0;
   logic [7:0]  slot_threshold = 8'd0;
@@ -58,6 +58,7 @@ module tb_mgm_selector;
   logic [15:0]  result_data [RING];
   logic         result_user [RING];
   logic         result_last [RING];
+  string        result_note [RING];
 
   logic [63:0] random_state;
   int          cycle = 0;
@@ -65,8 +66,12 @@ module tb_mgm_selector;
   int          wait_cycles = START_CYCLE;
   int          results_checked = 0;
   int          thresholded = 0;
+  int          at_threshold = 0;
+  int          below_threshold = 0;
+  int          outside_rejected = 0;
   int          ties = 0;
   int          errors = 0;
+  int          next_column = 0;
 
   // Draw from a xorshift generator
   function automatic int unsigned draw(input int unsigned range);
@@ -115,18 +120,16 @@ module tb_mgm_selector;
     int           best_d;
     int           total;
     int           count;
+    int           column;
+    logic         outside;
     logic         sof;
     logic         eol;
+    string        note;
 
     kind = style != 0 ? style - 1 : int'(draw(5));
     for (int tile = 0; tile < 4; tile++) begin
       path[tile] = draw_vector(kind == 4 ? int'(draw(4)) : kind);
     end
-    case (draw(6))
-      0: threshold = 0;
-      1: threshold = 255;
-      default: threshold = int'(draw(256));
-    endcase
     sof = draw(8) == 0;
     eol = draw(8) == 0;
 
@@ -147,9 +150,40 @@ module tb_mgm_selector;
     if (count > 1) begin
       ties++;
     end
-    if (best > threshold) begin
-      best_d = 63;
+
+    // Put every third threshold on the minimum or one above it
+    // A compare that fires one step late or one step early then changes a
+    // result, which thresholds drawn from the whole range rarely do.
+    case (draw(9))
+      0: threshold = 0;
+      1: threshold = 255;
+      2, 3: threshold = best;
+      4: threshold = best + 1;
+      default: threshold = int'(draw(256));
+    endcase
+
+    // Follow the column of the row
+    // It restarts on start of frame and after end of line, and stops at 63.
+    column = sof ? 0 : next_column;
+    next_column = eol ? 0 : (column < 63 ? column + 1 : column);
+    outside = best_d > column;
+
+    // Apply the threshold and the outside rule
+    note = "";
+    if (!outside && best == threshold) begin
+      at_threshold++;
+      note = $sformatf(", minimum %0d at the threshold", best);
+    end else if (!outside && best + 1 == threshold) begin
+      below_threshold++;
+      note = $sformatf(", minimum %0d one below the threshold", best);
+    end
+    if (best >= threshold) begin
       thresholded++;
+    end else if (outside) begin
+      outside_rejected++;
+    end
+    if (best >= threshold || outside) begin
+      best_d = 63;
     end
 
     slot_valid = 1'b1;
@@ -165,6 +199,7 @@ module tb_mgm_selector;
     result_data[(cycle + LATENCY) % RING] = {8'(best), 2'b00, 6'(best_d)};
     result_user[(cycle + LATENCY) % RING] = sof;
     result_last[(cycle + LATENCY) % RING] = eol;
+    result_note[(cycle + LATENCY) % RING] = note;
     slots_sent++;
     if (slots_sent % 100000 == 0) begin
       $display("selector: %0d slots, %0d results checked", slots_sent, results_checked);
@@ -193,8 +228,9 @@ module tb_mgm_selector;
     end else if (result_due[at]) begin
       results_checked++;
       if (out_tdata !== result_data[at] || out_tuser !== result_user[at] || out_tlast !== result_last[at]) begin
-        fail($sformatf("result %h user %b last %b, expected %h user %b last %b",
-                       out_tdata, out_tuser, out_tlast, result_data[at], result_user[at], result_last[at]));
+        fail($sformatf("result %h user %b last %b, expected %h user %b last %b%s",
+                       out_tdata, out_tuser, out_tlast, result_data[at], result_user[at], result_last[at],
+                       result_note[at]));
       end
     end else if (out_tdata !== 16'd0 || out_tuser !== 1'b0 || out_tlast !== 1'b0) begin
       fail($sformatf("stream not zero between results: %h %b %b", out_tdata, out_tuser, out_tlast));
@@ -228,6 +264,10 @@ module tb_mgm_selector;
     end
     $display("selector: seed %0d, %0d slots, gaps %0d, style %0d", seed, slots, gaps, style);
 
+    // Assert the reset just after time 0
+    // A reset already low at time 0 gives the asynchronous resets no edge, so
+    // the column count would keep its random start value.
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -258,9 +298,13 @@ module tb_mgm_selector;
     if (results_checked != slots) begin
       fail($sformatf("%0d results for %0d slots", results_checked, slots));
     end
+    if (at_threshold == 0 || below_threshold == 0) begin
+      fail($sformatf("%0d minimums at the threshold and %0d one below it, both must occur",
+                     at_threshold, below_threshold));
+    end
     if (errors == 0) begin
-      $display("selector: PASS, %0d results, %0d with ties, %0d over the threshold, %0d cycles",
-               results_checked, ties, thresholded, cycle);
+      $display("selector: PASS, %0d results, %0d with ties, %0d at or over the threshold (%0d at it, %0d one below it), %0d outside the right image, %0d cycles",
+               results_checked, ties, thresholded, at_threshold, below_threshold, outside_rejected, cycle);
     end else begin
       $display("selector: FAIL, %0d errors", errors);
     end

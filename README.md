@@ -110,7 +110,7 @@ and each tile's 773.76 x 495.18 um.
 | DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/05_release.rst` |
 | Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/05_release.rst` |
 | Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/05_release.rst` |
-| Mutants caught: tile, top | 85% all, 70% control | 100%, 100% (tile); 90%, 90% (top) | `runs/release/05_release.rst` |
+| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/05_release.rst` |
 | Scan chains shift through | every chain | 14 of 14 chains, 14,036 flops | `runs/release/05_release.rst` |
 | No unknown result data after reset, routed tiles | none | 0 of 260 results | `runs/release/05_release.rst` |
 | Spare cells, about 1% of placed cells | about 1% | 189 in each tile, 432 at the top with their tie cells; none used | `doc/integration.rst` |
@@ -130,8 +130,9 @@ compares the sources with release 1.3's patched copy, proves the RTL equal
 to the fold commit's and shows that a planted fault that drops the outside
 term breaks that proof, runs `signoff run --only
 lock,design,bench,mutants,coverage` on the top, shows that the locked
-testbench fails on the planted threshold mutant, runs `--only lock,design`
-on the tile, takes the tile through placement with its floorplan and scan
+testbench fails on the planted threshold mutant and that the selector's unit
+testbench fails on one that fires a step early, runs `--only lock,design` on
+the tile, takes the tile through placement with its floorplan and scan
 check, proves the placed tile equal to its RTL, routes the tile and writes
 its views, synthesizes and places the top with the same check, and runs
 `signoff run --early` on both placed levels. A clean clone of `bd1bba1`
@@ -143,6 +144,7 @@ passed it, 15 of 15 steps, in 1,301 s beside the release run.
 | `make layout` | the tile and the top from RTL to GDS |
 | `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
 | `make threshold-mutant` | the locked testbench on the selector with release 1.2's threshold compare, where it must fail on the threshold counts |
+| `make threshold-mutant-early` | the selector's unit testbench on a threshold compare that fires one step early, where it must fail on minimums one below the threshold, after passing on `rtl/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for the tile and the top in `build/handoff/LEVEL/` |
 | `make handoff-readback` | the hand-off views read back in the timer and the placer |
 | `make unit-pictures` | the pictures of the placed levels coloured by unit |
