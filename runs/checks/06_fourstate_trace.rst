@@ -17,7 +17,9 @@ were made on 8 threads. Every simulation ran on 3 threads::
    make fourstate-trace-fault THREADS=3
    make fourstate-fix-trial THREADS=3
 
-The scripts are described in ``tests/fourstate/README.rst``.
+The scripts are described in ``tests/fourstate/README.rst``. The fix
+trial's script and patch were removed after release 1.4 made the fix in
+``rtl/``, and are kept in commit ``a81d95d``.
 
 Counts
 ------
@@ -234,7 +236,7 @@ The unknowns disappear only with all three of these changes:
    from ``select_change``. A reset does not help there, because the fill of
    the first row and of the unwritten SRAM words is unknown in simulation.
 
-``tests/fourstate/fix_trial.patch`` holds the tile's part. The trial
+The tile's part was a patch of ``rtl/mgm_tile.sv``. The trial
 synthesized the patched tile with the project's synthesis script and gave the
 top's part to the routed top by connecting the ``RESET_B`` pins of the cost
 unit's ``cfg_p1`` and ``cfg_p2`` flops (``sg13g2_sdfrbpq`` cells tied high)
