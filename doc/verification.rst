@@ -276,6 +276,62 @@ target. On the released tile's placement the first target proved all 148
 compare points equal, and the second found the difference that the changed
 gate makes (``runs/checks/03_tile_equivalence.rst``).
 
+Port budgets of the tile
+------------------------
+
+Each tile is built to a budget of 6.0 ns outside it on every data port,
+counted from the mean clock arrival at its registers
+(``constraints/mgm_tile.sdc``). ``make tile-ports`` checks the top's side of
+that budget on the routed top at the slow corner, and ``make signoff`` runs
+it among the project's own checks. It times the routed tile once to find its
+mean clock latency behind the clk pin and its budgets, then the top in the
+``func``, ``shift`` and free modes with the tiles' Liberty views. An input's
+figure is its latest arrival at the tile pin, and an output's is its earliest
+setup required time there plus the tile's 0.3 ns setup uncertainty, each less
+the clock arrival at the instance's clk pin and that latency. Every port of
+the four instances is judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Passes when
+   * - data, control and configuration inputs, ``rst_n``
+     - ``func``
+     - the arrival is at most 6.0 ns
+   * - ``scan_en``
+     - free (no sign-off mode)
+     - the arrival is at most 6.0 ns
+   * - ``scan_in``
+     - ``shift``
+     - the arrival is at most 37.667 ns, the 40 ns shift period less the
+       tile's 2.333 ns inside share, and the tile's own paths from
+       ``scan_in`` meet that share at 8.333 ns
+   * - ``path_kind``
+     - all three
+     - it has no arrival and is driven by the tie cell of the instance's kind
+   * - every output
+     - ``func``
+     - the required time leaves the tile at least 2.333 ns
+
+By default it reads ``build/hussar_mgm/final`` and the tile's
+``build/mgm_tile/final`` and ``build/mgm_tile/views``. You can point it at
+another routed top with ``TOP_FINAL``, and at another tile with
+``TILE_FINAL`` and ``TILE_VIEWS``. ``TOP_LAYOUT``, ``TOP_SPEF``, ``TOP_SDC``,
+``TILE_LAYOUT``, ``TILE_SPEF`` and ``TILE_SDC`` replace single files, and a
+layout given as ``.def`` is read with its LEFs. The tables and the full
+report, one line a port, go to ``build/tile_ports``.
+
+The check fails on a missing input, a SPEF of another design, an unparsed
+table or constraint line, a pin without an arrival or required time where one
+is expected, a tile pin whose net has no parasitics, and an instance whose
+pins differ from the tile's port list. ``make tile-ports-fault`` delays the
+net into ``u_tile_upright/ctl_chunk[0]`` by 2.5 ns
+(``tests/faults/late_tile_input.sdc``) and leaves out the tile's SPEF, and
+passes only if both runs fail with their messages. The figures of release
+1.4's routed top are in ``runs/grade120/03_tile_ports.rst``.
+
 Mutants and coverage
 --------------------
 

@@ -142,7 +142,7 @@ passed it, 15 of 15 steps, in 1,301 s beside the release run.
 |---|---|
 | `make bench` | the top-level testbench on the RTL, 12 runs |
 | `make layout` | the tile and the top from RTL to GDS |
-| `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
+| `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing, the tiles' port budgets and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
 | `make threshold-mutant` | the locked testbench on the selector with release 1.2's threshold compare, where it must fail on the threshold counts |
 | `make threshold-mutant-early` | the selector's unit testbench on a threshold compare that fires one step early, where it must fail on minimums one below the threshold, after passing on `rtl/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for the tile and the top in `build/handoff/LEVEL/` |
@@ -150,6 +150,7 @@ passed it, 15 of 15 steps, in 1,301 s beside the release run.
 | `make unit-pictures` | the pictures of the placed levels coloured by unit |
 | `make rtl-equivalence` | the RTL proved equal to the fold commit's, top, tile and each module (`tests/equivalence/README.rst`); `rtl-equivalence-fault` runs the planted faults |
 | `make top-clock` | the top's clock tree by level, and each SRAM's clock lead with the slack of its read paths and of the paths into it (`CLOCK_STAGE=5_route` on the routed top) |
+| `make tile-ports` | each tile input's latest arrival and each output's earliest required time on the routed top, against the tile's 6.0 ns port budget (`runs/grade120/03_tile_ports.rst`). `make tile-ports-fault` runs its planted faults. |
 | `make power-report` | the power tables by unit and kind from sign-off's power runs (`runs/power/`) |
 
 Earlier releases stay buildable from their commits: check out `9dab872`
