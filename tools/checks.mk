@@ -16,7 +16,7 @@ FOURSTATE_FAULT_FLOP ?= u_config_sync.primed
 FOURSTATE_TRACE_FAULT_FLOP ?= stage_b_p2[5]$$_DFF_P_
 
 .PHONY: scan-tile scan-top scan-fault scan-spare-fault scan-spare-gate-fault floorplan-spare-fault fourstate fourstate-rtl-tiles fourstate-fault \
-    fourstate-trace fourstate-trace-fault fourstate-fix-trial \
+    fourstate-trace fourstate-trace-fault \
     flat-timing-tile flat-timing-top flat-timing-fault
 
 # Scan shift through every chain
@@ -164,10 +164,6 @@ fourstate-trace-fault:
 	@grep -q '^0 passed, 1 failed' $(CHECKS_BUILD)/fourstate/trace_fault/run.log
 	@echo "fourstate-trace-fault: the tied penalty register was caught"
 
-# Proposed fix in copies: patched tile RTL, synthesized, and the top's penalty registers reset
-fourstate-fix-trial:
-	SIMULATE=$(CHECKS_SIMULATE) THREADS=$(THREADS) tests/fourstate/fix_trial.sh
-
 # Flat timing at sign-off's corners, one session a corner and mode
 FLAT_TIMING_BUILD ?= $(CHECKS_BUILD)/timing
 FLAT_TILE_SIGNOFF = $(abspath $(or $(TILE_SIGNOFF_DIR),$(CHECKS_BUILD)/mgm_tile/extracted))
@@ -189,10 +185,82 @@ flat-timing-fault:
 	@grep -q '^1 passed, 4 failed' $(FLAT_TIMING_BUILD)/fault/run.log
 	@echo "flat-timing-fault: the missing parasitics were caught"
 
-# Cell groups of a top database, with the changes since an earlier stage
+# Tile port budgets on the routed top, at the slow corner
+TILE_PORTS_BUILD ?= $(CHECKS_BUILD)/tile_ports
+TILE_PORTS_RUN = TOP_FINAL=$(or $(TOP_FINAL),$(CHECKS_BUILD)/hussar_mgm/final) \
+    TILE_FINAL=$(or $(TILE_FINAL),$(CHECKS_BUILD)/mgm_tile/final) \
+    TILE_VIEWS=$(or $(TILE_VIEWS),$(CHECKS_BUILD)/mgm_tile/views) \
+    TIMER=$(CHECKS_TIMER) THREADS=$(THREADS) tests/timing/run_tile_ports.sh
+
+.PHONY: tile-ports tile-ports-fault
+tile-ports:
+	BUILD_DIR=$(TILE_PORTS_BUILD) $(TILE_PORTS_RUN)
+
+# Delay one tile input by 2.5 ns and leave out the tile's parasitics, each of which the check must catch
+TILE_PORTS_FAULTS = $(TILE_PORTS_BUILD)/fault
+
+tile-ports-fault:
+	@rm -rf $(TILE_PORTS_FAULTS)
+	@mkdir -p $(TILE_PORTS_FAULTS)
+	for fault in late_input missing_spef; do \
+	    case $$fault in \
+	        late_input) inputs=TOP_SDC=tests/faults/late_tile_input.sdc ;; \
+	        missing_spef) inputs=TILE_SPEF=$(TILE_PORTS_FAULTS)/absent.spef ;; \
+	    esac; \
+	    env $$inputs BUILD_DIR=$(TILE_PORTS_FAULTS)/$$fault $(TILE_PORTS_RUN) > $(TILE_PORTS_FAULTS)/$$fault.log 2>&1; \
+	    status=$$?; \
+	    echo "$$fault: exit $$status"; \
+	    grep '^tile-ports: \(ERROR\|FAIL\)' $(TILE_PORTS_FAULTS)/$$fault.log; \
+	    test $$status -ne 0 || { echo "tile-ports-fault: the $$fault run passed"; exit 1; }; \
+	done
+	@grep -q '^tile-ports: FAIL u_tile_upright ctl_chunk\[0\] arrival [0-9.]* ns over 6\.000 ns (func mode)$$' \
+	    $(TILE_PORTS_FAULTS)/late_input.log
+	@grep -q '^tile-ports: FAIL, 1 failure and 0 errors' $(TILE_PORTS_FAULTS)/late_input.log
+	@grep -q '^tile-ports: ERROR tile/free: missing .*/absent\.spef$$' $(TILE_PORTS_FAULTS)/missing_spef.log
+	@echo "tile-ports-fault: the late input and the missing parasitics were caught"
+
+# Cell groups of a top database, with their area and the changes since an earlier stage
 CELLS_ODB ?= $(CHECKS_BUILD)/hussar_mgm/final/hussar_mgm.odb
 CELLS_BASE_ODB ?= $(CHECKS_BUILD)/hussar_mgm/orfs/results/ihp-sg13g2/hussar_mgm/base/1_synth.odb
+CELLS_REPORT ?= $(CHECKS_BUILD)/cells/report.txt
 .PHONY: cells-top
 cells-top:
-	CELLS_ODB=$(CELLS_ODB) CELLS_BASE_ODB=$(CELLS_BASE_ODB) CELLS_REPORT=$(CHECKS_BUILD)/cells/report.txt \
+	CELLS_ODB=$(CELLS_ODB) CELLS_BASE_ODB=$(CELLS_BASE_ODB) CELLS_REPORT=$(CELLS_REPORT) \
 	    $(CHECKS_TIMER) -exit -no_init -threads $(THREADS) flow/hussar_mgm/report_cells.tcl
+
+# Row buffer and cost broadcast nets routed beyond a multiple of their pin box
+DETOURS_ODB ?= $(CHECKS_BUILD)/hussar_mgm/final/hussar_mgm.odb
+DETOURS_RATIO ?= 2
+DETOURS_REPORT ?= $(CHECKS_BUILD)/detours/report.txt
+.PHONY: detours-top detours-fault
+detours-top:
+	DETOURS_ODB=$(DETOURS_ODB) DETOURS_RATIO=$(DETOURS_RATIO) DETOURS_REPORT=$(DETOURS_REPORT) \
+	    $(CHECKS_TIMER) -exit -no_init -threads $(THREADS) flow/hussar_mgm/report_detours.tcl
+
+# A placed database, a missing one and one row buffer renamed, each of which must stop the report
+DETOURS_FAULTS = $(CHECKS_BUILD)/detours/fault
+DETOURS_PLACED_ODB ?= $(CHECKS_BUILD)/hussar_mgm/orfs/results/ihp-sg13g2/hussar_mgm/base/3_place.odb
+DETOURS_SYNTH_ODB ?= $(CHECKS_BUILD)/hussar_mgm/orfs/results/ihp-sg13g2/hussar_mgm/base/1_synth.odb
+
+detours-fault:
+	@rm -rf $(DETOURS_FAULTS)
+	@mkdir -p $(DETOURS_FAULTS)
+	FAULT_ODB=$(DETOURS_SYNTH_ODB) FAULT_UNIT=u_rb_upright FAULT_OUT=$(DETOURS_FAULTS)/renamed.odb \
+	    $(CHECKS_TIMER) -exit -no_init tests/faults/rename_unit.tcl
+	for fault in placed missing renamed; do \
+	    case $$fault in \
+	        placed) odb=$(DETOURS_PLACED_ODB) ;; \
+	        missing) odb=$(DETOURS_FAULTS)/absent.odb ;; \
+	        renamed) odb=$(DETOURS_FAULTS)/renamed.odb ;; \
+	    esac; \
+	    DETOURS_ODB=$$odb $(CHECKS_TIMER) -exit -no_init -threads $(THREADS) flow/hussar_mgm/report_detours.tcl \
+	        > $(DETOURS_FAULTS)/$$fault.log 2>&1; \
+	    status=$$?; \
+	    echo "$$fault: exit $$status"; \
+	    grep '^detours: ERROR' $(DETOURS_FAULTS)/$$fault.log; \
+	    test $$status -ne 0 || { echo "detours-fault: the $$fault database ran through"; exit 1; }; \
+	done
+	@grep -q '^detours: ERROR .* nets have two or more pins and no routed wire' $(DETOURS_FAULTS)/placed.log
+	@grep -q '^detours: ERROR no readable database in DETOURS_ODB$$' $(DETOURS_FAULTS)/missing.log
+	@grep -q '^detours: ERROR no nets matched in group u_rb_upright$$' $(DETOURS_FAULTS)/renamed.log
+	@echo "detours-fault: the placed, the missing and the renamed database were caught"

@@ -31,8 +31,8 @@ TOP_FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2
 
 TOP_FLOORPLAN_INPUTS = $(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE_VIEWS) \
     $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl scan_swap.tcl macro_place.tcl pin_place.tcl tapcell.tcl pdn.tcl \
-        pdn_check.tcl fastroute.tcl) \
-    $(addprefix $(TOP_PROJECT)/flow/scripts/,tracks.tcl scan_swap.tcl)
+        pdn_check.tcl fastroute.tcl tracks.tcl) \
+    $(TOP_PROJECT)/flow/scripts/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_BUILD)/2_4_floorplan_pdn.odb $(TOP_BUILD)/2_floorplan.sdc $(TOP_CONFIG) \
     $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_PROJECT)/flow/scripts/scan_stitch.tcl \
     $(TOP_PROJECT)/flow/scripts/spare_cells.tcl $(TOP_SCRIPTS)/capture_regions.tcl
