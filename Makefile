@@ -172,6 +172,12 @@ antenna-drop-tile-diodes:
 	$(ANTENNA_PYTHON) tests/antenna/drop_diodes.py build/mgm_tile/final/mgm_tile.gds \
 	    build/mgm_tile/final/mgm_tile.def build/mgm_tile/final/mgm_tile.gds --top mgm_tile --prefix ANTENNA_
 
+# Cell density by channel of the placed top
+.PHONY: top-channels
+top-channels: build/hussar_mgm/3_place.def
+	$(PYTHON) flow/scripts/report_channels.py --def $< --lef $(TOP_TILE_LEF) \
+	    --output build/hussar_mgm/reports/channels_placed.txt
+
 # Placed cells coloured by unit
 PICTURES_BUILD = build/pictures
 .PHONY: unit-pictures

@@ -488,32 +488,42 @@ Floorplan
 
 Utilization is defined here as cell and macro area over core area at the
 floorplan. It is 58% for the tile (``flow/mgm_tile/config.mk``, with every
-flop counted at the size of its scan twin) and 52% for the top
+flop counted at the size of its scan twin) and 70% for the top
 (``flow/hussar_mgm/config.mk``, with the SRAMs and tiles counted as macros).
+The top started at 52% in the outline of releases 1.0 to 1.4. From release
+1.5 the top fits the chip's slot of at most 4,040 x 2,020 um, where the
+macros alone take 63% of the core, so 70% is the figure that the outline
+gives rather than a choice.
 
 **Tile.** The tile's die is 773.76 um wide and 495.18 um high, with a fixed
 core width of 764.16 um and 127 rows (``flow/mgm_tile/README.rst``). All
 signal pins are on the north edge on Metal4, with lanes 0 to 15 running west
 to east and the control pins and ``clk`` in the middle.
 
-**Top.** The core is sized from the area at an aspect ratio of 0.5, with a
-20 um margin to the die. ``flow/hussar_mgm/macro_place.tcl`` places the
-macros:
+**Top.** The die is 4,039.68 x 2,018.52 um, the largest outline on the site
+and row grids within the slot, and the core lies 20.16 um inside it at the
+sides and 22.68 um at the top and bottom. ``flow/hussar_mgm/macro_place.tcl``
+places the macros, and ``flow/hussar_mgm/config.mk`` sets the channel sizes
+(``FLOOR_SOUTH_CHANNEL``, ``FLOOR_STRIP_CHANNEL``, ``FLOOR_MIN_SPINE`` and
+``FLOOR_EAST_BAND``):
 
 * The two line-buffer SRAMs stand at the west edge, the left one in the
   north-west corner (R0) and the right one in the south-west corner (MX),
-  both with their pins toward the middle of the edge.
+  both with their pins toward the middle of the edge. The west band between
+  them holds the census feeder.
 * Four columns follow, west to east for the paths left, up, up-left and
   up-right. From the south, each column holds SRAM 0 (MX, pins facing
-  north), a 100 um channel, the tile (R0, pins facing north), the spine of
-  at least 150 um, SRAM 1 (R0, pins facing the spine), a 100 um strip and
-  SRAM 2 (R0).
+  north), a south channel of at least 60 um, the tile (R0, pins facing
+  north), the spine, SRAM 1 (R0, pins facing the spine), a strip of at least
+  60 um and SRAM 2 (R0). The spine takes the height that is left, 344.0 um,
+  and must be at least 300 um.
 * Tiles are placed at the largest site-grid pitch that keeps the gap between
   neighbours at most 30 um. The SRAM columns take the same pitch, since it
   also keeps them at least 5 um apart. The tiles are centred under the SRAM
   band.
-* The width left over is split between the channel east of the line buffers
-  (census feeder) and the area east of the columns (selector).
+* East of the columns a band of at least 40 um carries the stream output
+  pins into the spine. The channel east of the line buffers takes the rest
+  of the width, 347.5 um, and holds the cost unit.
 
 Macros have a 5 um halo, rows are cut 5 um clear of them, and each channel
 under 40 um between two macros carries a soft placement blockage.
@@ -549,8 +559,10 @@ run across the whole core and are the tile's ``VDD`` and ``VSS`` pins.
 Nothing of the tile lies above Metal5.
 
 **Top.** The standard-cell rows have Metal1 rails, tied to TopMetal1 straps
-3.0 um wide and TopMetal2 straps 4.0 um wide. Each net has a strap every
-60 um on both layers, so TopMetal1 carries a strap every 30 um. A core ring
+3.0 um wide and TopMetal2 straps 4.0 um wide. Each net has a TopMetal1 strap
+every 90 um and a TopMetal2 strap every 60 um, so TopMetal1 carries a strap
+every 45 um (every 30 um up to release 1.4, see the tracks across an SRAM
+column below). A core ring
 on TopMetal1 and TopMetal2, 5.0 um wide, closes the grid, and the supply
 pins are on TopMetal2. Over each SRAM, Metal5 straps 2.0 um wide at a 20 um
 pitch cross the SRAM's Metal4 supply pins and are joined to TopMetal1. Over
@@ -589,20 +601,50 @@ PDK and from the tile's abstract.
      - 773.76 x 495.18 um
      - 4
      - 1.533 mm2
-   * - Top cells, planned (design review, finding 8)
+   * - Top cells after the scan swap
      -
      -
-     - 0.43 mm2
+     - 0.536 mm2
 
-At 52% the core needs (4.98 + 0.43) / 0.52 = 10.4 mm2, which at an aspect
-ratio of 0.5 is about 4.56 x 2.28 mm, or a die of about 4.60 x 2.32 mm. The
-macro stack sets lower bounds of 3 x 336.46 + 2 x 100 + 495.18 + 150 =
-1,854.56 um on the core height and 416.64 + 3,195.04 + 100 = 3,711.68 um on
-the core width (line buffer, SRAM band, and 100 um for logic), both of which
-the area leaves room for. ``macro_place.tcl`` stops with an error if either
-is not met. ``flow/hussar_mgm/floorplan.tcl`` takes the cell area from the
-synthesized netlist, with each flop at its scan twin's size, and gave a core
-of 4601.28 x 2302.02 um (``runs/hussar_mgm/01_floorplan.rst``).
+Releases 1.0 to 1.4 sized the core at 52% and an aspect ratio of 0.5, which
+gave a die of 4,641.60 x 2,347.38 um. From release 1.5 the chip's slot of
+4,040 x 2,020 um sets the outline. On the 0.48 um site and the 3.78 um row,
+with the ring margins of 20.16 um and 22.68 um, the core is 3,999.36 x
+1,973.16 um (7.891 mm2) and the die 4,039.68 x 2,018.52 um (8,154,176 um2).
+The macros take 63.1% of that core, and 69.9% with the top's cells, which
+the floorplan reports as its starting utilization.
+
+The column stack is 3 x 336.46 + 495.18 = 1,504.56 um high, which leaves
+468.6 um of the core's height to the south channel, the spine and the
+strip. The line buffer and the SRAM band are 416.64 + 3,195.04 = 3,611.68 um
+wide, which leaves 387.7 um of its width to the census feeder's channel and
+the east band. ``macro_place.tcl`` stops with an error if the spine falls
+under 300 um or the feeder's channel under 100 um.
+
+**Channel sizes.** Each channel was sized from the cells that release 1.4
+placed in it (``flow/scripts/report_channels.py`` on release 1.4's placed
+top) and from the wires that cross it.
+
+* South channel and strip: release 1.4 placed about 12,300 um2 of cells in
+  each, of which 9,300 um2 are the SRAM's capture flops and the first level
+  of the row buffer's chunk multiplexer (128 flops and 64 gates), held in a
+  capture region 30 um deep and 6 um from the macro halo. Halo, gap, region
+  and three rows for ties, spare cells and repair, and the far halo make
+  60 um. The SRAM's 142 connected pins climb to TopMetal1 within the channel.
+* Spine: the four row buffers, the selector and the cost broadcast's loads
+  took 327,000 um2 in release 1.4's spines. The 344 um that remain hold them
+  at about 30% of the rows. Its horizontal wires are the cost broadcast (80
+  data and 18 control and configuration bits from the cost unit to all four
+  tiles) and the tiles' results on their way to the selector (97 bits a
+  tile, at most two tiles' worth across any cut), about 300 in all. The
+  spine offers about 820 tracks on each of Metal3 and Metal5, 1,100 after
+  global routing's reserves.
+* Census feeder's channel and west band: the cost unit, the census feeder
+  and the sequencer took 165,000 um2 there in release 1.4, and have
+  0.69 mm2 and 0.54 mm2 now.
+* East band: release 1.4's band of 495 um held 1,200 um2 of ties and
+  spare cells, and the selector sat in the spine. The stream output pins
+  need only a band for their wires into the spine, 40 um.
 
 **Tile and column pitch.** The largest multiple of the 0.48 um site within
 773.76 + 30 um is 803.52 um, which leaves a gap of 29.76 um between tiles
@@ -610,16 +652,27 @@ and of 19.04 um between SRAM columns. The SRAM band is then 3 x 803.52 +
 784.48 = 3,195.04 um wide, and the tile band 3,184.32 um.
 
 **Tracks across an SRAM column.** The outer SRAM (SRAM 2) of each column
-reaches the spine across SRAM 1 on TopMetal1 with 141 signals (64 data in,
-64 data out, 10 address, and the enable, write and read strobes). The clock
-comes from the tree. TopMetal1 has a track every 2.28 um
-(``flow/scripts/tracks.tcl``), so 344 tracks cross the 784.48 um column. A
-3.0 um strap blocks its width plus a half track width and a spacing on
-each side, 3.0 + 2 x (0.82 + 1.64) = 7.92 um, or about 3.5 tracks. The 26
-straps over a column therefore take about 90 tracks and leave about 250, well
-above 141. The same sum over a 773.76 um tile also leaves about 250 tracks
-for the south SRAM's buses. ``flow/hussar_mgm/pdn_check.tcl`` counts the free
-tracks over each SRAM and tile after the grid is built and fails below 141.
+reaches the spine across SRAM 1 on TopMetal1, the only vertical layer over
+an SRAM, and the south SRAM (SRAM 0) reaches it across the tile, which
+blocks Metal1 to Metal5. Each carries its 142 connected pins (64 data in,
+64 data out, 10 address, the enable, write and read strobes and the clock)
+and the channel's own clock, reset, scan enable and scan chain, about 150
+wires.
+
+TopMetal1 wires are 1.64 um wide and 1.64 um apart, a pitch of 3.28 um. The
+platform's tracks lie 2.28 um apart, so a router that counts them counts
+about 40% more wires than fit, and release 1.4's global routing used that
+room. The top therefore takes its TopMetal1 tracks at 3.28 um
+(``flow/hussar_mgm/tracks.tcl``, the tile keeps the shared
+``flow/scripts/tracks.tcl``), and global routing counts every one of them.
+A 3.0 um strap blocks 3.0 + 2 x (0.82 + 1.64) = 7.92 um. With a strap every
+30 um, 26 straps over a 784.48 um column leave room for about 175 wires,
+close to the 150 needed. With a strap every 45 um about 195 fit, so the
+crossing wires take 77%. ``flow/hussar_mgm/pdn_check.tcl`` counts the wires
+that fit between the straps at the layer's pitch over each inner SRAM and
+each tile, refuses tracks closer than the pitch, and fails where the
+crossing wires would take more than 85% of them. On the release 1.5
+floorplan it reports 193 to 198 wires and 150 crossing over each.
 
 **Gap between tiles.** The 29.76 um gap holds about 60 vertical tracks on each
 of Metal2 and Metal4 at the 0.48 um pitch, about 120 in all. That is fewer
@@ -695,6 +748,10 @@ written as kit multiplexers, from the 120 MHz closure
 (``runs/grade120/02_closure.rst``). Neither changes a cycle at the ports or
 in the schedule, and the outlines below stay.
 
+Release 1.5 keeps the RTL and the tile of release 1.4 and moves the top into
+the chip's smaller slot. The tile's routed DEF must stay release 1.4's, which
+``make tile-released`` compares by its SHA-256 in CI.
+
 .. list-table::
    :header-rows: 1
 
@@ -702,7 +759,11 @@ in the schedule, and the outlines below stay.
      - Die
      - Core
      - Core area
-   * - ``hussar_mgm``
+   * - ``hussar_mgm``, release 1.5
+     - 4039.68 x 2018.52 um
+     - 3999.36 x 1973.16 um
+     - 7.891 mm2
+   * - ``hussar_mgm``, releases 1.0 to 1.4
      - 4641.60 x 2347.38 um
      - 4601.28 x 2302.02 um
      - 10.592 mm2
@@ -711,12 +772,16 @@ in the schedule, and the outlines below stay.
      - 764.16 x 480.06 um
      - 0.367 mm2
 
-The top's die is 10.896 mm2 and each tile's 0.383 mm2
-(``runs/hussar_mgm/01_floorplan.rst``, ``runs/mgm_tile/02_signoff.rst``).
+The top's die is 8.154 mm2 from release 1.5 (10.896 mm2 before) and each
+tile's 0.383 mm2 (``runs/hussar_mgm/01_floorplan.rst``,
+``runs/mgm_tile/02_signoff.rst``).
 
-The outline is now part of the limits. Each level's limits file bounds
-``die_area_um2`` by its die above (383,151 um2 for the tile and 10,895,600
-um2 for the top), so a layout whose outline grows fails sign-off.
+The outline is part of the limits. Each level's limits file bounds
+``die_area_um2`` by its die (383,151 um2 for the tile and 10,895,600 um2 for
+the top's first outline), so a layout whose outline grows fails sign-off.
+The top's sign-off configuration adds a goal of at most 8,160,800 um2 for the
+chip's slot, and the floorplan check holds the die to at most 4,040.00 by
+2,020.00 um (``FLOOR_MAX_WIDTH`` and ``FLOOR_MAX_HEIGHT``).
 
 Lane count
 ----------

@@ -118,6 +118,8 @@ foreach {name box expected} [list die $die [setting FLOOR_DIE_AREA] core $core [
 }
 if {$width > [setting FLOOR_MAX_WIDTH]} {
     fail [format "die is %.2f um wide, more than %s" $width $::env(FLOOR_MAX_WIDTH)]
+} elseif {[info exists ::env(FLOOR_MAX_HEIGHT)] && $height > $::env(FLOOR_MAX_HEIGHT)} {
+    fail [format "die is %.2f um high, more than %s" $height $::env(FLOOR_MAX_HEIGHT)]
 } else {
     pass [format "die %.2f x %.2f um" $width $height]
 }

@@ -19,6 +19,11 @@ max = 8.333
 figure = "power_mw"
 max = 208.2
 
+# Release 1.5 outline: the chip's slot of at most 4,040 x 2,020 um
+[[goal]]
+figure = "die_area_um2"
+max = 8160800
+
 # Planted faults of the project's own checks
 [[fault]]
 name = "scan_chain_broken"

@@ -27,15 +27,16 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(T
 export CORNERS = slow fast
 
 # Floorplan
-# The outline is release 1.0's, fixed so that a change of the logic can't
-# move it. Cells, SRAMs and tiles count into the utilization, flops at the
-# size of their scan twins, and CORE_UTILIZATION is the starting
-# utilization that the floorplan check expects.
-export FLOOR_DIE_AREA = 0 0 4641.60 2347.38
-export FLOOR_CORE_AREA = 20.16 22.68 4621.44 2324.70
-export CORE_UTILIZATION = 52
+# The outline is the chip's slot of 4,040 x 2,020 um at most, on the site and
+# row grids, with the 20 um ring margins. The macros alone take 63% of its
+# core, so CORE_UTILIZATION is the 70% that they and the cells start at, not
+# the 52% of the first outline. Cells, SRAMs and tiles count into the
+# utilization, flops at the size of their scan twins.
+export FLOOR_DIE_AREA = 0 0 4039.68 2018.52
+export FLOOR_CORE_AREA = 20.16 22.68 4019.52 1995.84
+export CORE_UTILIZATION = 70
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export MAKE_TRACKS = $(PROJECT_DIR)/flow/scripts/tracks.tcl
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
@@ -54,6 +55,11 @@ export SCAN_ENABLE_PIN = SCE
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pin_place.tcl
 export MACRO_PLACE_HALO = 5 5
+# Channels of each column and the east band, sized in doc/plan.rst
+export FLOOR_SOUTH_CHANNEL = 60
+export FLOOR_STRIP_CHANNEL = 60
+export FLOOR_MIN_SPINE = 300
+export FLOOR_EAST_BAND = 40
 
 # Rows, keep-outs and power grid
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
@@ -122,13 +128,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # their inputs. At 8.333 ns the capture flops sit at the SRAM pins on leaves
 # that switch early themselves, so 0.5 ns left the read paths 0.05 ns in the
 # flow; 0.8 ns gives them 0.2 ns, and the paths into the SRAMs, which give up
-# the time, keep more than 1 ns (make top-clock). A branch has a buffer every
-# 250 um, and its slew at the slow corner is held to 0.2 ns, near the 150 ps
-# that sign-off allows at the typical corner.
+# the time, keep more than 1 ns (make top-clock). A branch's slew at the slow
+# corner is held to 0.2 ns, near the 150 ps that sign-off allows at the
+# typical corner.
+# A branch has a buffer every 600 um. Each buffer costs about 0.15 ns and the
+# wire between two of them a few ps, so at 250 um the census feeder's south
+# SRAM, the farthest from the clock pin, reached no early net in time.
 export SRAM_CLOCK_LEAD = 0.8
 export SRAM_CLOCK_SLEW = 0.2
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
-export SRAM_CLOCK_SPACING = 250
+export SRAM_CLOCK_SPACING = 600
 
 # Leave 0.15 ns of hold margin, which the SRAMs' data inputs need after
 # routing. With 0.1 the flat timing found -5 ps of hold from a tile's results
@@ -147,8 +156,9 @@ export ROUTE_ECO_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Floorplan targets
-export FLOOR_MAX_WIDTH = 5000
-export FLOOR_MAX_UTILIZATION = 60
+export FLOOR_MAX_WIDTH = 4040
+export FLOOR_MAX_HEIGHT = 2020
+export FLOOR_MAX_UTILIZATION = 75
 export FLOOR_PIN_SIDES = {in_* west} {out_* east} {* north}
 export FLOOR_PIN_CENTER = clk
 export FLOOR_MACROS = 18

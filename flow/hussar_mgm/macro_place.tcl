@@ -82,24 +82,26 @@ set sram_pitch [expr {max($tile_pitch, ceil(($sram_width + $sram_gap_min) / $sit
 set sram_band [expr {3 * $sram_pitch + $sram_width}]
 set tile_band [expr {3 * $tile_pitch + $tile_width}]
 
-# Split the free width between the census feeder and the selector
+# Give the east band its set width and the channel east of the line buffers the rest
+set east_band $::env(FLOOR_EAST_BAND)
 set free_width [expr {$core_x1 - $core_x0 - $line_width - $sram_band}]
-if {$free_width < 100.0} {
-  error [format "core is %.1f um too narrow for the SRAM columns" [expr {100.0 - $free_width}]]
+set feeder_width [expr {$free_width - $east_band}]
+if {$feeder_width < 100.0} {
+  error [format "core leaves %.1f um for the census feeder's channel, under 100 um" $feeder_width]
 }
-set band_x0 [snap [expr {$core_x0 + $line_width + 0.5 * $free_width}] $core_x0 $site_width]
+set band_x0 [snap [expr {$core_x0 + $line_width + $feeder_width}] $core_x0 $site_width]
 set tile_x0 [snap [expr {$band_x0 + 0.5 * ($sram_band - $tile_band)}] $core_x0 $site_width]
 
 # Stack each column from the south: SRAM .0, south channel, tile, spine, SRAM .1, strip, SRAM .2
-set south_channel 100.0
-set strip_channel 100.0
+set south_channel $::env(FLOOR_SOUTH_CHANNEL)
+set strip_channel $::env(FLOOR_STRIP_CHANNEL)
 set sram0_y [snap $core_y0 $core_y0 $row_height]
-set tile_y [snap [expr {$sram0_y + $sram_height + $south_channel}] $core_y0 $row_height]
+set tile_y [snap [expr {$sram0_y + $sram_height + $south_channel + $row_height - 1e-3}] $core_y0 $row_height]
 set sram2_y [snap [expr {$core_y1 - $sram_height}] $core_y0 $row_height]
 set sram1_y [snap [expr {$sram2_y - $strip_channel - $sram_height}] $core_y0 $row_height]
 set spine [expr {$sram1_y - $tile_y - $tile_height}]
-if {$spine < 150.0} {
-  error [format "spine channel of %.1f um is under 150 um: the core is too low" $spine]
+if {$spine < $::env(FLOOR_MIN_SPINE)} {
+  error [format "spine channel of %.1f um is under %s um: the core is too low" $spine $::env(FLOOR_MIN_SPINE)]
 }
 
 # Place the line buffers at the west edge, pins facing the census logic

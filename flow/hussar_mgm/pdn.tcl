@@ -15,9 +15,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
-# Keep TopMetal1 straps 30 um apart, so that over each SRAM column they leave
-# more than the 141 tracks that the outer SRAM's signals need to reach the spine
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 60.0 -offset 15.0 -extend_to_core_ring
+# Keep TopMetal1 straps 45 um apart
+# Each outer SRAM's buses cross the inner SRAM, and each south SRAM's cross the
+# tile, on TopMetal1 alone: about 150 wires, where straps 30 um apart leave
+# room for about 175 at the layer's pitch. The static drop of release 1.4 was a
+# tenth of its limit, so the straps give way.
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 90.0 -offset 15.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 15.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

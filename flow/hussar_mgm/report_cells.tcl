@@ -403,30 +403,71 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [ord::dbu_to_microns [$box xMin]]
     set y [ord::dbu_to_microns [$box yMin]]
+    set master [$inst getMaster]
+    set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[dict exists $trees $root]} {
-        lassign [dict get $trees $root] count deepest x0 y0 x1 y1
+        lassign [dict get $trees $root] count deepest x0 y0 x1 y1 tree_area
         dict set trees $root [list [incr count] [expr {max($deepest, $depth)}] \
-            [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+            [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}] \
+            [expr {$tree_area + $cell_area}]]
     } else {
-        dict set trees $root [list 1 $depth $x $y $x $y]
+        dict set trees $root [list 1 $depth $x $y $x $y $cell_area]
     }
 }
 if {[dict size $trees]} {
     set depths [dict create]
     set rows {}
     dict for {root entry} $trees {
-        lassign $entry count deepest x0 y0 x1 y1
+        lassign $entry count deepest x0 y0 x1 y1 tree_area
         dict incr depths [expr {$deepest > 10 ? "11+" : $deepest}]
-        lappend rows [list $root $count $deepest [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        lappend rows [list $root $count $deepest [expr {$x1 - $x0}] [expr {$y1 - $y0}] $tree_area]
     }
     note "\nRebuffer trees: [dict size $trees] drivers"
     note "  Depth   Trees"
     foreach depth [lsort -dictionary [dict keys $depths]] {
         note [format "  %-5s %7d" $depth [dict get $depths $depth]]
     }
-    note "  Largest trees: driver, cells, depth, span x and y in um"
-    foreach row [lrange [lsort -integer -decreasing -index 1 $rows] 0 14] {
-        note [format "  %-50s %5d %3d %7.0f %7.0f" {*}$row]
+    note "  Largest trees: driver, cells, depth, span x and y in um, area in um2"
+    set sorted [lsort -integer -decreasing -index 1 $rows]
+    foreach row [lrange $sorted 0 14] {
+        note [format "  %-50s %5d %3d %7.0f %7.0f %8.0f" {*}$row]
+    }
+    set rest_area 0.0
+    set rest_count 0
+    foreach row [lrange $sorted 1 end] {
+        set rest_area [expr {$rest_area + [lindex $row 5]}]
+        incr rest_count [lindex $row 1]
+    }
+    note [format "  Largest tree %d cells in %.0f um2, the other trees %d cells in %.0f um2" \
+        [lindex $sorted 0 1] [lindex $sorted 0 5] $rest_count $rest_area]
+
+    # Write every tree when asked
+    if {[info exists ::env(CELLS_TREES)] && $::env(CELLS_TREES) ne ""} {
+        set channel [open $::env(CELLS_TREES) w]
+        foreach row $sorted {
+            puts $channel [format "%s %d %d %.1f %.1f %.1f" {*}$row]
+        }
+        close $channel
+    }
+
+    # Sum the trees by the unit of their driver
+    set by_unit [dict create]
+    foreach row $sorted {
+        set root [lindex $row 0]
+        if {[regexp {^(u_[a-z_]+)[.\\]} $root -> unit] || [regexp {^(u_tile_[a-z]+)$} $root -> unit]} {
+        } elseif {[regexp {^port } $root]} {
+            set unit port
+        } elseif {[regexp {^_[0-9]+_$} $root]} {
+            set unit "unnamed logic"
+        } else {
+            set unit [regsub {\d+$} $root ""]
+        }
+        lassign [expr {[dict exists $by_unit $unit] ? [dict get $by_unit $unit] : {0 0 0.0}}] trees cells unit_area
+        dict set by_unit $unit [list [incr trees] [expr {$cells + [lindex $row 1]}] [expr {$unit_area + [lindex $row 5]}]]
+    }
+    note "  Trees by the unit or kind of their driver: trees, cells, area in um2"
+    foreach unit [lsort [dict keys $by_unit]] {
+        note [format "  %-30s %5d %6d %8.0f" $unit {*}[dict get $by_unit $unit]]
     }
 }
 

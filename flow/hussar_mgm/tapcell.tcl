@@ -1,11 +1,32 @@
 # Rows and keep-outs of hussar_mgm
 
+# Keep each macro's soft blockage to its halo
+# The macro placer stretches the blockages of the east column into its south
+# channel and strip, where the capture regions of its SRAMs lie.
+set block [ord::get_db_block]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo_x [ord::microns_to_dbu $halo_x]
+set halo_y [ord::microns_to_dbu $halo_y]
+set trimmed 0
+foreach blockage [$block getBlockages] {
+  set inst [$blockage getInstance]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set macro [$inst getBBox]
+  if {[$box xMin] < [$macro xMin] - $halo_x || [$box xMax] > [$macro xMax] + $halo_x ||
+      [$box yMin] < [$macro yMin] - $halo_y || [$box yMax] > [$macro yMax] + $halo_y} {
+    odb::dbBlockage_destroy $blockage
+    incr trimmed
+  }
+}
+
 # Cut the rows 5 um clear of every macro, and drop pieces under 14 um
 cut_rows -halo_width_x 5.0 -halo_width_y 5.0 -row_min_width 14.0
 
 # Cover each channel under 40 um between two macros with a soft blockage, so that
 # global placement leaves it to the buffers of later repair
-set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -33,4 +54,4 @@ foreach first $macros {
     incr count
   }
 }
-puts "keep-outs: rows cut 5 um around [llength $macros] macros, $count channels soft-blocked"
+puts "keep-outs: $trimmed blockages beyond the macro halos removed, rows cut 5 um around [llength $macros] macros, $count channels soft-blocked"
