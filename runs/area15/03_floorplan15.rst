@@ -126,11 +126,38 @@ Those buffers were placed as 4x drives with 8 ns of setup slack. The repair
 after the clock tree then sized them to 8x and 16x: with 25 failing ends it
 sizes every cell of the top for slack and area (1,813 cells up and 1,015
 down, then 2,389 up and 708 down in its second round). Release 1.4's run did
-the same with other cells. The next run sizes only the cells of failing
-paths there.
+the same with other cells (2,463 up and 1,173 down).
 
-Not done
---------
+A second run sized only the cells of failing paths after the tree (the
+repair's ``-few_cells``, in both of the clock tree stage's repairs). It left
+the 25 failing ends, ``scan_en`` into the clock gates' scan enables at
+-0.502 ns, to the repair at global route, and the routed top came out
+worse:
 
-Sign-off's other checks were not run on this top, which the next runs
-replace.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rebuffer (um2)
+     - Slew repair (um2)
+     - Standard cells (um2)
+     - Routed setup, flow (ns)
+     - Sign-off slack, electrical, power
+   * - First routed top
+     - 34,637
+     - 4,258
+     - 644,629
+     - 0.614
+     - pass, pass, 150.31 mW
+   * - Failing paths sized alone
+     - 32,233
+     - 8,504
+     - 646,886
+     - 0.508
+     - pass (0.384 ns), FAIL, 151.01 mW
+
+The slew repair at global route put 56 16x and 127 8x buffers where the
+cells had not been sized, so the setting was dropped again. The first
+routed top was rebuilt from the same files and its DEF came out identical
+(SHA-256 ``a0c02d6d4b3ef86c...``). The upsized buffers in front of the SRAM
+data inputs stay, and are part of the power table of the release.
