@@ -511,3 +511,112 @@ here with its fix and the test or run that covers it.
        and ``tests/cases/``. Without the locked folder the lock check is
        not applicable and the design check asks for ``make signoff``'s
        patched synthesis first, as in release 1.3
+
+Release 1.5 outline of 4,040 x 2,020 um
+---------------------------------------
+
+Release 1.5 moves the top of release 1.4 into the chip's slot of at most
+4,040 x 2,020 um, with the tile unchanged. A reading of the request before
+work started found seven faults. Each is entered here with its fix and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 28 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - A-1
+     - TopMetal1 needs 1.64 um of width and 1.64 um of spacing, a pitch of
+       3.28 um, but the platform's tracks lie 2.28 um apart. Global routing
+       and the grid check counted about 40% more wires over the SRAMs and
+       tiles than fit, where about 150 wires of each column cross.
+     - high
+     - The top takes its TopMetal1 tracks at 3.28 um in a file of its own
+       (``flow/hussar_mgm/tracks.tcl``), and global routing counts every one
+       of them. The straps stand 45 um apart. ``pdn_check.tcl`` counts the
+       wires that fit at the pitch against the crossing count and refuses
+       tracks under the pitch. ``make detours-top`` lists the row-buffer and
+       broadcast nets routed over twice their box.
+     - the grid check in every floorplan (CI step ``top_place``), and
+       ``tests/faults/grid_check_release14.tcl`` on release 1.4's floorplan;
+       global routing's congestion by layer; the detour report among the
+       own checks
+     - passed. 193 to 198 wires fit over each inner SRAM and tile against 150
+       (77%). Release 1.4's floorplan fails both ways: tracks under the
+       pitch, and 86% with straps 30 um apart. TopMetal1 overflow 0; 88
+       detoured nets against 206 (``runs/area15/03_floorplan15.rst``)
+   * - A-2
+     - The slot leaves no room for the starting utilization of 52% that the
+       specification set for the first outline: the macros alone fill 63% of
+       its core.
+     - high
+     - The top starts at 70%, stated with its reason in the plan, the
+       layout's settings and the README. The floorplan check's window is 65
+       to 75%. The tile keeps 58%.
+     - the floorplan check (CI step ``top_place``, own check
+       ``floorplan_top``)
+     - passed. 70.7% of the core in cells and macros after placement
+   * - A-3
+     - The locked limits keep the first outline's ceiling of 10,895,600 um2
+       and the pending list's one row ``*`` names release 1.5, so a larger
+       outline could pass sign-off as pending.
+     - high
+     - The top's sign-off configuration bounds ``die_area_um2`` by a goal of
+       8,160,800 um2, and the floorplan check holds the die to at most
+       4,040.00 by 2,020.00 um. Neither is a pending row.
+     - sign-off's goals; the floorplan check and its planted fault
+       ``floorplan_outline_moved``
+     - passed. Die 4,039.68 x 2,018.52 um, 8,154,176 um2
+   * - A-4
+     - ``scan_en`` is held by case analysis in both sign-off modes, so neither
+       times it, and its buffer tree (about 930 buffers over 6,338 scan
+       enables) is set by the kit's fanout limit of 8, not by distance.
+     - medium
+     - The flow keeps timing ``scan_en`` with half the core period, as the
+       integration guide publishes. The tile port check judges its arrival
+       at each tile in the flow's free mode against 6.0 ns.
+     - ``make tile-ports`` (own check ``tile_ports``), rule ``scan_en``
+     - passed. 5.4 to 5.5 ns at the tiles on release 1.4's top; the tree
+       fell from 1,661 to 1,122 cells with the smaller die
+   * - A-5
+     - The tile-edge antenna diodes (1,677 in release 1.0) are placed by rule,
+       one beside each tile input and each gate that a tile drives, so they
+       do not fall with the die.
+     - low
+     - The rule stays. Its count follows the gates that the tiles' outputs
+       drive after repair.
+     - sign-off's antenna check and the stricter antenna deck (own check
+       ``antenna_strict``)
+     - 2,030 diodes (804 at the tile inputs, 1,226 at gates the tiles
+       drive), against 1,740 in release 1.4
+   * - A-6
+     - A tile port report in function mode alone leaves out ``scan_in``
+       (shift mode) and ``scan_en`` (untimed in both modes), and counts the
+       static ``path_kind`` and the reset as data.
+     - medium
+     - ``make tile-ports`` times data, control and configuration inputs and
+       the outputs in function mode, ``scan_en`` with ``scan_en`` free,
+       ``scan_in`` in shift mode against the shift period less the tile's
+       share, and checks that ``path_kind`` is tied to the instance's kind.
+     - ``make tile-ports`` and ``make tile-ports-fault`` (a late input and a
+       missing tile SPEF)
+     - passed on release 1.4's top and on each routed top of release 1.5;
+       the fault fails as planted (``runs/grade120/03_tile_ports.rst``)
+   * - A-7
+     - Release 1.4 records that ``u_line_right`` got 0.24 ns of its 0.8 ns
+       lead without the cause.
+     - medium
+     - The cause is the far corner. The tree nets near the south-west corner
+       switch late, every early net with room under the fanout limit lies
+       2 to 3.5 mm away, and a branch with a buffer every 250 um costs about
+       0.15 ns a buffer. Branches now take a buffer every 600 um, the clock
+       port's net is a candidate, and an early net's branch takes extra
+       buffers to reach the aim.
+     - ``make top-clock`` on each routed top
+     - passed. Every SRAM switches 0.79 to 1.03 ns before the register
+       mean on the first routed top, ``u_line_right`` 1.03 ns
