@@ -9,6 +9,30 @@ copies of the hardened tile ``mgm_tile`` and fourteen SRAMs are placed. This
 guide tells you how to place the block, connect it and time it in the chip.
 The behaviour at the ports is specified in :doc:`interface`.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is release 1.4 in a smaller outline, for the chip's slot of at
+most 4,040 x 2,020 um. Function, ports, pin sides and order, latency, clock
+grade, port budgets, scan and the tile are release 1.4's. For a chip that
+placed release 1.4 the following changes:
+
+* The die is 4,039.68 x 2,018.52 um (8.154 mm2) instead of 4,641.60 x
+  2,347.38 um (10.896 mm2), 25% less area (Outline and pins below).
+* Every pin moved with the outline. The stream pins stay at the middle of
+  the west and east edges, and the north pins keep their order and pitch
+  (the table of pin positions below).
+* The supply pins are 35 TopMetal2 straps of each net instead of 40 and 41,
+  still 60 um apart per net and across the whole width (Supplies below).
+* Inside, TopMetal1 straps stand 45 um apart instead of 30 um. The abstract
+  still obstructs every layer over the whole outline.
+* The top's layout was built again: its GDS, netlist, SPEF, Liberty views,
+  abstract, scan chains, clock tree and spare cells are new files and
+  places. The tile's files are release 1.4's, unchanged.
+* Power falls (Power below).
+
+Release 1.4 stays the release for the 10.9 mm2 outline.
+
 Changes in release 1.4
 ----------------------
 
@@ -204,15 +228,50 @@ the tile without a failure, 10 checks passed
 Outline and pins
 ----------------
 
-The die is 4641.60 um by 2347.38 um, and the core is 4601.28 um by
-2302.02 um (``runs/hussar_mgm/06_signoff.rst``). The block has 78 signal
-pins on the west, east and north edges, as the read-back of release 1.0's
-views counted them (``runs/release/01_release.rst``). The ECO of release 1.1
-changed no port, pin, pin order or outline: the frozen check found no change
-of any of them (``runs/hussar_mgm/07_eco.rst``). The south edge has
-none. The pins of the two streams sit at the middle of their edges on a
-4.2 um pitch, and the north pins lie on pitches of 9.6 um and 4.8 um. The
-exact positions are in the LEF.
+The die is 4,039.68 um by 2,018.52 um, and the core is 3,999.36 um by
+1,973.16 um, 20.16 um inside the die at the sides and 22.68 um at the top
+and bottom (``runs/area15/03_floorplan15.rst``). Releases 1.0 to 1.4 had a
+die of 4,641.60 um by 2,347.38 um. The block has 78 signal pins on the west,
+east and north edges, and the south edge has none. The pins of the two
+streams sit at the middle of their edges on a 4.2 um pitch, and the north
+pins lie on pitches of 9.6 um and 4.8 um. The positions below are pin
+centres in the block's own coordinates, with the origin at the south-west
+corner of the die. The exact shapes are in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, in order
+     - Edge and layer
+     - Position (um)
+   * - ``in_tdata[0]`` to ``in_tdata[15]``, ``in_tvalid``, ``in_tuser``,
+       ``in_tlast``, ``in_phase``, ``in_tready``
+     - west, Metal3
+     - x 0.36, y 966.00 to 1,050.00, 4.2 apart
+   * - ``out_tdata[0]`` to ``out_tdata[15]``, ``out_tvalid``,
+       ``out_tuser``, ``out_tlast``
+     - east, Metal3
+     - x 4,039.32, y 970.20 to 1,045.80, 4.2 apart
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``,
+       ``ring_update``, ``ring_out``, then ``scan_in[8]``, ``scan_out[8]``
+       to ``scan_in[13]``, ``scan_out[13]``
+     - north, Metal4
+     - x 571.20 to 652.80, 4.8 apart, y 2,018.16
+   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``
+     - north, Metal4
+     - x 1,171.20 to 1,185.60, 4.8 apart
+   * - ``scan_in[2]``, ``scan_out[2]``, ``scan_in[3]``, ``scan_out[3]``
+     - north, Metal4
+     - x 1,972.80 to 1,987.20, 4.8 apart
+   * - ``scan_mode``, ``rst_n``, ``clk``, ``scan_en``
+     - north, Metal4
+     - x 2,006.40 to 2,035.20, 9.6 apart
+   * - ``scan_in[4]``, ``scan_out[4]``, ``scan_in[5]``, ``scan_out[5]``
+     - north, Metal4
+     - x 2,774.40 to 2,788.80, 4.8 apart
+   * - ``scan_in[6]``, ``scan_out[6]``, ``scan_in[7]``, ``scan_out[7]``
+     - north, Metal4
+     - x 3,580.80 to 3,595.20, 4.8 apart
 
 The budgets below are the time outside the block, counted from the mean
 arrival of the clock at the block's registers (not from the ``clk`` pin), as
@@ -348,14 +407,14 @@ The grid inside is built as follows (``flow/hussar_mgm/pdn.tcl``):
        supply pins, and the tiles' own supply straps, both joined to
        TopMetal1
    * - TopMetal1
-     - core ring (5 um) and straps (3 um wide, 60 um pitch)
+     - core ring (5 um) and straps (3 um wide, 90 um pitch per net, so a
+       strap every 45 um)
    * - TopMetal2
      - core ring (5 um) and straps (4 um wide, 60 um pitch), the block's
        supply pins
 
-The supply pins are the TopMetal2 shapes alone, 40 shapes of ``VDD`` and
-41 of ``VSS`` in release 1.0's abstract (``runs/release/01_release.rst``),
-which the ECO of release 1.1 left as they were.
+The supply pins are the TopMetal2 shapes alone, 35 shapes of ``VDD`` and
+35 of ``VSS`` in release 1.5 (40 and 41 in releases 1.0 to 1.4).
 They run east to west across the block, with each ``VSS`` strap 30 um above
 a ``VDD`` strap, and end just inside the west and east edges. The Metal5 and
 TopMetal1 parts of the grid are not pins and cannot be reached from outside.

@@ -688,7 +688,8 @@ delay (7.67 ns) and about 0.3 ns of setup for a scan flop at the slow corner
 (``sg13g2_sdfrbpq_1`` in the PDK's Liberty), the 9.8 ns cycle of releases 1.0
 to 1.3 leaves about 1.5 ns for the wire to the capture flop and for skew
 between the macro's clock pin and the flop, and the 8.333 ns cycle of release
-1.4 about 0.06 ns, to which the SRAM's clock lead of 0.5 ns is added. That is
+1.4 about 0.06 ns, to which the SRAM's clock lead of 0.8 ns is added
+(``SRAM_CLOCK_LEAD``). That is
 why the capture flops have no logic in front of them, in both the census
 feeder and the row buffers, and why from release 1.4 the layout holds them
 in a region beside each SRAM's data pins (``flow/hussar_mgm/capture_regions.tcl``).
@@ -707,12 +708,15 @@ top's timing checks that side.
 
 At 8.333 ns (release 1.4) the tile keeps the 6.0 ns outside, which leaves it
 2.03 ns inside with the uncertainty, still ample for a pin and a register
-beside it. The budget was derived again from the routed top at 8.333 ns: the
-latest arrival at a tile input is 4.04 ns after the mean clock arrival at the
-top's registers (``ctl_chunk[0]`` at ``u_tile_upright``), and the earliest
-required time at a tile output leaves the top 3.98 ns (``agg_valid`` of
-``u_tile_upright``), so the top uses at most two thirds of its share
-(``runs/grade120/02_closure.rst``).
+beside it. ``make tile-ports`` measures the top's side on each routed top,
+counted from the mean clock arrival at the tile's registers, with the 5%
+derate: it fails when an input arrives later than 6.0 ns or an output is
+required earlier than 2.333 ns (``runs/grade120/03_tile_ports.rst``). On
+release 1.4's top the latest input was ``ctl_chunk[0]`` of ``u_tile_upright``
+at 4.211 ns. On the first routed top of release 1.5 it is ``cfg_p1[2]`` of
+``u_tile_upright`` at 4.396 ns, and the earliest required output 2.556 ns
+(``scan_out[1]``), so the top keeps at least 1.6 ns of its 6.0 ns on the
+data inputs.
 
 Outline and RTL freeze
 ----------------------
