@@ -392,6 +392,33 @@ run that decided something has a record beside the table.
      - 0 edges
      - 0, main rules
      - 645,573 um2, 208.18 mW
+   * - hussar_mgm
+     - ``area15/03_floorplan15.rst``, commit ``9cd1802``
+     - the 4,040 x 2,020 um slot, placed with ideal clocks
+     - -0.148
+     - -9.149
+     - not timed
+     - 0.0905
+     - not run
+     - 598,518 um2, 70.7%
+   * - hussar_mgm
+     - ``area15/03_floorplan15.rst``, same commit
+     - routed in the flow, and sign-off ``--only slack,electrical,power``
+     - 0.614 (flow), 0.501 (sign-off)
+     - 0
+     - 0.097 (fast)
+     - 828 gcells at global route, TopMetal1 0
+     - 0 (router)
+     - 644,629 um2, 150.31 mW without tiles
+   * - hussar_mgm
+     - ``area15/03_floorplan15.rst``, the same with ``-few_cells`` after the tree (dropped)
+     - routed in the flow, and sign-off ``--only slack,electrical,power``
+     - 0.508 (flow), 0.384 (sign-off)
+     - 0
+     - 0.076 (fast)
+     - 642 gcells at global route
+     - 0 (router)
+     - 646,886 um2, 151.01 mW without tiles, electrical FAIL
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
