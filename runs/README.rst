@@ -416,7 +416,7 @@ run that decided something has a record beside the table.
      - 0.508 (flow), 0.384 (sign-off)
      - 0
      - 0.076 (fast)
-     - 642 gcells at global route
+     - 701 gcells at global route
      - 0 (router)
      - 646,886 um2, 151.01 mW without tiles, electrical FAIL
 
