@@ -792,3 +792,33 @@ Weaknesses of these tests:
   brought up to date with the early mutant. On the release 1.4 RTL it had
   failed all 14 runs.
 * Inverted compares (``<``, ``<=``) were not planted.
+
+Release 1.5 outline
+-------------------
+
+Release 1.5 keeps the RTL, the testbench and the tile of release 1.4, so the
+function checks of release 1.4 stand as they are. The new checks judge the
+layout in the smaller outline:
+
+* ``make tile-released`` (in CI) holds the routed tile to release 1.4's DEF
+  by its SHA-256, and fails on a changed or missing DEF.
+* The floorplan check holds the die to at most 4,040.00 by 2,020.00 um and
+  the utilization to 65 to 75%, and the top's sign-off configuration bounds
+  the die area by 8,160,800 um2 as a goal.
+* The grid check counts TopMetal1 wires at the layer's 3.28 um pitch over
+  each inner SRAM and tile against the 150 that cross it. On release 1.4's
+  floorplan it failed both for its 2.28 um tracks and, on tracks at the true
+  pitch, for 86% of the wires taken (``tests/faults/grid_check_release14.tcl``).
+* ``make tile-ports`` and ``make detours-top`` run among the own checks of
+  ``make signoff``.
+
+Weaknesses of these checks:
+
+* ``make tile-ports`` judges setup at the slow corner alone, on the
+  flow's or sign-off's SPEF as given. The tiles' hold budget (0.0 ns
+  minimum) is not measured, and ``scan_in`` is judged in the flow's free
+  mode, which no sign-off mode times.
+* The detour report is a report, not a gate: a net routed round a tile
+  passes it.
+* The grid check's planted failures need a release 1.4 floorplan database,
+  which only a build of ``bd1bba1`` makes, so they are not in CI.
