@@ -116,8 +116,9 @@ mode, over the whole ``workload`` run of the top's testbench: three 64 x 16
 frames, one pixel every three cycles at 120 MHz. Each tile counts at the
 power of the tile's own run, which measures the tile through the left-path
 copy (path kind 0). The diagonal copies do other work and take less. The
-figures are those of release 1.4's recording run
-(``runs/grade120/02_closure.rst``); the release 1.3 column is release 1.3's
+figures are those of the recording runs of release 1.4
+(``runs/grade120/02_closure.rst``) and release 1.5
+(``runs/area15/05_record15.rst``); the release 1.3 column is release 1.3's
 measurement at 102 MHz.
 
 .. list-table::
@@ -126,29 +127,37 @@ measurement at 102 MHz.
    * - Part
      - Release 1.3 at 102 MHz (mW)
      - Release 1.4 at 120 MHz (mW)
+     - Release 1.5 at 120 MHz (mW)
    * - fourteen SRAMs
      - 89.48
      - 104.45
+     - 104.44
    * - top's own cells, clock tree included
      - 38.42
      - 47.60
+     - 45.87
    * - one tile, path kind 0 (left and up copies)
      - 11.84
+     - 14.03
      - 14.03
    * - one tile, path kind 1 (up-left and up-right copies)
      - 11.26
      - 13.34
+     - 13.34
    * - block, four tiles at kind 0 (sign-off's figure)
      - 175.24
      - 208.18
+     - 206.44
    * - block, two tiles of each kind
      - 174.09
      - 206.79
+     - 205.05
 
-Release 1.4's goals are release 1.2's scaled by the clock: 208.2 mW for the
-block and 14.1 mW for a tile. Clocked at 102 MHz, release 1.4 draws about
-102/120 of its figures, about 177 mW for the block, since leakage is a few
-microwatts. The SRAM figure depends on the frame height: the row buffers
+The goals of releases 1.4 and 1.5 are release 1.2's scaled by the clock:
+208.2 mW for the block and 14.1 mW for a tile. Clocked at 102 MHz, the block
+draws about 102/120 of these figures, about 175 mW for release 1.5, since
+leakage is a few microwatts. Release 1.5's top draws 1.74 mW less than
+release 1.4's, on its shorter wires. The SRAM figure depends on the frame height: the row buffers
 leave out the reads of each frame's first row, which no result uses, so for
 frames of H rows the SRAMs' read power falls by 1/H against a buffer that
 reads every row. The breakdown by unit and kind is in
@@ -426,8 +435,8 @@ block's TopMetal2 supply pins down to every cell inside, the tiles' cells
 included. Sign-off shares this budget between the two levels and holds each
 level to its share with ideal supplies at that level's own pins
 (``signoff/hussar_mgm.limits.toml`` and ``signoff/mgm_tile.limits.toml``).
-The measured figures are those of the release 1.4 runs
-(``runs/release/05_release.rst``), at 120 MHz.
+The measured figures are those of release 1.5's recording run
+(``runs/area15/05_record15.rst``) and the tile's release 1.4 run, at 120 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +449,8 @@ The measured figures are those of the release 1.4 runs
    * - ``hussar_mgm``
      - the block's TopMetal2 pins
      - 1.5%
-     - 0.162%
-     - release 1.4 run (``runs/release/05_release.rst``)
+     - 0.214% (0.162% in release 1.4)
+     - release 1.5 recording run (``runs/area15/05_record15.rst``)
    * - ``mgm_tile``
      - the tile's Metal5 pins
      - 1.5%
@@ -449,7 +458,7 @@ The measured figures are those of the release 1.4 runs
      - release 1.4 run (``runs/release/05_release.rst``)
 
 From the block's pins to a cell in a tile the two levels add up to about
-0.28% at 120 MHz. Both figures are estimates, because the SRAMs enter the analysis
+0.34% at 120 MHz. Both figures are estimates, because the SRAMs enter the analysis
 through their abstracts. The SoC's grid above the block's pins is not part
 of this budget. Your grid must join every ``VDD`` and ``VSS`` strap at the
 west and east edges, because the analysis held every TopMetal2 pin shape at
@@ -479,7 +488,7 @@ them. The Liberty models state the insertion delay of each clock as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so your clock tree
 can balance the ``clk`` pin against the registers of the rectifier and the
 post-filter. Sign-off measured these figures in function mode in release
-1.4's recording run (``runs/grade120/02_closure.rst``):
+1.5's recording run (``runs/area15/05_record15.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -489,19 +498,20 @@ post-filter. Sign-off measured these figures in function mode in release
      - typical
      - fast
    * - Mean arrival of ``clk`` at the registers
-     - 2.444 ns
-     - 1.525 ns
-     - 1.003 ns
+     - 2.282 ns
+     - 1.416 ns
+     - 0.925 ns
    * - Mean arrival of ``ring_clk`` at the registers
-     - 0.612 ns
-     - 0.397 ns
-     - 0.278 ns
+     - 0.468 ns
+     - 0.292 ns
+     - 0.190 ns
 
-The skew of the port registers of ``clk`` is 0.136 ns and the skew over all
-registers of ``clk`` 0.252 ns, and the largest clock slew is 62 ps at the
-typical corner. The SRAMs' clock pins switch 0.24 to 0.93 ns before the mean
+The skew of the port registers of ``clk`` is 0.128 ns and the skew over all
+registers of ``clk`` 0.302 ns, and the largest clock slew is 72 ps at the
+typical corner. The SRAMs' clock pins switch 0.79 to 1.03 ns before the mean
 of the registers at the slow corner, a planned offset that gives their
-read paths time (``make top-clock``). The arrival at a tile's registers adds
+read paths time (``make top-clock``). Release 1.4's arrivals were 0.16 ns
+later at the slow corner. The arrival at a tile's registers adds
 the latency of the tile's own view to the arrival at its pin, so it is an
 estimate.
 
