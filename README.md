@@ -11,62 +11,59 @@ tile, `mgm_tile`.
 
 <img src="runs/pictures/hussar_mgm_units.png" alt="Placed top, cells coloured by unit" width="640">
 
-The placed top, 4641.60 x 2347.38 um, with its standard cells coloured by
+The placed top of release 1.5, 4,039.68 x 2,018.52 um, with its standard cells coloured by
 unit: pixels enter on the west edge, pass the census feeder and the cost
 unit, and the row buffers above the four tiles feed the selector, whose
 results leave on the east edge (`make unit-pictures`). The tile is drawn the
 same way in `runs/pictures/mgm_tile_units.png`, and the routed layouts are
-in `runs/hussar_mgm/03_routed.rst` and `runs/mgm_tile/01_routed.rst`.
+in `runs/area15/routed.png` and `runs/mgm_tile/01_routed.rst`.
 
 ## Status
 
-**Release 1.4, the 120 MHz grade, signed off at commit `bd1bba1`.** `make
-signoff SIGNOFF_FLAGS=--release` ran once, uninterrupted, in a clean clone of
-that commit placed beside the locked files (8,026 s with the hand-off). It
-built the tile and the top from the RTL at 8.333 ns and gave SIGNOFF PASS
-for the tile (`mgm_tile`, 30 passed) and the top (`hussar_mgm`, 32 passed),
-each with its lock check passing (3 of 3), and all 14 of the project's own
-checks passed; `make handoff` and its read-back (10 of 10) followed
-(`runs/release/05_release.rst`). The kit's extra DRC rules, which sign-off
-leaves out of a release of this size, have not been run on the release 1.4
-top (below).
+**Release 1.5, the 120 MHz grade in a 4,040 x 2,020 um outline, signed off
+at commit `6e1e4df`.** `make signoff SIGNOFF_FLAGS=--release` ran once,
+uninterrupted, in a clean clone of that commit placed beside the locked
+files (2,410 s with the hand-off). It built the tile and the top from the
+RTL at 8.333 ns and gave SIGNOFF PASS for the tile (`mgm_tile`, 30 passed)
+and the top (`hussar_mgm`, 32 passed), each with its lock check passing (3
+of 3), and all 16 of the project's own checks passed; `make handoff` and its
+read-back (10 of 10) followed (`runs/release/06_release.rst`). The kit's
+extra DRC rules, which sign-off leaves out of a release of this size, have
+not yet ended on the release 1.5 top (below).
 
-Release 1.4 is a drop-in for release 1.3 at a core clock of 120 MHz
-(8.333 ns), three times a 40 MHz pixel clock. Ports, pin sides and order,
-outlines, function, latency in cycles (20), throughput, scan, the ring and
-shift clocks and the port budgets in nanoseconds are release 1.3's. What
-changed since release 1.3:
+Release 1.5 is release 1.4 in the chip's slot of at most 4,040 x 2,020 um.
+Function (release 1.3's threshold rule), ports, pin sides and order, latency
+in cycles (20), throughput, the 120 MHz grade, port budgets, scan and the
+tile are release 1.4's; the tile's routed DEF is release 1.4's, which CI
+checks. What changed since release 1.4:
 
-* The threshold rule of release 1.3 is folded into `rtl/`, `model/`, `tb/`
-  and the case generator, so `tb/` and `tests/cases/` equal the locked
-  files, and the release 1.3 ECO stage and its configuration are retired.
-  The fold is compared with release 1.3's patched copy in CI.
-* The tile's penalty registers and the cost unit's `cfg_p1` and `cfg_p2`
-  reset, and `second_stored` loads on every edge, as release 1.3's
-  four-state trace called for: the four-state run with the routed tiles now
-  gives 0 of 260 results with unknown data bits.
-* Both levels are built again at 8.333 ns. The diagnosis found one failing
-  class, the SRAM reads into the row buffers
-  (`runs/grade120/01_diagnosis.rst`). Each SRAM's capture flops now stand in
-  a region at its data pins with the row buffer's pair multiplexers (kit
-  cells in the RTL), the SRAM clock lead is 0.8 ns, and a routed ECO stage
-  repairs slew and capacitance on wires that go round a tile
-  (`runs/grade120/02_closure.rst`). The tile needed no change for timing.
-* The RTL proof is taken against the fold commit `d405692`, a unit changed
-  on purpose passes only in its listed points, and planted faults that drop
-  the outside term or swap the pair multiplexers make it fail. A planted
-  mutant with release 1.2's threshold compare makes the locked bench fail.
-  Both run in CI.
-* Power grows with the clock: 208.18 mW for the block and 14.03 mW for a
-  tile, against goals of 208.2 and 14.1 mW (release 1.3 scaled by the clock:
-  206.16 and 13.93 mW).
-* The integration guide gives the grade's clock, port timing, latency in
-  nanoseconds, power and spare cells, and what a chip that clocks the block
-  at 102 MHz must know (`doc/integration.rst`).
+* The top's die is 4,039.68 x 2,018.52 um (8.154 mm2) instead of 4,641.60 x
+  2,347.38 um (10.896 mm2). The macros alone fill 63% of its core, so the
+  top starts at 70% utilization instead of the 52% that the specification
+  set for the first outline; the tile keeps 58%. The channels were sized
+  again from release 1.4's cells (`doc/plan.rst`): a 60 um south channel
+  and strip, a 344 um spine and a 40 um east band
+  (`runs/area15/03_floorplan15.rst`).
+* The top routes TopMetal1 on tracks at the layer's true pitch of 3.28 um,
+  its straps stand 45 um apart, and the grid check counts the wires that
+  fit against the 150 that cross each inner SRAM and tile. The row-buffer
+  and broadcast nets routed over twice their box fell from 206 to 88.
+* Every SRAM's clock branch reaches its 0.8 ns lead, the census feeder's
+  south SRAM too (0.24 ns in release 1.4): branches take a buffer every
+  600 um and may start at the clock port.
+* Power falls to 206.44 mW for the block (208.18 in release 1.4), setup
+  slack rises to 0.501 ns and hold slack to 0.097 ns at the top.
+* New own checks: the tiles' port budgets on the routed top (`make
+  tile-ports`) and the detoured bus nets (`make detours-top`). A threshold
+  compare that fires one step early is a planted mutant that the selector's
+  unit testbench catches in CI (`make threshold-mutant-early`).
+* The integration guide gives the new outline, pin positions, supply
+  straps, power and clock figures, and what changed for a chip that placed
+  release 1.4 (`doc/integration.rst`).
 
-Releases 1.0 to 1.3 are recorded in `runs/release/01_release.rst` to
-`04_release.rst`, and each is built from its own commit (Using the
-repository, below).
+Release 1.4 stays the release for the 10.9 mm2 outline: build it from
+`bd1bba1` (Using the repository, below). Releases 1.0 to 1.4 are recorded in
+`runs/release/01_release.rst` to `05_release.rst`.
 
 Two open items stand in `signoff/pending`, in four rows:
 
@@ -75,46 +72,50 @@ Two open items stand in `signoff/pending`, in four rows:
   RTL. The best margin reached by every search was a tie, which the lowest
   disparity wins (`runs/bench/03_eco_bench.rst`). The rule is proved equal
   to its synthesis by sign-off, and proved unchanged since the fold by the
-  RTL proof, whose planted fault without the outside term fails.
+  RTL proof, whose planted fault without the outside term fails. The
+  selector's unit testbench fires it at the selector's own ports.
 * The kit's extra DRC rules do not finish on the top. Sign-off leaves them
   out of a release of over 10,000 cells, and the top's whole runs leave them
-  out for their length. Their own run (`signoff/hussar_mgm_drc.toml`) has
-  not been made on the release 1.4 top. On every earlier top it ended four
-  of six decks: the latch-up
-  decks LU.a, LU.d and LU.d1 clean, and the metal deck with Metal4 and
-  Metal3 area markers inside the tiles that come from sign-off's copy of the
-  tiles without their vias and measure within the rules on the delivered
-  GDS (two `tool:` rows, with `make drc-area-markers` in their place). LU.c
-  and the 179 front-end rules ran for hours without ending
-  (`runs/hussar_mgm/08_drc_extra.rst`). The tile's whole run keeps the extra
-  rules and passed them.
+  out for their length. Their own run (`signoff/hussar_mgm_drc.toml`) had
+  not ended on the release 1.5 top when this release was recorded. On every
+  earlier top it ended four of six decks: the latch-up decks LU.a, LU.d and
+  LU.d1 clean, and the metal deck with Metal4 and Metal3 area markers inside
+  the tiles that come from sign-off's copy of the tiles without their vias
+  and measure within the rules on the delivered GDS (two `tool:` rows, with
+  `make drc-area-markers` in their place). LU.c and the 179 front-end rules
+  ran for hours without ending (`runs/hussar_mgm/08_drc_extra.rst`). The
+  tile's whole run keeps the extra rules and passed them.
 
-The outlines are part of the limits: the top's die is 4641.60 x 2347.38 um
-and each tile's 773.76 x 495.18 um.
+The outlines are part of the limits: the locked ceiling on the top's die is
+10,895,600 um2, the top's own goal for the slot 8,160,800 um2, and each
+tile's die 773.76 x 495.18 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 8.333 ns (120 MHz) | 0.116 ns, 0.114 ns | `runs/release/05_release.rst` |
-| Hold at the fast corner: tile, top | >= 0 | 0.036 ns, 0.059 ns | `runs/release/05_release.rst` |
-| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.111 ns (top, slow, func), 0.059 ns (top, fast) | `runs/release/05_release.rst` |
-| Register-file read paths per tile, slow corner with OCV | >= 0 | 0.690 ns in the tile's own report (610.5 um longest net), 0.589 ns in each of the four tiles in flat timing | `runs/release/05_release.rst` |
-| Ring-to-core crossing and asynchronous resets | one core period, 8.333 ns | bound set at 8.333 ns, met | `runs/release/05_release.rst` |
+| Top outline | at most 4,040 x 2,020 um, 8,160,800 um2 | 4,039.68 x 2,018.52 um, 8,154,175 um2 | `runs/release/06_release.rst` |
+| Top starting utilization | 70% (65 to 75% in the floorplan check), set by the slot | 69.9% | `runs/area15/03_floorplan15.rst` |
+| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 8.333 ns (120 MHz) | 0.116 ns, 0.501 ns | `runs/release/06_release.rst` |
+| Hold at the fast corner: tile, top | >= 0 | 0.036 ns, 0.097 ns | `runs/release/06_release.rst` |
+| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.115 ns (top, slow, func), 0.077 ns (top, fast) | `runs/release/06_release.rst` |
+| Register-file read paths per tile, slow corner with OCV | >= 0 | 0.690 ns in the tile's own report (610.5 um longest net), 0.589 ns in each of the four tiles in flat timing | `runs/release/06_release.rst` |
+| Tile port budgets on the routed top | arrival <= 6.0 ns, required >= 2.333 ns | 4.396 ns, 2.556 ns | `runs/release/06_release.rst` |
+| Ring-to-core crossing and asynchronous resets | one core period, 8.333 ns | bound set at 8.333 ns, met | `runs/release/06_release.rst` |
 | Port budgets: west stream, east stream, ring, scan | 4.0 ns, 4.4 ns, 20 ns, 50% | held | `constraints/hussar_mgm.sdc`, sign-off's sdc check |
-| Power at the typical corner, workload: tile (path kind 0), top | <= 14.1 mW, <= 208.2 mW | 14.03 mW, 208.18 mW | `runs/release/05_release.rst` |
-| Power with two tiles of each kind | none | 206.79 mW (tile kind 1 13.34 mW) | `runs/grade120/02_closure.rst` |
-| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/05_release.rst`, bench |
+| Power at the typical corner, workload: tile (path kind 0), top | <= 14.1 mW, <= 208.2 mW | 14.03 mW, 206.44 mW | `runs/release/06_release.rst` |
+| Power with two tiles of each kind | none | 205.05 mW (tile kind 1 13.34 mW) | `runs/area15/05_record15.rst` |
+| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/06_release.rst`, bench |
 | Latency beyond 2 lines + 2 pixel times | 20 cycles, fixed | 20, spread 0 (166.7 ns at 120 MHz) | same |
 | Results bit-exact against the model | every result | 12 of 12 runs pass; the threshold rule changes 265, 1 and 280 results in three runs, as planned | same |
-| Static IR drop: tile, top | <= 1.5% each | 0.122%, 0.162% | `runs/release/05_release.rst` |
-| Die area: tile, top | 383,151 um2, 10,895,600 um2 | 383,150 um2, 10,895,599 um2 | `runs/release/05_release.rst` |
-| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/05_release.rst` |
-| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/05_release.rst` |
-| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/05_release.rst` |
-| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/05_release.rst` |
-| Scan chains shift through | every chain | 14 of 14 chains, 14,036 flops | `runs/release/05_release.rst` |
-| No unknown result data after reset, routed tiles | none | 0 of 260 results | `runs/release/05_release.rst` |
+| Static IR drop: tile, top | <= 1.5% each | 0.122%, 0.214% | `runs/release/06_release.rst` |
+| Die area: tile, top | 383,151 um2, 10,895,600 um2 (locked) | 383,150 um2, 8,154,175 um2 | `runs/release/06_release.rst` |
+| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/06_release.rst` |
+| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/06_release.rst` |
+| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/06_release.rst` |
+| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/06_release.rst` |
+| Scan chains shift through | every chain | 14 of 14 chains, 14,036 flops | `runs/release/06_release.rst` |
+| No unknown result data after reset, routed tiles | none | 0 of 260 results | `runs/release/06_release.rst` |
 | Spare cells, about 1% of placed cells | about 1% | 189 in each tile, 432 at the top with their tie cells; none used | `doc/integration.rst` |
-| Placed cells, all levels | about 80,000 | 89,959 (32,875 top, 14,271 per tile) | `runs/release/05_release.rst` |
+| Placed cells, all levels | about 80,000 | 89,497 (32,413 top, 14,271 per tile) | `runs/release/06_release.rst` |
 | Lanes per tile | 16 to 24 | 16 | `doc/plan.rst` |
 
 Weaknesses of the tests that remain are listed in `doc/verification.rst`.
@@ -135,14 +136,15 @@ testbench fails on one that fires a step early, runs `--only lock,design` on
 the tile, takes the tile through placement with its floorplan and scan
 check, proves the placed tile equal to its RTL, routes the tile and writes
 its views, synthesizes and places the top with the same check, and runs
-`signoff run --early` on both placed levels. A clean clone of `bd1bba1`
-passed it, 15 of 15 steps, in 1,301 s beside the release run.
+`signoff run --early` on both placed levels. It also holds the routed tile
+to release 1.4's DEF (`make tile-released`). A clean clone of `b5a541a`
+passed it, 17 of 17 steps, in 579 s beside the recording run.
 
 | Target | Result |
 |---|---|
 | `make bench` | the top-level testbench on the RTL, 12 runs |
 | `make layout` | the tile and the top from RTL to GDS |
-| `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing, the tiles' port budgets and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
+| `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing, the tiles' port budgets, the detoured bus nets and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
 | `make threshold-mutant` | the locked testbench on the selector with release 1.2's threshold compare, where it must fail on the threshold counts |
 | `make threshold-mutant-early` | the selector's unit testbench on a threshold compare that fires one step early, where it must fail on minimums one below the threshold, after passing on `rtl/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for the tile and the top in `build/handoff/LEVEL/` |
@@ -151,11 +153,15 @@ passed it, 15 of 15 steps, in 1,301 s beside the release run.
 | `make rtl-equivalence` | the RTL proved equal to the fold commit's, top, tile and each module (`tests/equivalence/README.rst`); `rtl-equivalence-fault` runs the planted faults |
 | `make top-clock` | the top's clock tree by level, and each SRAM's clock lead with the slack of its read paths and of the paths into it (`CLOCK_STAGE=5_route` on the routed top) |
 | `make tile-ports` | each tile input's latest arrival and each output's earliest required time on the routed top, against the tile's 6.0 ns port budget (`runs/grade120/03_tile_ports.rst`). `make tile-ports-fault` runs its planted faults. |
+| `make tile-released` | the routed tile's DEF compared with release 1.4's by SHA-256 |
+| `make detours-top` | the row-buffer and cost-broadcast nets of the routed top that run over twice their pin box (`runs/area15/02_detours14.rst`) |
+| `make top-channels` | the placed top's cells and their density in each channel between the macros |
 | `make power-report` | the power tables by unit and kind from sign-off's power runs (`runs/power/`) |
 
 Earlier releases stay buildable from their commits: check out `9dab872`
-(1.0), `20476c2` (1.1), `2a57f5d` (1.2) or `a98a4c4` (1.3) in a clean clone
-and run `make signoff` there. Build release 1.3 in a clone that has no
+(1.0), `20476c2` (1.1), `2a57f5d` (1.2), `a98a4c4` (1.3) or `bd1bba1` (1.4,
+the release for the 10.9 mm2 outline) in a clean clone and run `make
+signoff` there. Build release 1.3 in a clone that has no
 locked folder beside it: the locked folder now holds the testbench and cases
 that release 1.3 kept as patches, so its lock check would fail there, while
 without the folder sign-off marks the lock check not applicable. Releases
