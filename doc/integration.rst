@@ -230,9 +230,9 @@ Note the following points before you use the files:
 
 ``make handoff-readback`` reads every Liberty view, abstract, netlist,
 constraint file and SPEF back in the timer and the placer. It is run for a
-release, not in CI, and in release 1.4 it read every view of the top and of
+release, not in CI, and in release 1.5 it read every view of the top and of
 the tile without a failure, 10 checks passed
-(``runs/release/05_release.rst``).
+(``runs/release/06_release.rst``).
 
 Outline and pins
 ----------------

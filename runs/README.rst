@@ -364,7 +364,7 @@ run that decided something has a record beside the table.
      - 0.036 (fast)
      - 0 edges
      - 0, extra rules included
-     - 236,430 um2, 14.03 mW
+     - 236,425 um2, 14.03 mW
    * - hussar_mgm
      - ``grade120/02_closure.rst``, same tree
      - whole recording run, SIGNOFF PASS (31 passed), 14 of 14 own checks
@@ -419,6 +419,42 @@ run that decided something has a record beside the table.
      - 701 gcells at global route
      - 0 (router)
      - 646,886 um2, 151.01 mW without tiles, electrical FAIL
+   * - mgm_tile
+     - ``area15/05_record15.rst``, working tree at ``ad2706a``
+     - whole recording run, SIGNOFF PASS (29 passed), release 1.4's DEF
+     - 0.116
+     - 0
+     - 0.036 (fast)
+     - 0 edges
+     - 0, extra rules included
+     - 236,425 um2, 14.03 mW
+   * - hussar_mgm
+     - ``area15/05_record15.rst``, same tree
+     - whole recording run, SIGNOFF PASS (31 passed), 16 of 16 own checks
+     - 0.501
+     - 0
+     - 0.097 (fast)
+     - 0 edges
+     - 0, main rules
+     - 644,629 um2, 206.44 mW
+   * - mgm_tile
+     - ``release/06_release.rst``, clean clone of ``6e1e4df``
+     - release run, SIGNOFF PASS (30 passed, lock 3 of 3)
+     - 0.116
+     - 0
+     - 0.036 (fast)
+     - 0 edges
+     - 0, main rules
+     - 236,425 um2, 14.03 mW
+   * - hussar_mgm
+     - ``release/06_release.rst``, clean clone of ``6e1e4df``
+     - release run, SIGNOFF PASS (32 passed, lock 3 of 3), 16 of 16 own checks
+     - 0.501
+     - 0
+     - 0.097 (fast)
+     - 0 edges
+     - 0, main rules
+     - 644,629 um2, 206.44 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
