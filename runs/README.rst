@@ -364,7 +364,7 @@ run that decided something has a record beside the table.
      - 0.036 (fast)
      - 0 edges
      - 0, extra rules included
-     - 236,425 um2, 14.03 mW
+     - 236,430 um2, 14.03 mW
    * - hussar_mgm
      - ``grade120/02_closure.rst``, same tree
      - whole recording run, SIGNOFF PASS (31 passed), 14 of 14 own checks
