@@ -560,7 +560,8 @@ test or run that covers it.
        to 75%. The tile keeps 58%.
      - the floorplan check (CI step ``top_place``, own check
        ``floorplan_top``)
-     - passed. 70.7% of the core in cells and macros after placement
+     - passed. 69.9% at the floorplan and 70.7% after placement, and the
+       release run's floorplan checks passed (``runs/release/06_release.rst``)
    * - A-3
      - The locked limits keep the first outline's ceiling of 10,895,600 um2
        and the pending list's one row ``*`` names release 1.5, so a larger
@@ -571,7 +572,8 @@ test or run that covers it.
        4,040.00 by 2,020.00 um. Neither is a pending row.
      - sign-off's goals; the floorplan check and its planted fault
        ``floorplan_outline_moved``
-     - passed. Die 4,039.68 x 2,018.52 um, 8,154,176 um2
+     - passed. Die 4,039.68 x 2,018.52 um, 8,154,175 um2; the release run's
+       goals check passed 7 of 7 (``runs/release/06_release.rst``)
    * - A-4
      - ``scan_en`` is held by case analysis in both sign-off modes, so neither
        times it, and its buffer tree (about 930 buffers over 6,338 scan
@@ -581,8 +583,9 @@ test or run that covers it.
        integration guide publishes. The tile port check judges its arrival
        at each tile in the flow's free mode against 6.0 ns.
      - ``make tile-ports`` (own check ``tile_ports``), rule ``scan_en``
-     - passed. 5.4 to 5.5 ns at the tiles on release 1.4's top; the tree
-       fell from 1,661 to 1,122 cells with the smaller die
+     - passed on release 1.4's top (5.4 to 5.5 ns at the tiles) and in the
+       release 1.5 run; the tree fell from 1,661 to 1,122 cells with the
+       smaller die (``runs/area15/04_cells15.rst``)
    * - A-5
      - The tile-edge antenna diodes (1,677 in release 1.0) are placed by rule,
        one beside each tile input and each gate that a tile drives, so they
@@ -592,8 +595,9 @@ test or run that covers it.
        drive after repair.
      - sign-off's antenna check and the stricter antenna deck (own check
        ``antenna_strict``)
-     - 2,030 diodes (804 at the tile inputs, 1,226 at gates the tiles
-       drive), against 1,740 in release 1.4
+     - passed. 2,030 diodes (804 at the tile inputs, 1,226 at gates the
+       tiles drive), against 1,740 in release 1.4; 0 violations in sign-off
+       and in the stricter deck in the release run
    * - A-6
      - A tile port report in function mode alone leaves out ``scan_in``
        (shift mode) and ``scan_en`` (untimed in both modes), and counts the
@@ -605,8 +609,10 @@ test or run that covers it.
        share, and checks that ``path_kind`` is tied to the instance's kind.
      - ``make tile-ports`` and ``make tile-ports-fault`` (a late input and a
        missing tile SPEF)
-     - passed on release 1.4's top and on each routed top of release 1.5;
-       the fault fails as planted (``runs/grade120/03_tile_ports.rst``)
+     - passed on release 1.4's top and on each routed top of release 1.5,
+       1,196 ports in the release run (latest input 4.396 ns, earliest
+       output 2.556 ns); the faults fail as planted
+       (``runs/grade120/03_tile_ports.rst``)
    * - A-7
      - Release 1.4 records that ``u_line_right`` got 0.24 ns of its 0.8 ns
        lead without the cause.
@@ -619,4 +625,5 @@ test or run that covers it.
        buffers to reach the aim.
      - ``make top-clock`` on each routed top
      - passed. Every SRAM switches 0.79 to 1.03 ns before the register
-       mean on the first routed top, ``u_line_right`` 1.03 ns
+       mean on the released top, ``u_line_right`` 1.03 ns, and no SRAM read
+       is the top's worst path (setup 0.501 ns)

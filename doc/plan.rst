@@ -610,7 +610,7 @@ Releases 1.0 to 1.4 sized the core at 52% and an aspect ratio of 0.5, which
 gave a die of 4,641.60 x 2,347.38 um. From release 1.5 the chip's slot of
 4,040 x 2,020 um sets the outline. On the 0.48 um site and the 3.78 um row,
 with the ring margins of 20.16 um and 22.68 um, the core is 3,999.36 x
-1,973.16 um (7.891 mm2) and the die 4,039.68 x 2,018.52 um (8,154,176 um2).
+1,973.16 um (7.891 mm2) and the die 4,039.68 x 2,018.52 um (8,154,175 um2).
 The macros take 63.1% of that core, and 69.9% with the top's cells, which
 the floorplan reports as its starting utilization.
 
