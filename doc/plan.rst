@@ -574,7 +574,15 @@ for the top, 3% in all (``signoff/*.limits.toml``). The routed tile gave
 0.43% on ``VDD`` and 0.57% on ``VSS`` in the flow's vectorless estimate at
 25 mW, and 0.10% at sign-off with the workload's activity at 12.9 mW
 (``runs/mgm_tile/01_routed.rst``). The top's own drop at sign-off was
-0.15% (``runs/hussar_mgm/04_signoff.rst``).
+0.15% (``runs/hussar_mgm/04_signoff.rst``), and 0.162% in release 1.4.
+
+For release 1.5 the TopMetal1 straps stand 45 um apart instead of 30 um,
+so the rails' current reaches TopMetal1 through a third fewer straps, and
+the die's 25% smaller area carries the same current. The drop was allowed
+to rise for the tracks that the straps free, since it used a tenth of its
+share. The release run measured 0.214% on ``VSS`` and 0.180% on ``VDD``,
+both at a tile (``runs/release/06_release.rst``), and the tile's own 0.122%
+is unchanged.
 
 Sizes and margins
 -----------------
@@ -645,6 +653,19 @@ top) and from the wires that cross it.
 * East band: release 1.4's band of 495 um held 1,200 um2 of ties and
   spare cells, and the selector sat in the spine. The stream output pins
   need only a band for their wires into the spine, 40 um.
+
+**Spare cells.** The sixteen clusters of 20 cells keep their places as
+fractions of the core (``SPARE_CLUSTERS``). In the smaller core the twelve
+grid clusters at 15% and 85% of the height land on SRAMs, and
+``flow/scripts/spare_cells.tcl`` moves each to the nearest free rows, in the
+south channels, strips and the census feeder's channel. All 320 spare cells
+and their 112 tie cells stay off the scan chains and unloaded, as the
+floorplan check confirms.
+
+**Floorplan check.** ``flow/check_floorplan.tcl`` holds the top's die to at
+most 4,040.00 by 2,020.00 um (``FLOOR_MAX_WIDTH``, ``FLOOR_MAX_HEIGHT``), to
+the fixed outline above, and its utilization after placement to 65% (the
+starting 70% less 5) to 75%.
 
 **Tile and column pitch.** The largest multiple of the 0.48 um site within
 773.76 + 30 um is 803.52 um, which leaves a gap of 29.76 um between tiles
