@@ -655,12 +655,13 @@ top) and from the wires that cross it.
   need only a band for their wires into the spine, 40 um.
 
 **Spare cells.** The sixteen clusters of 20 cells keep their places as
-fractions of the core (``SPARE_CLUSTERS``). In the smaller core the twelve
+fractions of the core (``SPARE_CLUSTERS``). In the smaller core the eight
 grid clusters at 15% and 85% of the height land on SRAMs, and
-``flow/scripts/spare_cells.tcl`` moves each to the nearest free rows, in the
-south channels, strips and the census feeder's channel. All 320 spare cells
-and their 112 tie cells stay off the scan chains and unloaded, as the
-floorplan check confirms.
+``flow/scripts/spare_cells.tcl`` moves each to the nearest free rows, 41 to
+62 um away: six into the south channels and strips and two into the census
+feeder's channel. The four at half the height lie in the spine and the west
+band. All 320 spare cells and their 112 tie cells stay off the scan chains
+and unloaded, as the floorplan check confirms.
 
 **Floorplan check.** ``flow/check_floorplan.tcl`` holds the top's die to at
 most 4,040.00 by 2,020.00 um (``FLOOR_MAX_WIDTH``, ``FLOOR_MAX_HEIGHT``), to
