@@ -292,3 +292,64 @@ the second, and 1 h 18 min on the release 1.3 top, on one core each. The
 deck therefore stays in ``signoff/pending``. The main rules and the other
 four decks are clean on the release 1.1 and 1.3 tops apart from the area
 markers above, which measure within the rules on the delivered GDS.
+
+The release 1.5 top
+-------------------
+
+The same configuration ran on the release 1.5 top, built by ``make layout``
+in the main working tree with the DEF of the release run (SHA-256
+``a0c02d6d4b3ef86c...``), alone on the machine, started at 18:16 UTC, after
+the release run and not within the first hour of that working session::
+
+   signoff run signoff/hussar_mgm_drc.toml --only drc --out build/signoff/top_drc_extra15
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Time
+     - Markers
+   * - ``extra1``
+     - LU.a
+     - 1,500 s
+     - 0
+   * - ``extra2``
+     - LU.d
+     - 593 s
+     - 0
+   * - ``extra3``
+     - LU.d1
+     - 614 s
+     - 0
+   * - ``extra5``
+     - 88 rules of metal area, enclosure, slots and fill
+     - 397 s
+     - 0
+   * - main rules (front, back, wells)
+     -
+     - ended by 19:02
+     - 0
+   * - ``extra4``
+     - LU.c, LU.c1
+     - 2 h 31 min, not ended (stopped at 20:55)
+     - not known
+   * - ``extra0``
+     - 179 front-end rules
+     - 2 h 31 min, not ended (stopped at 20:55)
+     - not known
+
+The smaller die and its 2.0 mm2 of fill, against 4.7 mm2, took LU.a from
+3,672 s on the release 1.3 top to 1,500 s. The metal deck gave no marker:
+M3.d and M4.d report 0 errors, so the Metal3 and Metal4 shapes at the tiles'
+north edge that measured under the area rule on sign-off's checked copy of
+the release 1.3 top are not seen on this top, whose tile is release 1.4's.
+Their two ``tool:`` rows were taken out of ``signoff/pending``, since no
+marker is left to hold them; ``make drc-area-markers`` had nothing to
+measure.
+
+LU.c and LU.c1 and the 179 front-end rules had not ended after 2 h 31 min
+on one core each, and the run was stopped so that the work could be
+recorded. The deck stays in ``signoff/pending`` with these times. A run
+started early in a working session, with the whole session for these two
+decks, has not been made on this top.

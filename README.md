@@ -29,7 +29,7 @@ and the top (`hussar_mgm`, 32 passed), each with its lock check passing (3
 of 3), and all 16 of the project's own checks passed; `make handoff` and its
 read-back (10 of 10) followed (`runs/release/06_release.rst`). The kit's
 extra DRC rules, which sign-off leaves out of a release of this size, have
-not yet ended on the release 1.5 top (below).
+not all ended on the release 1.5 top (below).
 
 Release 1.5 is release 1.4 in the chip's slot of at most 4,040 x 2,020 um.
 Function (release 1.3's threshold rule), ports, pin sides and order, latency
@@ -65,7 +65,7 @@ Release 1.4 stays the release for the 10.9 mm2 outline: build it from
 `bd1bba1` (Using the repository, below). Releases 1.0 to 1.4 are recorded in
 `runs/release/01_release.rst` to `05_release.rst`.
 
-Two open items stand in `signoff/pending`, in four rows:
+Two open items stand in `signoff/pending`, in two rows:
 
 * No input was found that makes the outside rule of release 1.1 change a
   result, so no test case fires it and the testbench also passes on the 1.0
@@ -76,15 +76,13 @@ Two open items stand in `signoff/pending`, in four rows:
   selector's unit testbench fires it at the selector's own ports.
 * The kit's extra DRC rules do not finish on the top. Sign-off leaves them
   out of a release of over 10,000 cells, and the top's whole runs leave them
-  out for their length. Their own run (`signoff/hussar_mgm_drc.toml`) had
-  not ended on the release 1.5 top when this release was recorded. On every
-  earlier top it ended four of six decks: the latch-up decks LU.a, LU.d and
-  LU.d1 clean, and the metal deck with Metal4 and Metal3 area markers inside
-  the tiles that come from sign-off's copy of the tiles without their vias
-  and measure within the rules on the delivered GDS (two `tool:` rows, with
-  `make drc-area-markers` in their place). LU.c and the 179 front-end rules
-  ran for hours without ending (`runs/hussar_mgm/08_drc_extra.rst`). The
-  tile's whole run keeps the extra rules and passed them.
+  out for their length. Their own run (`signoff/hussar_mgm_drc.toml`) on the
+  release 1.5 top ended LU.a, LU.d, LU.d1 and the 88 metal rules with no
+  marker, so the area markers of earlier tops, and their two `tool:` rows,
+  are gone. LU.c, LU.c1 and the 179 front-end rules ran 2 h 31 min without
+  ending and were stopped; on no top have they ended
+  (`runs/hussar_mgm/08_drc_extra.rst`). The tile's whole run keeps the extra
+  rules and passed them.
 
 The outlines are part of the limits: the locked ceiling on the top's die is
 10,895,600 um2, the top's own goal for the slot 8,160,800 um2, and each
