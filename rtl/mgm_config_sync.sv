@@ -23,6 +23,9 @@ module mgm_config_sync #(
   logic        toggle_seen;
   logic        copy;
   logic [39:0] config_copy;
+  logic [2:0]  copy_age;
+  logic        commit;
+  logic [39:0] config_pending;
   logic [2:0]  settle_count;
 
   logic [5:0]  copy_p2;
@@ -60,8 +63,11 @@ module mgm_config_sync #(
   // register is taken again through the synchronizer.
   assign copy = sample_valid[1] && (!primed || toggle_sync != toggle_seen);
 
-  // The held register is stable for two core cycles before the copy, so this
-  // crossing is bounded by a maximum delay of one core period.
+  // Copy the held register
+  // A ring update changes the held register with the toggle, at least two
+  // core cycles before the copy, but a ring reset clears it at any time, so a
+  // copy can catch a mixture of two words. The copy is bounded by one core
+  // period and is not yet the pending configuration.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_copy <= DEFAULT;
@@ -77,6 +83,31 @@ module mgm_config_sync #(
         toggle_seen <= toggle_sync;
         primed <= 1'b1;
       end
+    end
+  end
+
+  // Pass the copy on three cycles later
+  // A ring reset that tore the copy reaches the first stage of its
+  // synchronizer by the next edge, so ring_running is low before the third
+  // edge after the copy and the defaults are taken instead. A newer copy in
+  // between restarts the wait.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_age <= 3'b000;
+    end else begin
+      copy_age <= {copy_age[1:0], copy};
+    end
+  end
+
+  assign commit = copy_age == 3'b100;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_pending <= DEFAULT;
+    end else if (!ring_running) begin
+      config_pending <= DEFAULT;
+    end else if (commit) begin
+      config_pending <= config_copy;
     end
   end
 
@@ -98,13 +129,13 @@ module mgm_config_sync #(
   end
 
   // Clamp the fields
-  assign copy_p2 = config_copy[33:28];
-  assign copy_width = config_copy[19:10];
-  assign copy_height = config_copy[9:0];
+  assign copy_p2 = config_pending[33:28];
+  assign copy_width = config_pending[19:10];
+  assign copy_height = config_pending[9:0];
 
-  assign pending_p1 = config_copy[39:34];
+  assign pending_p1 = config_pending[39:34];
   assign pending_p2 = (copy_p2 > 6'd39) ? 6'd39 : copy_p2;
-  assign pending_threshold = config_copy[27:20];
+  assign pending_threshold = config_pending[27:20];
   assign pending_width = (copy_width < 10'd64) ? 10'd64 : (copy_width > 10'd640) ? 10'd640 : copy_width;
   assign pending_height = (copy_height < 10'd8) ? 10'd8 : copy_height;
 
