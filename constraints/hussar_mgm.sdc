@@ -108,8 +108,9 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[13]}]
 # Ring to core crossing
 set held [crossing_cells u_config_ring?held*]
 set copy [crossing_cells u_config_sync?config_copy*]
-# The held register is stable for two core cycles before the core copies it
-# on a synchronized toggle, so one core period bounds the path.
+# An update changes the held register two core cycles before the copy, and a
+# ring reset that clears it during the copy is seen by the core before the
+# copy becomes the pending configuration, so one core period bounds the path.
 set_max_delay $crossing_bound -ignore_clock_latency -from $held -to $copy
 # The two clocks are asynchronous, so the copy has no hold check.
 set_false_path -hold -from $held -to $copy

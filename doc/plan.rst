@@ -370,9 +370,20 @@ There is a single crossing between the two domains, from the ring to the
 core. The ring flips a toggle in the same edge in which its held register
 takes a new value. ``mgm_config_sync`` passes the toggle through a two-flop
 synchronizer and copies all 40 bits of the held register when the
-synchronized toggle differs from the last one seen. The held register is then
-stable for at least two core cycles before the copy, so the bus needs no
-separate synchronizer. ``constraints/hussar_mgm.sdc`` bounds the paths from
+synchronized toggle differs from the last one seen. An update changes the
+held register at least two core cycles before that copy, so the bus needs no
+separate synchronizer. A ring reset, however, clears the held register at any
+time, and a copy taken as it does so can hold bits of two words. The copy is
+therefore passed on to the pending configuration only three core cycles after
+it was taken, and only if the synchronized ring reset (``ring_running``) is
+still high then. A ring reset that reached the held register by the copy edge
+reaches the first stage of its core-side synchronizer within one core period,
+so ``ring_running`` has fallen by then and the defaults are taken instead.
+A new configuration still reaches the pending configuration by the seventh
+core edge after the update's ring edge, when the toggle's first synchronizer
+stage misses the first edge. That is in time for the slot cycle 2 before a
+start of frame accepted 8 core cycles after the ring edge, in which the
+sequencer compares the pending width with the flush's. ``constraints/hussar_mgm.sdc`` bounds the paths from
 the held register to the copy, from the toggle to the first synchronizer
 stage, and from the ring's released reset to its core-side synchronizer with
 ``set_max_delay 8.333 -ignore_clock_latency`` (one core period; 9.8 ns up to
@@ -399,8 +410,8 @@ The two resets can be used alone, and the RTL implements these rules:
 * **Ring reset alone.** The ring returns its shift and held registers to the
   defaults and ignores ``ring_shift`` and ``ring_update``. The released ring
   reset is synchronized into the core with a reset value of 1
-  (``ring_running``). While it reads 0, the core's copy is forced to the
-  defaults and the settle counter is held. In the first ring cycle after the
+  (``ring_running``). While it reads 0, the core's copy and the pending
+  configuration are forced to the defaults and the settle counter is held. In the first ring cycle after the
   release, the ``announce`` flop flips the toggle once, with or without an
   update, so the core copies the held register again whatever the toggle's
   parity was.

@@ -39,13 +39,13 @@ reason = "pixels are placed by counting to the configured width; in_tlast is not
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.toggle"]
-reason = "the update toggle flips once per ring update or ring reset release and is stable for a whole ring cycle"
+reason = "one bit that flips at a ring update or after a ring reset is released and falls when a ring reset is asserted; the core reads it only through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.held"]
 to = ["u_config_sync.config_copy"]
-reason = "the held register changes only with the toggle, and the core copies it on a change of the synchronized toggle"
+reason = "an update changes the held register with the toggle, at least two core cycles before the copy on a change of the synchronized toggle; a ring reset clears it at any time, and a copy is passed on to the pending configuration only three core cycles later and only while the synchronized ring reset stays high, so a copy torn by the reset is replaced by the defaults"
 
 # Reset pins: asserted at once, released through two flops. In the test modes
 # scan_mode passes the pins straight through, so these hold in func only.
