@@ -136,10 +136,13 @@ Slot grid
 
 A pixel slot is three consecutive core cycles, numbered slot cycles 0, 1 and 2.
 After the core reset is released, the block waits for the first cycle in which
-``in_phase`` is high and makes that cycle slot cycle 0. From then on the grid
+``in_phase`` is high and makes that cycle slot cycle 0. That first slot takes
+no beat. From then on the grid
 runs freely and ``in_phase`` is ignored until the next core reset, so the clock
 divider must not change its phase without one. ``in_tready`` can be high only
-in slot cycle 0, which is the cycle in which the rectifier samples it. A beat
+in slot cycle 0, which is the cycle in which the rectifier samples it. Apart
+from the wait after a core reset and the holds behind a flush, it is high in
+every slot cycle 0. Ring updates and ring resets do not lower it. A beat
 is transferred in a cycle in which ``in_tvalid`` and ``in_tready`` are both
 high. Pixels are therefore taken at most once per slot.
 
@@ -274,7 +277,8 @@ pixel exists, the block supplies the slot itself:
 * y = H - 2 and y = H - 1 (the flush): the block repeats the timing of row
   H - 1 at the frame's line period. Row y + 2 = H starts P slots after row
   H - 1 started, and row H + 1 starts P slots after that, where P is the
-  number of slots between the first pixels of rows H - 2 and H - 1. Within
+  number of slots between the first pixels of rows H - 2 and H - 1, counted up
+  to 262,143 slots, so a longer line period is taken as 262,143. Within
   these rows, pixel x falls x slots after the row's start. If pixel
   (W - 1, H - 1) is accepted P or more slots after pixel (0, H - 1), row H
   starts in the slot right after it instead, and row H + 1 still starts P
@@ -299,8 +303,9 @@ being flushed. While A is being flushed, ``in_tready`` is held low in any slot
 in which B's next pixel (x, y) could be one that overwrites image rows the
 flush still needs:
 
-* B's width differs from A's: ``in_tready`` stays low until the flush has
-  read its last column (slot of virtual pixel (W - 1, H + 1) of A).
+* B's width differs from A's: ``in_tready`` stays low until the slot of A's
+  virtual pixel (W - 1, H + 1), in which the flush reads its last column, and
+  can be high from that slot on.
 * Otherwise, B's pixel (x, y) with y = 0 or y = 1 is accepted only in a slot
   in which A's virtual row H + y has reached column x or has ended.
 
@@ -308,7 +313,8 @@ The block cannot tell whether the next beat will be a start of frame, so it
 also holds ``in_tready`` low in every slot in which a start of frame at the
 pending width would be held back. While the pending width equals A's width,
 that is until the flush has started row H. While it differs, that is until
-the flush has read its last column. The rule applies to every beat. It holds
+the slot of A's virtual pixel (W - 1, H + 1), in which the flush reads its
+last column. The rule applies to every beat. It holds
 back pixels that are dropped before B's start of frame, and it holds back
 B's own pixels when B has A's width but an update has since changed the
 pending width.
@@ -378,13 +384,18 @@ changed. It then waits until the synchronized toggle has stayed unchanged for
 four cycles after the last copy. Only then can ``in_tready`` rise, so a start
 of frame offered in the first cycle after the reset is accepted with the
 configuration held in the ring. The configuration survives a core reset.
-Count the rising ``clk`` edges after the last one at which ``rst_n`` is
-sampled low. If no ring update flips the toggle and ``ring_rst_n`` stays high
-meanwhile, ``in_tready`` first rises in the first slot cycle 0 that begins at
-edge 11 or later.
+Count the rising ``clk`` edges after the last one before ``rst_n`` rises. If
+``ring_rst_n`` rose at least three ``ring_clk`` cycles before ``rst_n`` rises
+and no ring update flips the toggle meanwhile, ``in_tready`` first rises in the
+first slot cycle 0 that begins at edge 11 or later. Otherwise it can rise
+later, and it never rises while the ring reset lasts, so ``ring_clk`` must run
+after a ring reset.
 
 **Ring reset alone** (``ring_rst_n`` low). The shift and held registers return
-to their defaults, and ``ring_shift`` and ``ring_update`` are ignored. The core
+to their defaults, and ``ring_shift`` and ``ring_update`` are ignored. The ring
+reset ends at the second rising ``ring_clk`` edge after ``ring_rst_n`` rises.
+``ring_shift`` and ``ring_update`` are ignored until then, and the third edge
+is the first that shifts, updates and flips the toggle. The core
 synchronizes the ring reset and takes the defaults into its pending
 configuration within four core cycles of its assertion, whatever the toggle
 held. In the first ring cycle after the ring reset ends, the toggle flips as
