@@ -84,6 +84,12 @@ Two open items stand in `signoff/pending`, in two rows:
   (`runs/hussar_mgm/08_drc_extra.rst`). The tile's whole run keeps the extra
   rules and passed them.
 
+Not run at all:
+
+* The GDS of the tile and of the top carry no metal fill, and their metal
+  density was not checked. Fill the block from its GDS, not from its
+  abstract.
+
 The outlines are part of the limits: the locked ceiling on the top's die is
 10,895,600 um2, the top's own goal for the slot 8,160,800 um2, and each
 tile's die 773.76 x 495.18 um.
