@@ -583,19 +583,23 @@ own clock.
      - Every core register returns to reset and results in flight are lost.
        The configuration in the ring survives. After the release the block
        locks to ``in_phase`` again and copies the held configuration.
-       Without a ring update or ring reset meanwhile, ``in_tready`` first
-       rises in the first slot cycle 0 that begins at the 11th rising
-       ``clk`` edge after the last edge that samples ``rst_n`` low, or
-       later.
+       If ``ring_rst_n`` rose at least three ``ring_clk`` cycles before
+       ``rst_n`` rises and no ring update comes meanwhile, ``in_tready``
+       first rises in the first slot cycle 0 that begins at the 11th rising
+       ``clk`` edge after the last edge before ``rst_n`` rises, or later.
+       It never rises while the ring reset lasts, so ``ring_clk`` must run
+       after a ring reset.
    * - ``ring_rst_n`` alone
-     - The ring's shift and held registers return to their defaults, and
-       ``ring_shift`` and ``ring_update`` are ignored while it is low. The
-       core takes the defaults within four core cycles, the frame in
+     - The ring's shift and held registers return to their defaults. The
+       ring reset ends at the second rising ``ring_clk`` edge after
+       ``ring_rst_n`` rises, and ``ring_shift`` and ``ring_update`` are
+       ignored until then. The third edge is the first that shifts,
+       updates and flips the toggle. The core takes the defaults within four core cycles, the frame in
        progress keeps its configuration, and the next start of frame uses
        the defaults unless a new update has been made.
 
-Wait for the release of ``ring_rst_n`` before you write the ring. The exact
-rules are in :doc:`interface`.
+Start writing the ring at the third rising ``ring_clk`` edge after
+``ring_rst_n`` rises. The exact rules are in :doc:`interface`.
 
 Configuration ring
 ------------------
