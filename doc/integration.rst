@@ -227,6 +227,9 @@ Note the following points before you use the files:
   database, so their net names agree, antenna diodes included.
 * The SDC files name the block's own registers and pins, so they apply to
   ``hussar_mgm.v`` and not to the Liberty model. They read no other file.
+* The GDS of the tile and of the top carry no metal fill, and their metal
+  density was not checked. Fill the block from its GDS, not from its
+  abstract.
 
 ``make handoff-readback`` reads every Liberty view, abstract, netlist,
 constraint file and SPEF back in the timer and the placer. It is run for a
