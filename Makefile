@@ -87,6 +87,44 @@ threshold-mutant-early:
 	@echo "threshold-mutant-early: the unit bench failed on the mutant in these runs:"
 	@grep -E '^FAIL  ' $(MUTANT_EARLY_BUILD)/summary.log
 
+# Configuration crossing unit bench and its planted fault
+# The fault is the crossing before the three-cycle wait, which passes every
+# copy of the held register, torn or not, straight on to the pending
+# configuration. The fault target passes only when the unit bench passes on
+# rtl/ and fails on the fault, every failed run with torn pending words alone.
+CONFIG_FAULT_BUILD = $(PROJECT_ROOT)/build/config_crossing_fault
+
+.PHONY: config-crossing config-crossing-fault
+
+config-crossing:
+	tests/config_sync/run_tests.sh
+
+config-crossing-fault:
+	@rm -rf $(CONFIG_FAULT_BUILD) && mkdir -p $(CONFIG_FAULT_BUILD)/rtl
+	cp $(PROJECT_ROOT)/rtl/mgm_config_sync.sv $(CONFIG_FAULT_BUILD)/rtl/
+	patch -s -d $(CONFIG_FAULT_BUILD) -p1 < tests/faults/config_copy_unqualified.patch
+	BUILD_DIR=$(CONFIG_FAULT_BUILD)/unchanged tests/config_sync/run_tests.sh \
+	    > $(CONFIG_FAULT_BUILD)/unchanged.log 2>&1 || { cat $(CONFIG_FAULT_BUILD)/unchanged.log; \
+	    echo "config-crossing-fault: FAIL, the unit bench fails on rtl/"; exit 1; }
+	@tail -n 1 $(CONFIG_FAULT_BUILD)/unchanged.log
+	-CONFIG_SYNC_RTL=$(CONFIG_FAULT_BUILD)/rtl/mgm_config_sync.sv BUILD_DIR=$(CONFIG_FAULT_BUILD)/config_sync \
+	    tests/config_sync/run_tests.sh > $(CONFIG_FAULT_BUILD)/summary.log 2>&1
+	@cat $(CONFIG_FAULT_BUILD)/summary.log
+	@failed=$$(sed -nE 's/^[0-9]+ passed, ([0-9]+) failed$$/\1/p' $(CONFIG_FAULT_BUILD)/summary.log); \
+	runs=$$(sed -nE 's/^FAIL  ([a-z0-9_]+)  .*/\1/p' $(CONFIG_FAULT_BUILD)/summary.log); \
+	if [ -z "$$failed" ] || [ "$$failed" -eq 0 ]; then \
+	    echo "config-crossing-fault: FAIL, the unit bench did not fail on the fault"; exit 1; fi; \
+	if [ "$$(echo $$runs | wc -w)" -ne "$$failed" ]; then \
+	    echo "config-crossing-fault: FAIL, $$failed failures, but not all of them are finished runs"; exit 1; fi; \
+	for run in $$runs; do \
+	    log=$(CONFIG_FAULT_BUILD)/config_sync/logs/$$run.log; \
+	    if ! grep -q '^config_sync: FAIL, ' $$log || ! grep -q '^ERROR cycle [0-9]* (.*): torn pending word, ' $$log \
+	        || grep '^ERROR' $$log | grep -vq '^ERROR cycle [0-9]* (.*): torn pending word, '; then \
+	        echo "config-crossing-fault: FAIL, $$run failed without torn pending words alone"; exit 1; fi; \
+	done
+	@echo "config-crossing-fault: the unit bench failed on the fault in these runs:"
+	@grep -E '^FAIL  ' $(CONFIG_FAULT_BUILD)/summary.log
+
 # The tile is reused as released: its routed DEF must be release 1.4's
 TILE_RELEASED_DEF ?= build/mgm_tile/final/mgm_tile.def
 TILE_RELEASED_SHA256 = a58dec4fd43b6eec6e12858e9f5a9a572ed32bc3e18cd978d2951addb52548c9
