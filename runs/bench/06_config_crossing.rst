@@ -1,0 +1,328 @@
+Configuration crossing under a ring reset
+=========================================
+
+``mgm_config_sync`` copies the ring's held register when the synchronized
+toggle changes, clamps the fields and offers the result as the pending
+configuration. A ring reset clears the held register at any time, so a reset
+asserted around the copy edge can leave each bit of the copy at either the new
+word or the default. Before commit ``50fe7bd`` that torn copy drove
+``pending_*`` for two to three cycles, until the synchronized ring reset
+(``ring_running``) fell. Since ``50fe7bd`` the copy is passed on to
+``config_pending`` only when it is three cycles old with no newer copy
+(``copy_age == 3'b100``) and ``ring_running`` is still high, and the defaults
+are taken otherwise.
+
+The unit testbench in ``tests/config_sync`` checks this at the crossing's
+ports. Every figure below was run in the work tree on branch
+``config-bench`` at commit ``69f5f47``.
+
+What the testbench drives
+-------------------------
+
+The crossing is the only design module, with ``rtl/mgm_sync.sv`` for its two
+synchronizers and ``DEFAULT`` set to the top's ``CONFIG_DEFAULT`` (P1 8, P2
+32, threshold 200, width 640, height 400). ``run_tests.sh`` refuses to run
+when the testbench's copy of that value differs from ``rtl/hussar_mgm.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Model
+   * - ``clk``
+     - 8.333 ns, edges on whole multiples of 0.1 ps
+   * - ring edges
+     - 40 ns at a drawn phase, half a picosecond off every core edge
+   * - ``ring_held``, ``ring_toggle``
+     - an update writes the word and flips the toggle at one ring edge
+   * - ``ring_rst_n``
+     - falls at any time, is held for at least two ring edges and is released
+       at a ring edge, as the ring's reset synchronizer does. The toggle flips
+       at the next ring edge (the announce), with or without a new word.
+   * - ``rst_n``
+     - falls at any time within a cycle, released between core edges
+
+Zero-delay simulation cannot tear a copy, so the testbench tears it. With word
+X held and pending, it writes Y, which must differ from the defaults in every
+field. It then clears the bits of ``ring_held`` that differ between Y and the
+defaults one at a time, in a drawn order, some up to 4 ns before a chosen core
+edge and the rest up to 4 ns after it. ``ring_rst_n`` falls up to 0.3 ns
+before that edge, so the core's first stage sees the reset there, or up to
+0.3 ns after it, which stands for a first stage that went metastable and kept
+the old value. The swept values are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Values
+   * - Tear edge
+     - copy edge - 2 to copy edge + 2
+   * - Bits settled before the edge
+     - none, one, half, all but one, all, or a drawn number
+   * - ``ring_rst_n``
+     - just before or just after the tear edge
+   * - Toggle
+     - left low by Y, dropped by the reset at a drawn time in the tear, or
+       dropped just before copy edge + 1 (a second copy three cycles after
+       the first)
+   * - Copy torn
+     - the copy of an update, the copy after a core reset, or the copy of an
+       update one or two cycles after the copy that follows a core reset
+   * - Reset length
+     - one to three ring cycles, with or without a new word on the announce
+
+The copy edge is the third core edge after the toggle changes. The fixed list
+(``+mode=fixed``) holds 52 tears and 8 cases of the rules below. Each drawn
+run (``+mode=random``) draws 4,000 cases, of which three in five are tears.
+
+What it checks
+--------------
+
+Every check runs at each falling ``clk`` edge, once the first reset has been
+asserted. ``config_ready`` stays high after it first rises, so in effect every
+cycle after that is checked as the slot cycle 1 of a start of frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Whole word
+     - while ``config_ready`` is high, ``pending_*`` equal one clamped word
+       that the case has written (X, Y, the word on the announce), the word
+       pending before the case, or the clamped defaults
+   * - Update
+     - the new word from edge 6 after the ring edge of the update on, until
+       the next ring event
+   * - Ring reset
+     - the defaults from edge 4 after ``ring_rst_n`` falls, and after the
+       release until the next update
+   * - Core reset
+     - ``config_ready`` low until edge 8 after the release and high at edge 8
+       with the ring quiet (edge 8 after the last toggle change otherwise), the
+       held word pending from edge 8
+   * - Unknown outputs
+     - no output is X once the first reset has been asserted
+
+The update rule follows from the interface's 8 cycles. The sequencer's width
+guard reads ``pending_width`` two cycles before the accept, and the frame takes
+``pending_*`` one cycle after it, so a frame accepted at edge 8 needs the new
+word from edge 6. The core reset rule follows from the interface's edge 11,
+since the top's reset synchronizer adds two edges and ``in_tready`` one.
+
+An error names the cycle, the case, and the source of each field, for example::
+
+   ERROR cycle 679 (tear at copy +0, 1 of 16 bits before, reset early, toggle 0, 1 ring cycles): torn pending word, p1 9 from Y, p2 17 from none, threshold 220 from Y, width 231 from Y, height 130 from Y; words are defaults p1 8 p2 32 threshold 200 width 640 height 400; ...
+
+The testbench also reads ``config_copy`` and ``copy`` inside the crossing, to
+count the copies that took a mixed word and the second copies three cycles
+after a first. These counts are not checks of the design. A run fails when no
+tear reached the copy as a mixed word, and the fixed list fails without a
+second copy, so that a testbench whose tear misses the copy edge cannot pass.
+
+Running it
+----------
+
+Run ``make config-crossing`` from the project root, or the script itself:
+
+.. code-block:: text
+
+   tests/config_sync/run_tests.sh
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``CONFIG_SYNC_RTL``
+     - ``rtl/mgm_config_sync.sv``
+     - the crossing to test
+   * - ``BUILD_DIR``
+     - ``build/config_sync``
+     - file list and one log a run
+   * - ``CASES``, ``SEEDS``
+     - 4,000, seeds 1 to 8
+     - drawn cases a run, and the runs
+   * - ``LATE_EDGES``
+     - 1
+     - edges between the tear and a late reset's first sample
+   * - ``THREADS``, ``SIMULATE``
+     - 1, ``tools/simulate.sh``
+     - the simulator's threads and wrapper
+
+The script runs the fixed list and one drawn run a seed in the simulator, in
+four states from X, and ends with ``N passed, M failed``. A missing file, a
+failed build or a run without its PASS line counts as a failure.
+
+Results
+-------
+
+``make config-crossing-fault`` copies ``rtl/mgm_config_sync.sv`` to
+``build/config_crossing_fault/rtl/``, applies
+``tests/faults/config_copy_unqualified.patch`` (the reverse of ``50fe7bd``,
+written with ``git diff HEAD HEAD~1``), and passes only when the testbench
+passes on ``rtl/`` and fails on the copy, with every failed run finished and
+every error a torn pending word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Runs
+     - Torn pending cycles
+     - Time
+   * - ``rtl/`` (``make config-crossing``)
+     - 9 passed, 0 failed
+     - 0
+     - 0.9 s
+   * - ``50fe7bd`` reversed (``make config-crossing-fault``)
+     - 0 passed, 9 failed
+     - 20 in the fixed list, 500 to 587 a drawn run
+     - 1.8 s for both halves
+
+On ``rtl/`` the fixed list gives::
+
+   pass  fixed  0.05 s  52 tears, 18 torn copies (18 mixed after the clamps), 13 second copies at 3 cycles, 2648 ready cycles, 1996 rule checks, 18 ready rises, outputs unknown before reset: yes, 3049 cycles
+
+and each drawn run about 2,400 tears, 340 to 390 torn copies and 111,000
+rule checks over 169,000 cycles. On the reversed fix a torn copy stands as the
+pending word for two cycles when the reset is seen at the copy edge and three
+when it is seen one edge later::
+
+   ERROR cycle 722 (tear at copy +0, 12 of 24 bits before, reset early, toggle 1, 2 ring cycles): torn pending word, p1 12 from none, p2 4 from none, threshold 160 from none, width 428 from none, height 402 from none; ...
+   config-crossing-fault: the unit bench failed on the fault in these runs:
+
+The target was also run in a copy of the project under ``build/``, with the
+patch or the tools changed. Each run failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - patch that only rewords a comment
+     - "the unit bench did not fail on the fault"
+   * - patch with a syntax error
+     - "fixed failed without torn pending words alone"
+   * - patch that commits one cycle late (at copy age 4)
+     - "fixed failed without torn pending words alone" (update rule errors)
+   * - ``SIMULATE=/bin/false``
+     - "the unit bench fails on rtl/"
+   * - testbench missing, or ``CONFIG_DEFAULT`` changed in the testbench
+     - ``0 passed, 1 failed`` before any run
+
+Other changes to the crossing were tried from ``build/`` and not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Caught by
+   * - commit at copy age 2
+     - whole word, in the late-reset tears
+   * - ``config_pending`` not cleared while ``ring_running`` is low
+     - ring reset rule
+   * - ``config_pending`` without its asynchronous reset
+     - unknown outputs
+   * - ``config_ready`` at edge 7
+     - core reset rule
+   * - no copy after a core reset (``primed`` dropped)
+     - core reset rule
+   * - width clamped above 641 instead of 640
+     - whole word
+   * - commit on ``copy_age[2]`` alone, without "no newer copy"
+     - not caught
+   * - ``config_copy`` not cleared while ``ring_running`` is low
+     - not caught
+
+The last two change nothing at the ports within the testbench's model. A newer
+copy one or two cycles after the first comes only after a core reset, while
+``config_ready`` is still low, or from a toggle that the reset drops about
+three cycles before the core sees the reset.
+
+The testbench was also built once with Verilator 5.046 (``--x-initial unique``,
+random start values). The fixed list and a drawn run of seed 3 passed there.
+The drawn cases differ between the two simulators, most likely because the
+two processes of a fork draw from one generator in an order that each
+simulator chooses.
+
+Reset seen two edges late
+-------------------------
+
+The fix has one edge of margin. A tear at copy edge E commits at E + 3, so the
+core's first stage must see the ring reset by E + 1. The constraints bound the
+path from ``ring_rst_n`` to that stage and the path from the held register to
+the copy to one core period each (``crossing_bound``), but not their
+difference. A reset that reaches the first stage just before E + 1, while one
+bit reached the copy just before E, can go metastable at E + 1 and be seen
+only at E + 2. With ``LATE_EDGES=2`` the testbench models this, and the fixed
+list and every drawn run fail (0 passed, 9 failed, 4 torn pending cycles in
+the fixed list and 70 to 113 a drawn run), each torn word standing for one
+cycle. The first failure of the fixed list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (ns)
+     - Event
+     - State after it
+   * - 6875.42
+     - ring edge writes Y (p1 39 p2 30 threshold 205 width 538 height 750)
+     - pending X (p1 25 p2 14 threshold 87 width 482 height 459)
+   * - 6887.23
+     - edge 827
+     - ``copy`` high
+   * - 6893.36
+     - bit 32 of the held register settles to the default
+     - 
+   * - 6895.56
+     - edge 828, the copy edge
+     - ``config_copy`` = ``9cecd86aee`` (Y with p2 14), ``copy_age`` 001
+   * - 6895.59 to 6899.48
+     - the other 23 bits settle
+     - held register at the defaults
+   * - 6903.89
+     - edge 829, first stage keeps 1
+     - ``copy_age`` 010
+   * - 6904.01
+     - ``ring_rst_n`` falls
+     - 
+   * - 6912.22
+     - edge 830, first stage 0
+     - ``ring_running`` 1, ``copy_age`` 100, ``commit`` high
+   * - 6920.56
+     - edge 831
+     - ``config_pending`` = torn copy, ``ring_running`` 0
+   * - 6928.89
+     - edge 832
+     - ``config_pending`` = defaults
+
+::
+
+   ERROR cycle 831 (tear at copy +0, 1 of 24 bits before, reset late, toggle 0, 1 ring cycles): torn pending word, p1 39 from Y, p2 14 from X, threshold 205 from Y, width 538 from Y, height 750 from Y; ...
+
+This lies outside the model of the task, which has the first stage see the
+reset at the copy edge or the next, so the default run keeps
+``LATE_EDGES=1``. The crossing cannot simply wait a cycle longer. A commit at
+copy age 4 fails the update rule, because the new word then arrives at edge 7.
+A tighter bound on the path from the ring reset to the core's first stage, or
+a bound on its difference from the held register's path to the copy, would
+give the fix its margin. Neither is in ``constraints/``.
+
+Not checked
+-----------
+
+* The tear is a model of bits settling one at a time at the copy's inputs and
+  of a first stage resolving either way. It is not a gate-level simulation of
+  metastability, and no delays of the layout were used.
+* ``mgm_config_ring`` is not in the testbench. Its update, toggle and announce
+  are modelled as ``doc/interface.rst`` gives them.
+* A late-resolving toggle synchronizer, which moves every copy one edge later,
+  is not modelled. If the interface's 8 cycles count from the ring edge in
+  time, an accept 8 cycles after a ring edge just before edge 1 falls at edge
+  9, and the rule would still hold.
+* Frames are not run. Each ready cycle stands for a start of frame, and the
+  sequencer's own use of ``pending_*`` is left to the top-level bench.
+* ``tests/ci.sh`` does not run the new targets yet.
