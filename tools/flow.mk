@@ -228,6 +228,32 @@ $(TILE_VIEWS)/mgm_tile_%.lib: $(TILE_BUILD)/stamps/views
 
 $(TILE_VIEWS)/mgm_tile.lef: $(TILE_VIEWS)/mgm_tile_slow.lib
 
+# Hand-off timing views, each from sign-off's SPEF of its corner
+# The views above stay the top's inputs. make extract keeps sign-off's SPEF
+# files in TILE_EXTRACTED, and a missing one stops the view of its corner.
+SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+signoff_spef = $(1)/parasitics/$(filter $(2)_%,$(SIGNOFF_CORNERS)).spef
+TILE_EXTRACTED ?= $(TILE_BUILD)/extracted
+TILE_HANDOFF_VIEWS = $(TILE_BUILD)/handoff_views
+TILE_HANDOFF_FILES = $(foreach corner,slow typ fast,$(TILE_HANDOFF_VIEWS)/mgm_tile_$(corner).lib)
+
+.PHONY: tile-handoff-views
+tile-handoff-views: $(TILE_HANDOFF_FILES)
+
+$(foreach corner,slow typ fast,$(TILE_BUILD)/stamps/handoff_views_$(corner)): \
+    $(TILE_BUILD)/stamps/handoff_views_%: $(TILE_FINAL)/mgm_tile.odb FORCE
+	@test -s $(call signoff_spef,$(TILE_EXTRACTED),$*) \
+	    || { echo "tile-handoff-views: ERROR missing $(call signoff_spef,$(TILE_EXTRACTED),$*), run make extract"; exit 1; }
+	$(call stamp_inputs,$(TILE_FINAL)/mgm_tile.odb $(TILE_SDC) $(TILE_FLOW)/scripts/views.tcl \
+	    $(call signoff_spef,$(TILE_EXTRACTED),$*))
+
+$(TILE_HANDOFF_FILES): $(TILE_HANDOFF_VIEWS)/mgm_tile_%.lib: $(TILE_BUILD)/stamps/handoff_views_%
+	@echo "Writing the $* hand-off view of mgm_tile"
+	@rm -f $@
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/scripts/views.tcl \
+	    ODB_FILE=$(TILE_FINAL)/mgm_tile.odb VIEW_CORNER=$* VIEWS_DIR=$(TILE_HANDOFF_VIEWS) \
+	    VIEW_SPEF=$(call signoff_spef,$(TILE_EXTRACTED),$*) RUN_LOG_NAME_STEM=handoff_views_$*
+
 # Constraints of each mode, resolved, for the hand-off
 $(TILE_VIEWS)/mgm_tile_%.sdc: $(TILE_FINAL)/mgm_tile.odb $(TILE_SDC) $(TILE_FLOW)/scripts/write_mode_sdc.tcl
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/scripts/write_mode_sdc.tcl \

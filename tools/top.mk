@@ -211,6 +211,33 @@ $(TOP_VIEWS)/hussar_mgm_%.sdc: $(TOP_FINAL)/hussar_mgm.odb $(TOP_SDC) $(TOP_PROJ
 top-views: $(TOP_VIEWS)/hussar_mgm.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/hussar_mgm_$(corner).lib) \
     $(TOP_VIEWS)/hussar_mgm_func.sdc $(TOP_VIEWS)/hussar_mgm_shift.sdc
 
+# Hand-off timing views, each from sign-off's SPEF of its corner
+# The tiles inside are timed with the tile's hand-off view of the same
+# corner, which tile-handoff-views must have written first.
+TOP_EXTRACTED ?= $(TOP_BUILD)/extracted
+TOP_HANDOFF_VIEWS = $(TOP_BUILD)/handoff_views
+TOP_TILE_HANDOFF_VIEWS ?= $(TOP_PROJECT)/build/mgm_tile/handoff_views
+TOP_HANDOFF_FILES = $(foreach corner,slow typ fast,$(TOP_HANDOFF_VIEWS)/hussar_mgm_$(corner).lib)
+
+.PHONY: top-handoff-views
+top-handoff-views: $(TOP_HANDOFF_FILES)
+
+$(foreach corner,slow typ fast,$(TOP_BUILD)/stamps/handoff_views_$(corner)): \
+    $(TOP_BUILD)/stamps/handoff_views_%: $(TOP_FINAL)/hussar_mgm.odb FORCE
+	@test -s $(call signoff_spef,$(TOP_EXTRACTED),$*) \
+	    || { echo "top-handoff-views: ERROR missing $(call signoff_spef,$(TOP_EXTRACTED),$*), run make extract"; exit 1; }
+	@test -s $(TOP_TILE_HANDOFF_VIEWS)/mgm_tile_$*.lib \
+	    || { echo "top-handoff-views: ERROR missing $(TOP_TILE_HANDOFF_VIEWS)/mgm_tile_$*.lib, run make tile-handoff-views"; exit 1; }
+	$(call stamp_inputs,$(TOP_FINAL)/hussar_mgm.odb $(TOP_SDC) $(TOP_PROJECT)/flow/scripts/views.tcl \
+	    $(call signoff_spef,$(TOP_EXTRACTED),$*) $(TOP_TILE_HANDOFF_VIEWS)/mgm_tile_$*.lib)
+
+$(TOP_HANDOFF_FILES): $(TOP_HANDOFF_VIEWS)/hussar_mgm_%.lib: $(TOP_BUILD)/stamps/handoff_views_%
+	@echo "Writing the $* hand-off view of hussar_mgm"
+	@rm -f $@
+	$(TOP_ORFS) TILE_VIEWS_DIR=$(TOP_TILE_HANDOFF_VIEWS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/views.tcl \
+	    ODB_FILE=$(TOP_FINAL)/hussar_mgm.odb VIEW_CORNER=$* VIEWS_DIR=$(TOP_HANDOFF_VIEWS) \
+	    VIEW_SPEF=$(call signoff_spef,$(TOP_EXTRACTED),$*) RUN_LOG_NAME_STEM=handoff_views_$*
+
 # Timing on the global routes at both corners
 top-grt-timing: $(TOP_BUILD)/5_1_grt.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/mgm_tile/report_routed.tcl \
