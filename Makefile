@@ -166,14 +166,18 @@ signoff: layout
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" tests/run_signoff.sh
 
 # Views for chip integration
-# The parasitics and netlists are those of sign-off's extraction (make extract).
+# The parasitics and netlists are those of sign-off's extraction (make extract),
+# and each Liberty view is written from the SPEF of its corner, the top's
+# with the tile's hand-off views inside.
 HANDOFF ?= build/handoff
 HANDOFF_TILE_SIGNOFF ?= build/mgm_tile/extracted
 HANDOFF_TOP_SIGNOFF ?= build/hussar_mgm/extracted
 PYTHON_EXE ?= python3
 handoff: layout
-	$(MAKE) tile-mode-sdc top-views
+	$(MAKE) tile-mode-sdc tile-handoff-views TILE_EXTRACTED=$(abspath $(HANDOFF_TILE_SIGNOFF))
+	$(MAKE) top-views top-handoff-views TOP_EXTRACTED=$(abspath $(HANDOFF_TOP_SIGNOFF))
 	HANDOFF=$(HANDOFF) TILE_SIGNOFF=$(HANDOFF_TILE_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
+	    TILE_LIBERTY=build/mgm_tile/handoff_views TOP_LIBERTY=build/hussar_mgm/handoff_views \
 	    TOP_FINAL=build/hussar_mgm/final TOP_VIEWS=build/hussar_mgm/views \
 	    PYTHON_EXE=$(PYTHON_EXE) flow/scripts/handoff.sh
 

@@ -29,10 +29,13 @@ deliver() {
 }
 
 # Collect one level
+# The Liberty views come from the hand-off sessions, which read sign-off's
+# SPEF of each corner. The abstract and the mode constraints come from the
+# layout's own views.
 collect() {
-    local level=$1 final=$2 views=$3 signoff=$4
+    local level=$1 final=$2 views=$3 liberty=$4 signoff=$5
     local out=$handoff/$level
-    echo "== $level: layout from $final, views from $views, parasitics from $signoff"
+    echo "== $level: layout from $final, abstract and constraints from $views, Liberty from $liberty, parasitics from $signoff"
     rm -rf "$out"
     mkdir -p "$out"
 
@@ -41,7 +44,7 @@ collect() {
     deliver "$signoff/layout/final.v" "$out/$level.v"
     deliver "$views/$level.lef" "$out/$level.lef"
     for corner in slow typ fast; do
-        deliver "$views/${level}_$corner.lib" "$out/${level}_$corner.lib"
+        deliver "$liberty/${level}_$corner.lib" "$out/${level}_$corner.lib"
     done
     for corner in $corners; do
         deliver "$signoff/parasitics/$corner.spef" "$out/${level}_$corner.spef"
@@ -121,9 +124,9 @@ collect() {
 }
 
 collect mgm_tile "${TILE_FINAL:-build/mgm_tile/final}" "${TILE_VIEWS:-build/mgm_tile/views}" \
-    "${TILE_SIGNOFF:-build/mgm_tile/extracted}"
+    "${TILE_LIBERTY:-build/mgm_tile/handoff_views}" "${TILE_SIGNOFF:-build/mgm_tile/extracted}"
 collect hussar_mgm "${TOP_FINAL:-build/hussar_mgm/final}" "${TOP_VIEWS:-build/hussar_mgm/views}" \
-    "${TOP_SIGNOFF:-build/hussar_mgm/extracted}"
+    "${TOP_LIBERTY:-build/hussar_mgm/handoff_views}" "${TOP_SIGNOFF:-build/hussar_mgm/extracted}"
 
 # Check the GDS of both levels
 # The top must hold the four tiles, drawn as the tile's own GDS, and the 14 SRAMs.
