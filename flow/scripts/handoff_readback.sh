@@ -61,14 +61,67 @@ for level in mgm_tile hussar_mgm; do
         continue
     fi
     case $level in
-        mgm_tile) export HANDOFF_PROBE="clk cost_valid agg_valid" ;;
-        hussar_mgm) export HANDOFF_PROBE="clk in_tvalid out_tvalid" ;;
+        mgm_tile)
+            export HANDOFF_PROBE="clk cost_valid agg_valid"
+            export HANDOFF_CLOCKS="clk 8.333"
+            ;;
+        hussar_mgm)
+            export HANDOFF_PROBE="clk in_tvalid out_tvalid"
+            export HANDOFF_CLOCKS="clk 8.333 ring_clk 40"
+            ;;
     esac
 
     # Read each Liberty view alone, and the abstract with the slow one
     for corner in slow typ fast; do
         HANDOFF_STEP=views HANDOFF_CORNER=$corner session "${level}_views_$corner"
     done
+
+    # Check each view's clock tree arcs against the timer at its corner
+    # The SRAMs' only fast corner is fast_1p32V_m55C.
+    for corner in slow typ fast; do
+        case $corner in
+            slow) extraction=slow_1p08V_125C sram=slow_1p08V_125C ;;
+            typ) extraction=typ_1p20V_25C sram=typ_1p20V_25C ;;
+            fast) extraction=fast_1p32V_m40C sram=fast_1p32V_m55C ;;
+        esac
+        libs="$platform/lib/sg13g2_stdcell_$extraction.lib"
+        blocks=
+        if [ $level = hussar_mgm ]; then
+            for size in 1024x64 1024x32; do
+                libs+=" $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram.lib"
+            done
+            libs+=" $handoff/mgm_tile/mgm_tile_$corner.lib"
+            blocks="mgm_tile $handoff/mgm_tile/mgm_tile_$corner.lib"
+        fi
+        HANDOFF_STEP=tree HANDOFF_CORNER=$corner HANDOFF_EXTRACTION=$extraction HANDOFF_LIBS=$libs \
+            HANDOFF_BLOCKS=$blocks session "${level}_tree_$corner"
+    done
+
+    # Check that every clock tree arc falls from slow to typ to fast
+    echo "== ${level}_tree_order"
+    order=$(for corner in slow typ fast; do
+        sed -nE "s/^timer: (\S+) (\S+) ([-0-9.]+) ns in the view.*/$corner \1 \2 \3/p" "$work/${level}_tree_$corner.log"
+    done | awk '
+        { arc = $2 " " $3; value[$1, arc] = $4; arcs[arc] = 1 }
+        END {
+            for (arc in arcs) {
+                if (!(("slow", arc) in value) || !(("typ", arc) in value) || !(("fast", arc) in value)) {
+                    print "ERROR " arc " is missing at a corner"
+                } else if (value["slow", arc] > value["typ", arc] && value["typ", arc] > value["fast", arc]) {
+                    print "ok " arc ": slow " value["slow", arc] " > typ " value["typ", arc] " > fast " value["fast", arc]
+                } else {
+                    print "ERROR " arc ": slow " value["slow", arc] ", typ " value["typ", arc] ", fast " value["fast", arc]
+                }
+            }
+        }' | sort -k2)
+    echo "$order" | sed 's/^/    /'
+    if [ -n "$order" ] && ! echo "$order" | grep -q '^ERROR'; then
+        echo "readback: ${level}_tree_order ok"
+        passed=$((passed + 1))
+    else
+        echo "readback: ${level}_tree_order FAIL"
+        failed=$((failed + 1))
+    fi
 
     # Link the netlist at the slow corner and read each mode's constraints
     libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
