@@ -312,3 +312,32 @@ top-timing: $(TOP_BUILD)/3_place.odb
 handoff-readback:
 	TIMER=$(or $(LAYOUT_EXE),laypnr) THREADS=$(THREADS) HANDOFF=$(or $(HANDOFF),build/handoff) \
 	    BUILD_DIR=$(or $(HANDOFF),build/handoff)_readback $(TOP_PROJECT)/flow/scripts/handoff_readback.sh
+
+# Hand-off views from the nominal extraction, which the read-back must catch
+# The copy links every delivered file but the Liberty views, which are the
+# layout's own views of each level.
+HANDOFF_FAULT = $(TOP_PROJECT)/build/handoff_fault
+HANDOFF_FAULT_SOURCE = $(abspath $(or $(HANDOFF),build/handoff))
+
+.PHONY: handoff-readback-fault
+handoff-readback-fault:
+	@test -d $(HANDOFF_FAULT_SOURCE)/hussar_mgm || { echo "handoff-readback-fault: no $(HANDOFF_FAULT_SOURCE), run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_FAULT)
+	for level in mgm_tile hussar_mgm; do \
+	    mkdir -p $(HANDOFF_FAULT)/$$level && ln -s $(HANDOFF_FAULT_SOURCE)/$$level/* $(HANDOFF_FAULT)/$$level/ || exit 1; \
+	    for corner in slow typ fast; do \
+	        cp --remove-destination $(TOP_PROJECT)/build/$$level/views/$${level}_$$corner.lib $(HANDOFF_FAULT)/$$level/ || exit 1; \
+	    done; \
+	done
+	-TIMER=$(or $(LAYOUT_EXE),laypnr) THREADS=$(THREADS) HANDOFF=$(HANDOFF_FAULT) BUILD_DIR=$(HANDOFF_FAULT)/readback \
+	    $(TOP_PROJECT)/flow/scripts/handoff_readback.sh > $(HANDOFF_FAULT)/readback.log 2>&1
+	@grep -E '^readback: |ERROR' $(HANDOFF_FAULT)/readback.log
+	@for level in mgm_tile hussar_mgm; do \
+	    for corner in slow typ fast; do \
+	        grep -q "^readback: $${level}_tree_$$corner FAIL" $(HANDOFF_FAULT)/readback.log \
+	            || { echo "handoff-readback-fault: the nominal $$corner view of $$level was not caught"; exit 1; }; \
+	    done; \
+	done
+	@grep -q '^readback: 12 passed, 6 failed$$' $(HANDOFF_FAULT)/readback.log \
+	    || { echo "handoff-readback-fault: FAIL, checks other than the clock tree arcs failed"; exit 1; }
+	@echo "handoff-readback-fault: the six views from the nominal extraction were caught"
