@@ -194,7 +194,7 @@ change between that extraction and the hand-off.
    * - ``hussar_mgm_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model, one a corner, each written in a session with its own
        corner alone
-     - the timer (``flow/scripts/views.tcl``, ``make top-views``)
+     - the timer (``flow/scripts/views.tcl``, ``make top-handoff-views``)
      - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
    * - ``hussar_mgm.v``
      - routed netlist with the tiles and SRAMs as instances and the antenna
@@ -223,6 +223,10 @@ Note the following points before you use the files:
   hold the nominal values and scale the capacitance through their header
   (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), and resistance is nominal at
   every corner. Your reader must honour a unit that is not 1.
+* Each Liberty view is written from sign-off's SPEF of its own corner, the
+  file delivered beside it, so its clock tree and port arcs see the same
+  wires as your analysis of the netlist with that SPEF. The top's views time
+  the tiles with the tile's views of the same corner.
 * The netlist and the SPEF come from the same export of the routed
   database, so their net names agree, antenna diodes included.
 * The SDC files name the block's own registers and pins, so they apply to
