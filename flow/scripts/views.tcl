@@ -89,7 +89,7 @@ if {$spef ne ""} {
         exit 1
     }
     set block [ord::get_db_block]
-    set unloaded 0
+    set unloaded {}
     set bare {}
     foreach name [split [string trim $unannotated] \n] {
         set name [string map {\\ {}} [string trim $name]]
@@ -109,13 +109,16 @@ if {$spef ne ""} {
             }
         }
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-            incr unloaded
+            lappend unloaded $name
         } else {
             lappend bare $name
         }
     }
-    puts "views: $unannotated_count drivers unannotated, $unloaded of them without a load;\
+    puts "views: $unannotated_count drivers unannotated, [llength $unloaded] of them without a load;\
         $partial_count partially annotated"
+    if {[llength $unloaded] > 0} {
+        puts "views: without a load: [lrange [lsort $unloaded] 0 4][expr {[llength $unloaded] > 5 ? " ..." : ""}]"
+    }
     foreach name [lrange $bare 0 9] {
         puts "views: ERROR no parasitics for $name"
     }
