@@ -40,7 +40,10 @@ The run was made in the worktree of branch ``handoff-views`` at ``e7f86fe``
 (scripts as at ``095dd7d``), on a copy of release 1.5's build, with every
 layout step at four threads (``THREADS=4 TOP_THREADS=4``). Sign-off uses
 every core that it may run on, so ``make extract`` ran under
-``taskset -c 0-3``.
+``taskset -c 0-3``. At ``f409b2b``, whose script also names the first
+drivers without a load, ``make layout``, ``make handoff``,
+``make handoff-readback`` and ``make handoff-readback-fault`` were run again
+(9 s, 21 s, 2 s and 3 s) with the same views and results.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +82,7 @@ the top, ``in_tlast``, none of which has a load:
 
    views: parasitics from .../build/hussar_mgm/extracted/parasitics/slow_1p08V_125C.spef, C_UNIT 1.12 PF
    views: 321 drivers unannotated, 321 of them without a load; 0 partially annotated
+   views: without a load: in_tlast spare_c01_a21oi_0/Y spare_c01_a21oi_1/Y spare_c01_a22oi_0/Y spare_c01_a22oi_1/Y ...
 
 Before and after
 ----------------
