@@ -125,9 +125,13 @@ set_false_path -hold -from $toggle -to $toggle_first
 
 set ring_release [crossing_cells u_ring_reset_sync?stages*]
 set ring_release_first [crossing_cells u_config_sync?u_ring_reset_sync?first_stage*]
-# The released ring reset must reach the first stage of its core-side
-# synchronizer within one core period.
-set_max_delay $crossing_bound -ignore_clock_latency -from $ring_release -to $ring_release_first
+# The ring reset must reach the first stage of its core-side synchronizer
+# within half a core period. A copy that its assertion tears is then seen by
+# the next core edge, whatever the copy's hold window and the skew between the
+# two flops, before the copy becomes the pending configuration. The assertion
+# leaves the reset synchronizer by its clear arc, which the timer does not
+# trace, along the same wire as this release path.
+set_max_delay [expr {$crossing_bound / 2}] -ignore_clock_latency -from $ring_release -to $ring_release_first
 # The first stage samples an asynchronous release and has no hold check.
 set_false_path -hold -from $ring_release -to $ring_release_first
 

@@ -376,18 +376,20 @@ separate synchronizer. A ring reset, however, clears the held register at any
 time, and a copy taken as it does so can hold bits of two words. The copy is
 therefore passed on to the pending configuration only three core cycles after
 it was taken, and only if the synchronized ring reset (``ring_running``) is
-still high then. A ring reset that reached the held register by the copy edge
-reaches the first stage of its core-side synchronizer within one core period,
-so ``ring_running`` has fallen by then and the defaults are taken instead.
+still high then. The ring reset must reach the first stage of its core-side synchronizer
+within half a core period. A reset that reached the held register by the copy
+edge is then sampled by the next core edge, so ``ring_running`` has fallen
+three edges after the copy and the defaults are taken instead.
 A new configuration still reaches the pending configuration by the seventh
 core edge after the update's ring edge, when the toggle's first synchronizer
 stage misses the first edge. That is in time for the slot cycle 2 before a
 start of frame accepted 8 core cycles after the ring edge, in which the
 sequencer compares the pending width with the flush's. ``constraints/hussar_mgm.sdc`` bounds the paths from
-the held register to the copy, from the toggle to the first synchronizer
-stage, and from the ring's released reset to its core-side synchronizer with
-``set_max_delay 8.333 -ignore_clock_latency`` (one core period; 9.8 ns up to
-release 1.3), and removes their hold checks. The bound stays at one
+the held register to the copy and from the toggle to the first synchronizer
+stage with ``set_max_delay 8.333 -ignore_clock_latency`` (one core period;
+9.8 ns up to release 1.3), bounds the path from the ring's reset synchronizer
+to its core-side synchronizer at half of that (4.167 ns), and removes their
+hold checks. The bound stays at one
 functional core period in shift mode.
 
 Each reset pin has its own synchronizer (``mgm_reset_sync``) on the clock of
