@@ -49,6 +49,7 @@ step outside_term_fault make --no-print-directory rtl-equivalence-outside-fault
 step function_top verdict build/signoff/ci_function_top run signoff/hussar_mgm.toml --only lock,design,bench,mutants,coverage
 step threshold_mutant make --no-print-directory threshold-mutant
 step threshold_mutant_early make --no-print-directory threshold-mutant-early
+step config_crossing make --no-print-directory config-crossing-fault
 step function_tile verdict build/signoff/ci_function_tile run signoff/mgm_tile.toml --only lock,design
 step tile_place make --no-print-directory tile-ci
 step tile_equivalence make --no-print-directory tile-equivalence

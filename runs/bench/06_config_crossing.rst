@@ -13,8 +13,8 @@ word or the default. Before commit ``50fe7bd`` that torn copy drove
 are taken otherwise.
 
 The unit testbench in ``tests/config_sync`` checks this at the crossing's
-ports. Every figure below was run in the work tree on branch
-``config-bench`` at commit ``69f5f47``.
+ports. Every figure below was run on the RTL of commit ``50fe7bd``, with the
+testbench of commit ``1facc27``.
 
 What the testbench drives
 -------------------------
@@ -303,13 +303,16 @@ cycle. The first failure of the fixed list:
 
    ERROR cycle 831 (tear at copy +0, 1 of 24 bits before, reset late, toggle 0, 1 ring cycles): torn pending word, p1 39 from Y, p2 14 from X, threshold 205 from Y, width 538 from Y, height 750 from Y; ...
 
-This lies outside the model of the task, which has the first stage see the
-reset at the copy edge or the next, so the default run keeps
-``LATE_EDGES=1``. The crossing cannot simply wait a cycle longer. A commit at
-copy age 4 fails the update rule, because the new word then arrives at edge 7.
-A tighter bound on the path from the ring reset to the core's first stage, or
-a bound on its difference from the held register's path to the copy, would
-give the fix its margin. Neither is in ``constraints/``.
+The constraints now rule this case out. The path from the ring's reset
+synchronizer to the core's first stage is bounded at half a core period
+(4.167 ns, ``constraints/hussar_mgm.sdc``), so a reset that reached the copy
+by edge E reaches the first stage with more than the copy's hold window and
+the clock skew to spare before E + 1. Sign-off's timing of the first layout with
+the mended crossing gave that path 1.47 ns at the slow corner. The default run therefore keeps
+``LATE_EDGES=1``, and ``LATE_EDGES=2`` stays in the script as a listed case
+that fails by design. The crossing cannot simply wait a cycle longer instead,
+because a commit at copy age 4 fails the update rule, the new word then
+arriving at edge 7.
 
 Not checked
 -----------
@@ -325,4 +328,6 @@ Not checked
   9, and the rule would still hold.
 * Frames are not run. Each ready cycle stands for a start of frame, and the
   sequencer's own use of ``pending_*`` is left to the top-level bench.
-* ``tests/ci.sh`` does not run the new targets yet.
+* A commit on ``copy_age[2]`` alone and a ``config_copy`` that is not
+  cleared while ``ring_running`` is low are not told apart from the design
+  (above).
