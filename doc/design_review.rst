@@ -627,3 +627,49 @@ test or run that covers it.
      - passed. Every SRAM switches 0.79 to 1.03 ns before the register
        mean on the released top, ``u_line_right`` 1.03 ns, and no SRAM read
        is the top's worst path (setup 0.501 ns)
+
+Release 1.6 configuration crossing and hand-off views
+----------------------------------------------------
+
+Release 1.6 mends the configuration crossing and writes the hand-off's
+timing views from sign-off's parasitics. Both faults were found in the
+released 1.5 design and are entered here with their fix and the test or run
+that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 6 28 18 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C-1
+     - ``ring_rst_n`` falls just before the copy that follows a ring update.
+       The ring's reset clears the held register while the copy samples it,
+       each bit of the copy settles to the new word or the default, and the
+       torn copy stands as the pending configuration for two to three cycles
+       before the synchronized ring reset forces the defaults. A start of
+       frame in those cycles runs on a mixture of two words.
+     - low
+     - A copy becomes the pending configuration three cycles after it is
+       taken, and only while the synchronized ring reset stays high. The path
+       from the ring's reset synchronizer to its core-side synchronizer is
+       bounded at half a core period, so a reset that tore the copy is seen
+       in time.
+     - ``make config-crossing-fault`` (in CI): the crossing's unit
+       testbench tears the held register bit by bit around the copy edge
+     - passed. 9 of 9 runs on ``rtl/``, 0 of 9 on the reversed fix, every
+       error a torn pending word (``runs/bench/06_config_crossing.rst``)
+   * - C-2
+     - The hand-off's Liberty views are written with the nominal extraction
+       at every corner, while the SPEF delivered beside them scales the
+       capacitance by 1.12 at slow and 0.88 at fast, so the views' clock tree
+       arcs disagree with the SPEF.
+     - low
+     - Each level's view of a corner is written from sign-off's SPEF of that
+       corner.
+     - ``make handoff-readback`` and ``make handoff-readback-fault``
+     - passed in the release run (``runs/release/08_release.rst``)

@@ -246,6 +246,15 @@ final count.
        early changes results. Four-state runs catch a stage that loads at
        the wrong time.
      - 14 passed, 0 failed
+   * - ``tests/config_sync/run_tests.sh``
+     - The configuration crossing alone, driven from a modelled 40 ns ring.
+       Under a ring reset the held register's bits change one by one around
+       the copy edge, with the reset seen by the core at that edge or the
+       next, and every ready cycle must show one whole clamped word. The
+       update, ring reset and core reset rules are checked from X in four
+       states. ``make config-crossing-fault`` also runs it on the crossing
+       without its wait, where it must fail on torn words alone.
+     - 9 passed, 0 failed
    * - ``tests/smoke/run.sh``
      - Two 64 x 8 frames through the whole block, with results from the
        model, as a quick check after an RTL change.
@@ -822,3 +831,24 @@ Weaknesses of these checks:
   passes it.
 * The grid check's planted failures need a release 1.4 floorplan database,
   which only a build of ``bd1bba1`` makes, so they are not in CI.
+
+Release 1.6 configuration crossing
+----------------------------------
+
+Zero-delay simulation cannot tear the configuration copy, so the crossing's
+unit testbench models the tear at its inputs (``runs/bench/06_config_crossing.rst``).
+The top-level testbench, the four-state run and the scan shift run on the
+new RTL and netlist as before.
+
+Weaknesses of these tests:
+
+* The tear is a model of bits settling one at a time, not a simulation of
+  metastability in the layout.
+* A ring reset seen two edges after the tear (``LATE_EDGES=2``) still gives
+  a torn pending word for one cycle. The half-period bound on the ring
+  reset's path excludes that case, so the default run leaves it out.
+* Two details of the mend are not told apart from the design at the
+  crossing's ports: a commit on the copy's age alone, without the check for
+  a newer copy, and a copy that is not cleared while the ring reset lasts.
+* Frames are not run in the unit testbench, and a toggle synchronizer that
+  resolves late is not modelled.
