@@ -455,6 +455,34 @@ run that decided something has a record beside the table.
      - 0 edges
      - 0, main rules
      - 644,629 um2, 206.44 mW
+   * - hussar_mgm
+     - ``release16/01_layout.rst``, first run with the mended crossing
+     - routed, sign-off's timing checks alone; the ring reset's bound was then
+       halved and the run dropped
+     - 0.351
+     - 0
+     - 0.064 (fast); -0.003 in the flow's report
+     - 0 edges
+     - 0 (router)
+     - not recorded
+   * - hussar_mgm
+     - ``release16/01_layout.rst``, second run, recording run of sign-off
+     - whole sign-off, SIGNOFF PASS (31 passed, record written)
+     - 0.609
+     - 0
+     - 0.085 (fast)
+     - 0 edges
+     - 0, main rules
+     - 652,119 um2, 207.19 mW
+   * - hussar_mgm
+     - ``release/08_release.rst``, clean clone of ``c143e16``
+     - release run, SIGNOFF PASS (32 passed, lock 3 of 3), 16 of 16 own checks
+     - 0.609
+     - 0
+     - 0.085 (fast)
+     - 0 edges
+     - 0, main rules
+     - 652,119 um2, 207.19 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
