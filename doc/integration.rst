@@ -9,6 +9,27 @@ copies of the hardened tile ``mgm_tile`` and fourteen SRAMs are placed. This
 guide tells you how to place the block, connect it and time it in the chip.
 The behaviour at the ports is specified in :doc:`interface`.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is release 1.5 with the configuration crossing mended. Outline,
+pins, supply pins, keep-outs, function, latency, clock grade, port budgets
+and the tile are release 1.5's. For a chip that placed release 1.5 the
+following changes:
+
+* A configuration copied from the ring becomes the pending configuration
+  three core cycles after the copy, and a ring reset asserted during the
+  copy gives the defaults instead of a mixture of two words. A start of
+  frame accepted 8 core cycles after the update's ring edge still takes the
+  new configuration (Resets and :doc:`interface`).
+* The top's layout was built again: its GDS, netlist, SPEF, Liberty views,
+  scan chains, clock tree and repair cells are new files and places. The
+  abstract's outline, pins and obstructions are release 1.5's.
+* Each Liberty view is written from sign-off's SPEF of its own corner. On
+  release 1.5's layout that moved the clock tree arcs at the slow corner
+  0.05 to 0.13 ns later (``runs/release/07_views.rst``).
+* Power rises by 0.75 mW (Power below).
+
 Changes in release 1.5
 ----------------------
 
@@ -117,9 +138,9 @@ frames, one pixel every three cycles at 120 MHz. Each tile counts at the
 power of the tile's own run, which measures the tile through the left-path
 copy (path kind 0). The diagonal copies do other work and take less. The
 figures are those of the recording runs of release 1.4
-(``runs/grade120/02_closure.rst``) and release 1.5
-(``runs/area15/05_record15.rst``); the release 1.3 column is release 1.3's
-measurement at 102 MHz.
+(``runs/grade120/02_closure.rst``), release 1.5
+(``runs/area15/05_record15.rst``) and release 1.6 (``runs/release/08_release.rst``);
+the release 1.3 column is release 1.3's measurement at 102 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -128,34 +149,41 @@ measurement at 102 MHz.
      - Release 1.3 at 102 MHz (mW)
      - Release 1.4 at 120 MHz (mW)
      - Release 1.5 at 120 MHz (mW)
+     - Release 1.6 at 120 MHz (mW)
    * - fourteen SRAMs
      - 89.48
      - 104.45
+     - 104.44
      - 104.44
    * - top's own cells, clock tree included
      - 38.42
      - 47.60
      - 45.87
+     - 46.62
    * - one tile, path kind 0 (left and up copies)
      - 11.84
+     - 14.03
      - 14.03
      - 14.03
    * - one tile, path kind 1 (up-left and up-right copies)
      - 11.26
      - 13.34
      - 13.34
+     - 13.34
    * - block, four tiles at kind 0 (sign-off's figure)
      - 175.24
      - 208.18
      - 206.44
+     - 207.19
    * - block, two tiles of each kind
      - 174.09
      - 206.79
      - 205.05
+     - 205.80, from the figures above
 
 The goals of releases 1.4 and 1.5 are release 1.2's scaled by the clock:
 208.2 mW for the block and 14.1 mW for a tile. Clocked at 102 MHz, the block
-draws about 102/120 of these figures, about 175 mW for release 1.5, since
+draws about 102/120 of these figures, about 176 mW for release 1.6, since
 leakage is a few microwatts. Release 1.5's top draws 1.74 mW less than
 release 1.4's, on its shorter wires. The SRAM figure depends on the frame height: the row buffers
 leave out the reads of each frame's first row, which no result uses, so for
@@ -237,9 +265,13 @@ Note the following points before you use the files:
 
 ``make handoff-readback`` reads every Liberty view, abstract, netlist,
 constraint file and SPEF back in the timer and the placer. It is run for a
-release, not in CI, and in release 1.5 it read every view of the top and of
-the tile without a failure, 10 checks passed
-(``runs/release/06_release.rst``).
+release, not in CI. It also checks each Liberty view's clock tree arcs
+against the timer's figures on the delivered netlist and SPEF of the view's
+corner, within 2 ps. In release 1.6 it read every view of the top and of the
+tile without a failure, 18 checks passed, and ``make
+handoff-readback-fault``, which puts views from the nominal extraction in
+their place, failed the six clock tree checks as it must
+(``runs/release/08_release.rst``).
 
 Outline and pins
 ----------------
@@ -442,8 +474,8 @@ block's TopMetal2 supply pins down to every cell inside, the tiles' cells
 included. Sign-off shares this budget between the two levels and holds each
 level to its share with ideal supplies at that level's own pins
 (``signoff/hussar_mgm.limits.toml`` and ``signoff/mgm_tile.limits.toml``).
-The measured figures are those of release 1.5's recording run
-(``runs/area15/05_record15.rst``) and the tile's release 1.4 run, at 120 MHz.
+The measured figures are those of release 1.6's release run
+(``runs/release/08_release.rst``) and the tile's release 1.4 run, at 120 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +489,7 @@ The measured figures are those of release 1.5's recording run
      - the block's TopMetal2 pins
      - 1.5%
      - 0.214% (0.162% in release 1.4)
-     - release 1.5 recording run (``runs/area15/05_record15.rst``)
+     - release 1.6 run (``runs/release/08_release.rst``)
    * - ``mgm_tile``
      - the tile's Metal5 pins
      - 1.5%
@@ -495,7 +527,7 @@ them. The Liberty models state the insertion delay of each clock as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so your clock tree
 can balance the ``clk`` pin against the registers of the rectifier and the
 post-filter. Sign-off measured these figures in function mode in release
-1.5's recording run (``runs/area15/05_record15.rst``):
+1.6's release run (``runs/release/08_release.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -505,17 +537,17 @@ post-filter. Sign-off measured these figures in function mode in release
      - typical
      - fast
    * - Mean arrival of ``clk`` at the registers
-     - 2.282 ns
-     - 1.416 ns
-     - 0.925 ns
+     - 2.310 ns
+     - 1.448 ns
+     - 0.957 ns
    * - Mean arrival of ``ring_clk`` at the registers
-     - 0.468 ns
-     - 0.292 ns
-     - 0.190 ns
+     - 0.485 ns
+     - 0.315 ns
+     - 0.220 ns
 
-The skew of the port registers of ``clk`` is 0.128 ns and the skew over all
-registers of ``clk`` 0.302 ns, and the largest clock slew is 72 ps at the
-typical corner. The SRAMs' clock pins switch 0.79 to 1.03 ns before the mean
+The skew of the port registers of ``clk`` is 0.105 ns and the skew over all
+registers of ``clk`` 0.294 ns, and the largest clock slew is 74 ps at the
+typical corner. The SRAMs' clock pins switch 0.78 to 1.01 ns before the mean
 of the registers at the slow corner, a planned offset that gives their
 read paths time (``make top-clock``). Release 1.4's arrivals were 0.16 ns
 later at the slow corner. The arrival at a tile's registers adds
