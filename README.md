@@ -11,59 +11,51 @@ tile, `mgm_tile`.
 
 <img src="runs/pictures/hussar_mgm_units.png" alt="Placed top, cells coloured by unit" width="640">
 
-The placed top of release 1.5, 4,039.68 x 2,018.52 um, with its standard cells coloured by
+The placed top of release 1.6, 4,039.68 x 2,018.52 um, with its standard cells coloured by
 unit: pixels enter on the west edge, pass the census feeder and the cost
 unit, and the row buffers above the four tiles feed the selector, whose
 results leave on the east edge (`make unit-pictures`). The tile is drawn the
 same way in `runs/pictures/mgm_tile_units.png`, and the routed layouts are
-in `runs/area15/routed.png` and `runs/mgm_tile/01_routed.rst`.
+in `runs/release16/routed.png` and `runs/mgm_tile/01_routed.rst`.
 
 ## Status
 
-**Release 1.5, the 120 MHz grade in a 4,040 x 2,020 um outline, signed off
-at commit `6e1e4df`.** `make signoff SIGNOFF_FLAGS=--release` ran once,
+**Release 1.6, the 120 MHz grade in a 4,040 x 2,020 um outline, signed off
+at commit `c143e16`.** `make signoff SIGNOFF_FLAGS=--release` ran once,
 uninterrupted, in a clean clone of that commit placed beside the locked
-files (2,410 s with the hand-off). It built the tile and the top from the
+files (1,338 s with the hand-off). It built the tile and the top from the
 RTL at 8.333 ns and gave SIGNOFF PASS for the tile (`mgm_tile`, 30 passed)
 and the top (`hussar_mgm`, 32 passed), each with its lock check passing (3
-of 3), and all 16 of the project's own checks passed; `make handoff` and its
-read-back (10 of 10) followed (`runs/release/06_release.rst`). The kit's
-extra DRC rules, which sign-off leaves out of a release of this size, have
-not all ended on the release 1.5 top (below).
+of 3), and all 16 of the project's own checks passed; `make handoff`, its
+read-back (18 of 18) and the read-back's planted fault followed
+(`runs/release/08_release.rst`). The kit's extra DRC rules, which sign-off
+leaves out of a release of this size, have not all ended on any top
+(below).
 
-Release 1.5 is release 1.4 in the chip's slot of at most 4,040 x 2,020 um.
-Function (release 1.3's threshold rule), ports, pin sides and order, latency
-in cycles (20), throughput, the 120 MHz grade, port budgets, scan and the
-tile are release 1.4's; the tile's routed DEF is release 1.4's, which CI
-checks. What changed since release 1.4:
+Release 1.6 is release 1.5 with two mends. What changed:
 
-* The top's die is 4,039.68 x 2,018.52 um (8.154 mm2) instead of 4,641.60 x
-  2,347.38 um (10.896 mm2). The macros alone fill 63% of its core, so the
-  top starts at 70% utilization instead of the 52% that the specification
-  set for the first outline; the tile keeps 58%. The channels were sized
-  again from release 1.4's cells (`doc/plan.rst`): a 60 um south channel
-  and strip, a 344 um spine and a 40 um east band
-  (`runs/area15/03_floorplan15.rst`).
-* The top routes TopMetal1 on tracks at the layer's true pitch of 3.28 um,
-  its straps stand 45 um apart, and the grid check counts the wires that
-  fit against the 150 that cross each inner SRAM and tile. The row-buffer
-  and broadcast nets routed over twice their box fell from 206 to 88.
-* Every SRAM's clock branch reaches its 0.8 ns lead, the census feeder's
-  south SRAM too (0.24 ns in release 1.4): branches take a buffer every
-  600 um and may start at the clock port.
-* Power falls to 206.44 mW for the block (208.18 in release 1.4), setup
-  slack rises to 0.501 ns and hold slack to 0.097 ns at the top.
-* New own checks: the tiles' port budgets on the routed top (`make
-  tile-ports`) and the detoured bus nets (`make detours-top`). A threshold
-  compare that fires one step early is a planted mutant that the selector's
-  unit testbench catches in CI (`make threshold-mutant-early`).
-* The integration guide gives the new outline, pin positions, supply
-  straps, power and clock figures, and what changed for a chip that placed
-  release 1.4 (`doc/integration.rst`).
+* A ring reset asserted while the core copies the ring's held register
+  could leave a frame with a configuration made of two words. A copy now
+  becomes the pending configuration three core cycles after it is taken,
+  and only while the synchronized ring reset stays high, so the frame runs
+  on the old word, the new one or the defaults, each whole. The path from
+  the ring's reset synchronizer into the core is bounded at half a core
+  period to give that wait its margin. The ports keep their rules, and the
+  crossing's unit testbench tears the held register bit by bit under a
+  ring reset (`runs/bench/06_config_crossing.rst`, in CI).
+* The hand-off's Liberty views are written from sign-off's SPEF of each
+  corner, not from the nominal extraction, and the read-back checks their
+  clock tree arcs against the timer on the delivered netlist and SPEF
+  (`runs/release/07_views.rst`).
+* The top was laid out again by the flow from its RTL, with release 1.5's
+  floorplan and settings (`runs/release16/01_layout.rst`); no ECO was
+  needed, and no ECO script or patch of an earlier release is part of the
+  build. The tile's routed DEF is release 1.4's, which CI checks.
 
-Release 1.4 stays the release for the 10.9 mm2 outline: build it from
-`bd1bba1` (Using the repository, below). Releases 1.0 to 1.4 are recorded in
-`runs/release/01_release.rst` to `05_release.rst`.
+Release 1.5 stays buildable from `6e1e4df`, and release 1.4, the release for
+the 10.9 mm2 outline, from `bd1bba1` (Using the repository, below).
+Releases 1.0 to 1.5 are recorded in `runs/release/01_release.rst` to
+`06_release.rst`.
 
 Two open items stand in `signoff/pending`, in two rows:
 
@@ -81,7 +73,8 @@ Two open items stand in `signoff/pending`, in two rows:
   marker, so the area markers of earlier tops, and their two `tool:` rows,
   are gone. LU.c, LU.c1 and the 179 front-end rules ran 2 h 31 min without
   ending and were stopped; on no top have they ended
-  (`runs/hussar_mgm/08_drc_extra.rst`). The tile's whole run keeps the extra
+  (`runs/hussar_mgm/08_drc_extra.rst`, which also records their run on the
+  release 1.6 top). The tile's whole run keeps the extra
   rules and passed them.
 
 Not run at all:
@@ -96,30 +89,30 @@ tile's die 773.76 x 495.18 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Top outline | at most 4,040 x 2,020 um, 8,160,800 um2 | 4,039.68 x 2,018.52 um, 8,154,175 um2 | `runs/release/06_release.rst` |
+| Top outline | at most 4,040 x 2,020 um, 8,160,800 um2 | 4,039.68 x 2,018.52 um, 8,154,175 um2 | `runs/release/08_release.rst` |
 | Top starting utilization | 70% (65 to 75% in the floorplan check), set by the slot | 69.9% | `runs/area15/03_floorplan15.rst` |
-| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 8.333 ns (120 MHz) | 0.116 ns, 0.501 ns | `runs/release/06_release.rst` |
-| Hold at the fast corner: tile, top | >= 0 | 0.036 ns, 0.097 ns | `runs/release/06_release.rst` |
-| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.115 ns (top, slow, func), 0.077 ns (top, fast) | `runs/release/06_release.rst` |
-| Register-file read paths per tile, slow corner with OCV | >= 0 | 0.690 ns in the tile's own report (610.5 um longest net), 0.589 ns in each of the four tiles in flat timing | `runs/release/06_release.rst` |
-| Tile port budgets on the routed top | arrival <= 6.0 ns, required >= 2.333 ns | 4.396 ns, 2.556 ns | `runs/release/06_release.rst` |
-| Ring-to-core crossing and asynchronous resets | one core period, 8.333 ns | bound set at 8.333 ns, met | `runs/release/06_release.rst` |
+| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 8.333 ns (120 MHz) | 0.116 ns, 0.609 ns | `runs/release/08_release.rst` |
+| Hold at the fast corner: tile, top | >= 0 | 0.036 ns, 0.085 ns | `runs/release/08_release.rst` |
+| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.115 ns (top, slow, func), 0.077 ns (top, fast) | `runs/release/08_release.rst` |
+| Register-file read paths per tile, slow corner with OCV | >= 0 | 0.690 ns in the tile's own report (610.5 um longest net), 0.589 ns in each of the four tiles in flat timing | `runs/release/08_release.rst` |
+| Tile port budgets on the routed top | arrival <= 6.0 ns, required >= 2.333 ns | 4.759 ns, 2.658 ns | `runs/release/08_release.rst` |
+| Ring-to-core crossing and asynchronous resets | one core period, 8.333 ns | bound set at 8.333 ns, and at 4.167 ns from the ring's reset synchronizer into the core; met | `runs/release/08_release.rst` |
 | Port budgets: west stream, east stream, ring, scan | 4.0 ns, 4.4 ns, 20 ns, 50% | held | `constraints/hussar_mgm.sdc`, sign-off's sdc check |
-| Power at the typical corner, workload: tile (path kind 0), top | <= 14.1 mW, <= 208.2 mW | 14.03 mW, 206.44 mW | `runs/release/06_release.rst` |
-| Power with two tiles of each kind | none | 205.05 mW (tile kind 1 13.34 mW) | `runs/area15/05_record15.rst` |
-| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/06_release.rst`, bench |
+| Power at the typical corner, workload: tile (path kind 0), top | <= 14.1 mW, <= 208.2 mW | 14.03 mW, 207.19 mW | `runs/release/08_release.rst` |
+| Power with two tiles of each kind | none | 205.80 mW, from the tile figures of release 1.5 (tile kind 1 13.34 mW) | `doc/integration.rst` |
+| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/08_release.rst`, bench |
 | Latency beyond 2 lines + 2 pixel times | 20 cycles, fixed | 20, spread 0 (166.7 ns at 120 MHz) | same |
 | Results bit-exact against the model | every result | 12 of 12 runs pass; the threshold rule changes 265, 1 and 280 results in three runs, as planned | same |
-| Static IR drop: tile, top | <= 1.5% each | 0.122%, 0.214% | `runs/release/06_release.rst` |
-| Die area: tile, top | 383,151 um2, 10,895,600 um2 (locked) | 383,150 um2, 8,154,175 um2 | `runs/release/06_release.rst` |
-| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/06_release.rst` |
-| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/06_release.rst` |
-| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/06_release.rst` |
-| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/06_release.rst` |
-| Scan chains shift through | every chain | 14 of 14 chains, 14,036 flops | `runs/release/06_release.rst` |
-| No unknown result data after reset, routed tiles | none | 0 of 260 results | `runs/release/06_release.rst` |
+| Static IR drop: tile, top | <= 1.5% each | 0.122%, 0.214% | `runs/release/08_release.rst` |
+| Die area: tile, top | 383,151 um2, 10,895,600 um2 (locked) | 383,150 um2, 8,154,175 um2 | `runs/release/08_release.rst` |
+| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/08_release.rst` |
+| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/08_release.rst` |
+| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/08_release.rst` |
+| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/08_release.rst` |
+| Scan chains shift through | every chain | 14 of 14 chains, 14,079 flops | `runs/release/08_release.rst` |
+| No unknown result data after reset, routed tiles | none | 0 of 260 results | `runs/release/08_release.rst` |
 | Spare cells, about 1% of placed cells | about 1% | 189 in each tile, 432 at the top with their tie cells; none used | `doc/integration.rst` |
-| Placed cells, all levels | about 80,000 | 89,497 (32,413 top, 14,271 per tile) | `runs/release/06_release.rst` |
+| Placed cells, all levels | about 80,000 | 89,873 (32,789 top, 14,271 per tile) | `runs/release/08_release.rst` |
 | Lanes per tile | 16 to 24 | 16 | `doc/plan.rst` |
 
 Weaknesses of the tests that remain are listed in `doc/verification.rst`.
@@ -136,7 +129,9 @@ to the fold commit's and shows that a planted fault that drops the outside
 term breaks that proof, runs `signoff run --only
 lock,design,bench,mutants,coverage` on the top, shows that the locked
 testbench fails on the planted threshold mutant and that the selector's unit
-testbench fails on one that fires a step early, runs `--only lock,design` on
+testbench fails on one that fires a step early, shows that the
+configuration crossing's unit testbench passes on `rtl/` and fails on the
+crossing without its wait for the ring reset, runs `--only lock,design` on
 the tile, takes the tile through placement with its floorplan and scan
 check, proves the placed tile equal to its RTL, routes the tile and writes
 its views, synthesizes and places the top with the same check, and runs
@@ -151,8 +146,9 @@ passed it, 17 of 17 steps, in 579 s beside the recording run.
 | `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing, the tiles' port budgets, the detoured bus nets and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
 | `make threshold-mutant` | the locked testbench on the selector with release 1.2's threshold compare, where it must fail on the threshold counts |
 | `make threshold-mutant-early` | the selector's unit testbench on a threshold compare that fires one step early, where it must fail on minimums one below the threshold, after passing on `rtl/` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the constraints of each mode, for the tile and the top in `build/handoff/LEVEL/` |
-| `make handoff-readback` | the hand-off views read back in the timer and the placer |
+| `make handoff` | GDS, LEF, Liberty at three corners (each written from sign-off's SPEF of its corner), netlist, SPEF at three corners and the constraints of each mode, for the tile and the top in `build/handoff/LEVEL/` |
+| `make handoff-readback` | the hand-off views read back in the timer and the placer, with each Liberty view's clock tree arcs checked against the timer on the delivered netlist and SPEF; `make handoff-readback-fault` plants the nominal views, which it must catch |
+| `make config-crossing` | the configuration crossing's unit testbench, which tears the held register under a ring reset; `make config-crossing-fault` also runs it on the crossing without its wait, where it must fail |
 | `make unit-pictures` | the pictures of the placed levels coloured by unit |
 | `make rtl-equivalence` | the RTL proved equal to the fold commit's, top, tile and each module (`tests/equivalence/README.rst`); `rtl-equivalence-fault` runs the planted faults |
 | `make top-clock` | the top's clock tree by level, and each SRAM's clock lead with the slack of its read paths and of the paths into it (`CLOCK_STAGE=5_route` on the routed top) |
@@ -163,9 +159,9 @@ passed it, 17 of 17 steps, in 579 s beside the recording run.
 | `make power-report` | the power tables by unit and kind from sign-off's power runs (`runs/power/`) |
 
 Earlier releases stay buildable from their commits: check out `9dab872`
-(1.0), `20476c2` (1.1), `2a57f5d` (1.2), `a98a4c4` (1.3) or `bd1bba1` (1.4,
-the release for the 10.9 mm2 outline) in a clean clone and run `make
-signoff` there. Build release 1.3 in a clone that has no
+(1.0), `20476c2` (1.1), `2a57f5d` (1.2), `a98a4c4` (1.3), `bd1bba1` (1.4,
+the release for the 10.9 mm2 outline) or `6e1e4df` (1.5) in a clean clone
+and run `make signoff` there. Build release 1.3 in a clone that has no
 locked folder beside it: the locked folder now holds the testbench and cases
 that release 1.3 kept as patches, so its lock check would fail there, while
 without the folder sign-off marks the lock check not applicable. Releases
