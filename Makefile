@@ -91,7 +91,9 @@ threshold-mutant-early:
 # The fault is the crossing before the three-cycle wait, which passes every
 # copy of the held register, torn or not, straight on to the pending
 # configuration. The fault target passes only when the unit bench passes on
-# rtl/ and fails on the fault, every failed run with torn pending words alone.
+# rtl/ and fails on the fault, every failed run with torn or early pending
+# words alone and the fixed list with torn ones. The fault commits each copy
+# three edges early, which the update list sees as early words alone.
 CONFIG_FAULT_BUILD = $(PROJECT_ROOT)/build/config_crossing_fault
 
 .PHONY: config-crossing config-crossing-fault
@@ -112,15 +114,21 @@ config-crossing-fault:
 	@cat $(CONFIG_FAULT_BUILD)/summary.log
 	@failed=$$(sed -nE 's/^[0-9]+ passed, ([0-9]+) failed$$/\1/p' $(CONFIG_FAULT_BUILD)/summary.log); \
 	runs=$$(sed -nE 's/^FAIL  ([a-z0-9_]+)  .*/\1/p' $(CONFIG_FAULT_BUILD)/summary.log); \
+	kind='^ERROR cycle [0-9]* (.*): (torn|early) pending word, '; \
+	counts='s/^config_sync: FAIL, ([0-9]+) errors, ([0-9]+) torn pending cycles, ([0-9]+) early pending cycles$$/\1 \2 \3/p'; \
 	if [ -z "$$failed" ] || [ "$$failed" -eq 0 ]; then \
 	    echo "config-crossing-fault: FAIL, the unit bench did not fail on the fault"; exit 1; fi; \
 	if [ "$$(echo $$runs | wc -w)" -ne "$$failed" ]; then \
 	    echo "config-crossing-fault: FAIL, $$failed failures, but not all of them are finished runs"; exit 1; fi; \
+	set -- $$(sed -nE "$$counts" $(CONFIG_FAULT_BUILD)/config_sync/logs/fixed.log) 0 0 0; \
+	if [ "$$2" -eq 0 ]; then \
+	    echo "config-crossing-fault: FAIL, the fixed list failed without torn pending words"; exit 1; fi; \
 	for run in $$runs; do \
 	    log=$(CONFIG_FAULT_BUILD)/config_sync/logs/$$run.log; \
-	    if ! grep -q '^config_sync: FAIL, ' $$log || ! grep -q '^ERROR cycle [0-9]* (.*): torn pending word, ' $$log \
-	        || grep '^ERROR' $$log | grep -vq '^ERROR cycle [0-9]* (.*): torn pending word, '; then \
-	        echo "config-crossing-fault: FAIL, $$run failed without torn pending words alone"; exit 1; fi; \
+	    set -- $$(sed -nE "$$counts" $$log) 0 0 0; \
+	    if [ "$$1" -eq 0 ] || [ "$$1" -ne $$(($$2 + $$3)) ] || ! grep -Eq "$$kind" $$log \
+	        || grep '^ERROR' $$log | grep -Evq "$$kind"; then \
+	        echo "config-crossing-fault: FAIL, $$run failed without torn or early pending words alone"; exit 1; fi; \
 	done
 	@echo "config-crossing-fault: the unit bench failed on the fault in these runs:"
 	@grep -E '^FAIL  ' $(CONFIG_FAULT_BUILD)/summary.log

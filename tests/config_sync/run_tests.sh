@@ -67,15 +67,16 @@ run_case() {
   fi
 }
 
-# Fixed list, then drawn cases
+# Fixed list, update list, then drawn cases
 # A late reset reaches the first stage of the core's synchronizer late_edges
 # edges after the tear, 1 unless LATE_EDGES asks for more.
-echo "config_sync: fixed list and $cases drawn cases for each of the seeds $seeds, in the simulator from X"
+echo "config_sync: fixed list, update list and $cases drawn cases for each of the seeds $seeds, in the simulator from X"
 if [ "$late_edges" != 1 ]; then
   echo "config_sync: a late ring reset is seen $late_edges edges after the tear"
 fi
 start=$EPOCHREALTIME
 run_case fixed +mode=fixed +seed=1 +late_edges=$late_edges
+run_case updates +mode=updates +seed=1
 for seed in $seeds; do
   run_case random_s$seed +mode=random +seed=$seed +cases=$cases +late_edges=$late_edges
 done

@@ -7,6 +7,7 @@ module tb_mgm_config_sync;
   localparam logic [39:0] CONFIG_DEFAULT = {6'd8, 6'd32, 8'd200, 10'd640, 10'd400};
   localparam realtime CORE_PERIOD = 8.333;
   localparam realtime RING_HALF = 20.0;
+  localparam int SETTLE_PS = 4000;
   localparam int NEVER = 1 << 30;
 
   int    seed = 1;
@@ -52,13 +53,37 @@ module tb_mgm_config_sync;
     #4.167 clk = 1'b0;
   end
 
-  // Count core edges
+  // Held register, bit by bit
+  // ring_word is the word the held register is settling to, and bit_writer
+  // names the update that may still write each bit (0 for none).
+  logic [39:0] ring_word = CONFIG_DEFAULT;
+  int          bit_writer [40];
+  int          writes = 0;
+  realtime     settle_time [$];
+  int          settle_bit [$];
+  logic        settle_value [$];
+  int          settle_writer [$];
+  int          settle_total = 0;
+  int          settle_left = 0;
+  event        settle_added;
+
+  // Count core edges and the edges that an update straddles
   int      cycle = 0;
   realtime edge_time = 0.0;
+  int      update_cycle = 0;
+  int      previous_update = -NEVER;
+  int      straddles = 0;
+  int      commit_straddles = 0;
 
   always @(posedge clk) begin
     cycle++;
     edge_time = $realtime;
+    if (ring_rst_n && settle_left > 0 && settle_left < settle_total) begin
+      straddles++;
+      if (cycle == previous_update + 5) begin
+        commit_straddles++;
+      end
+    end
   end
 
   function automatic realtime time_of_edge(input int edge_number);
@@ -186,6 +211,13 @@ module tb_mgm_config_sync;
     expect_from = from;
   endfunction
 
+  // New words no earlier than edge 6 after their ring edge
+  // The toggle reaches toggle_sync at edge 2, the copy is taken at edge 3 and
+  // committed three cycles later, so edge 6 is the earliest.
+  logic [39:0] early_word [$];
+  string       early_name [$];
+  int          early_ring [$];
+
   // Ready after a core reset
   logic ready_watch = 1'b0;
   int   release_cycle = 0;
@@ -198,6 +230,7 @@ module tb_mgm_config_sync;
   int          rule_checks = 0;
   int          ready_rises = 0;
   int          torn_pending = 0;
+  int          early_pending = 0;
 
   task automatic check_outputs();
     logic [39:0] seen;
@@ -213,6 +246,18 @@ module tb_mgm_config_sync;
       if (find_word(seen) < 0) begin
         torn_pending++;
         fail($sformatf("torn pending word, %s; words are %s", field_sources(seen), word_list()));
+      end
+    end
+
+    for (int index = early_word.size() - 1; index >= 0; index--) begin
+      if (cycle >= early_ring[index] + 6) begin
+        early_word.delete(index);
+        early_name.delete(index);
+        early_ring.delete(index);
+      end else if (seen == clamp(early_word[index])) begin
+        early_pending++;
+        fail($sformatf("early pending word, %s (%s) at edge %0d after its ring edge, before edge 6",
+                       early_name[index], fields(seen), cycle - early_ring[index]));
       end
     end
 
@@ -295,9 +340,98 @@ module tb_mgm_config_sync;
   end
 
   // Ring side
-  int      update_cycle;
   realtime update_time;
   int      fall_cycle;
+
+  // Write the whole held register at once
+  function automatic void hold_word(input logic [39:0] word);
+    ring_held = word;
+    ring_word = word;
+    foreach (bit_writer[index]) begin
+      bit_writer[index] = 0;
+    end
+  endfunction
+
+  // Apply the settling bits in time order
+  always begin
+    while (settle_time.size() == 0) begin
+      @(settle_added);
+    end
+    #(settle_time[0] - $realtime);
+    if (bit_writer[settle_bit[0]] == settle_writer[0]) begin
+      ring_held[settle_bit[0]] = settle_value[0];
+      bit_writer[settle_bit[0]] = 0;
+    end
+    if (settle_writer[0] == writes) begin
+      settle_left--;
+    end
+    void'(settle_time.pop_front());
+    void'(settle_bit.pop_front());
+    void'(settle_value.pop_front());
+    void'(settle_writer.pop_front());
+  end
+
+  // Schedule the bits of a new word one at a time after the ring edge
+  // Each bit that changes settles a drawn whole number of picoseconds up to
+  // SETTLE_PS after the edge, so that it stays half a picosecond off the core
+  // edges. With split 0 to 5, that many bits (none, one, half, all but one,
+  // all or a drawn number) settle before the next core edge and the rest
+  // after it, which needs that edge within SETTLE_PS of the ring edge.
+  int update_bits_before;
+  int update_bits;
+
+  function automatic void settle_word(input logic [39:0] word, input int split);
+    int      changed [$];
+    int      gap;
+    int      delay;
+    int      bits_before;
+    realtime settle_at;
+    int      place;
+
+    writes++;
+    for (int index = 0; index < 40; index++) begin
+      if (word[index] != ring_held[index]) begin
+        changed.insert(draw(changed.size() + 1), index);
+      end
+    end
+    gap = int'($floor((time_of_edge(cycle + 1) - $realtime) * 1000.0));
+    if (split < 0 || gap < 1 || gap >= SETTLE_PS) begin
+      bits_before = -1;
+    end else begin
+      case (split)
+        0: bits_before = 0;
+        1: bits_before = 1;
+        2: bits_before = changed.size() / 2;
+        3: bits_before = changed.size() - 1;
+        4: bits_before = changed.size();
+        default: bits_before = draw(changed.size() + 1);
+      endcase
+    end
+    update_bits_before = bits_before;
+    update_bits = changed.size();
+
+    foreach (changed[index]) begin
+      if (bits_before < 0) begin
+        delay = 1 + draw(SETTLE_PS);
+      end else if (index < bits_before) begin
+        delay = 1 + draw(gap);
+      end else begin
+        delay = gap + 1 + draw(SETTLE_PS - gap);
+      end
+      settle_at = $realtime + delay / 1000.0;
+      place = settle_time.size();
+      while (place > 0 && settle_time[place - 1] > settle_at) begin
+        place--;
+      end
+      settle_time.insert(place, settle_at);
+      settle_bit.insert(place, changed[index]);
+      settle_value.insert(place, word[changed[index]]);
+      settle_writer.insert(place, writes);
+      bit_writer[changed[index]] = writes;
+    end
+    settle_total = changed.size();
+    settle_left = changed.size();
+  endfunction
 
   function automatic void note_toggle();
     if (ready_watch && ready_due != NEVER) begin
@@ -306,12 +440,20 @@ module tb_mgm_config_sync;
   endfunction
 
   // Update the held register at a ring edge
-  task automatic ring_update(input string name, input logic [39:0] word);
+  task automatic ring_update(input string name, input logic [39:0] word, input int split = -1);
     @(posedge ring_clk);
-    ring_held = word;
+    settle_word(word, split);
+    -> settle_added;
+    ring_word = word;
     ring_toggle = ~ring_toggle;
+    previous_update = update_cycle;
     update_cycle = cycle;
     update_time = $realtime;
+    if (find_word(clamp(word)) < 0) begin
+      early_word.push_back(word);
+      early_name.push_back(name);
+      early_ring.push_back(update_cycle);
+    end
     add_word(name, word);
     note_toggle();
 
@@ -327,6 +469,7 @@ module tb_mgm_config_sync;
   // Assert the ring reset
   function automatic void ring_reset_fall();
     ring_rst_n = 1'b0;
+    ring_word = CONFIG_DEFAULT;
     fall_cycle = cycle;
     expect_pending($sformatf("ring reset at cycle %0d", fall_cycle), "defaults", CONFIG_DEFAULT, fall_cycle + 4);
     if (ready_watch) begin
@@ -341,7 +484,7 @@ module tb_mgm_config_sync;
   task automatic ring_release(input int ring_cycles, input logic then_update, input logic [39:0] then_word);
     repeat (ring_cycles + 1) @(posedge ring_clk);
     ring_rst_n = 1'b1;
-    ring_held = CONFIG_DEFAULT;
+    hold_word(CONFIG_DEFAULT);
     ring_toggle = 1'b0;
     if (then_update) begin
       ring_update("Z", then_word);
@@ -382,7 +525,7 @@ module tb_mgm_config_sync;
     ready_watch = 1'b1;
     ready_due = ring_rst_n ? release_cycle + 8 : NEVER;
     expect_pending($sformatf("core reset released at cycle %0d", release_cycle), "held",
-                   ring_held, release_cycle + 8);
+                   ring_word, release_cycle + 8);
   endtask
 
   // Draw a word whose fields all differ from avoid after the clamps
@@ -575,7 +718,10 @@ module tb_mgm_config_sync;
           ring_toggle = 1'b0;
           note_toggle();
         end
-        default: ring_held[event_kind[index]] = CONFIG_DEFAULT[event_kind[index]];
+        default: begin
+          ring_held[event_kind[index]] = CONFIG_DEFAULT[event_kind[index]];
+          bit_writer[event_kind[index]] = 0;
+        end
       endcase
     end
 
@@ -598,6 +744,52 @@ module tb_mgm_config_sync;
     end
     wait_cycles(10);
     settled = word;
+  endtask
+
+  // Back-to-back update cases
+  // Two words are written spacing ring cycles apart, at the ring edge whose
+  // successor falls lead_low to lead_high ns before a core edge, and split
+  // bits of the second word settle before that edge. With one ring cycle and
+  // a lead under 1.666 ns, the straddled edge is edge 5 after the first
+  // update, which is two edges after its copy and one before its commit.
+  int bursts = 0;
+
+  task automatic burst_case(input int spacing, input realtime lead_low, input realtime lead_high, input int split);
+    logic [39:0] first_word;
+    logic [39:0] second_word;
+    realtime     next_ring;
+    realtime     second_edge;
+    realtime     lead;
+    int          wait_edges;
+    int          first_cycle;
+
+    new_case("burst");
+    bursts++;
+    first_word = draw_word(settled, 1'b0);
+    second_word = draw_word(first_word, 1'b0);
+
+    // Pick the first ring edge by the lead of the second
+    next_ring = ring_phase + 2.0 * RING_HALF * $ceil(($realtime - ring_phase) / (2.0 * RING_HALF));
+    wait_edges = 0;
+    for (int candidate = 0; candidate < 12; candidate++) begin
+      second_edge = next_ring + (candidate + spacing) * 2.0 * RING_HALF;
+      lead = 4.166 + CORE_PERIOD * $ceil((second_edge - 4.166) / CORE_PERIOD) - second_edge;
+      if (lead >= lead_low && lead <= lead_high) begin
+        wait_edges = candidate;
+        break;
+      end
+    end
+
+    repeat (wait_edges) @(posedge ring_clk);
+    ring_update("W1", first_word);
+    first_cycle = update_cycle;
+    repeat (spacing - 1) @(posedge ring_clk);
+    ring_update("W2", second_word, split);
+    case_name = $sformatf("2 updates %0d ring cycles apart, W2 %.3f ns before edge %0d, %0d of %0d bits before",
+                          spacing, time_of_edge(update_cycle + 1) - $realtime, update_cycle + 1 - first_cycle,
+                          update_bits_before, update_bits);
+    wait_cycles(12);
+    settled = second_word;
   endtask
 
   // Core reset cases
@@ -630,7 +822,7 @@ module tb_mgm_config_sync;
     new_case($sformatf("ring reset%s", with_core_reset ? " with a core reset" : ""));
     @(negedge clk);
     #(draw_offset(0.0, 8.0));
-    ring_held = CONFIG_DEFAULT;
+    hold_word(CONFIG_DEFAULT);
     ring_toggle = 1'b0;
     ring_reset_fall();
     if (with_core_reset) begin
@@ -677,12 +869,31 @@ module tb_mgm_config_sync;
     ring_reset_case(1'b1);
   endtask
 
+  // Update list
+  // Every lead window and split once for one and two ring cycles, then runs
+  // of four updates.
+  task automatic run_updates();
+    for (int spacing = 1; spacing <= 2; spacing++) begin
+      for (int split = 0; split <= 5; split++) begin
+        burst_case(spacing, 0.002, 1.666, split);
+        burst_case(spacing, 1.7, 3.9, split);
+      end
+    end
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      update_case(4, spacing);
+    end
+  endtask
+
   // Drawn cases
   task automatic run_random();
     int kind;
     int offset;
     for (int index = 0; index < cases; index++) begin
-      kind = draw(20);
+      kind = draw(24);
+      if (kind >= 20) begin
+        burst_case(1 + draw(2), 0.002, 3.9, draw(6));
+        continue;
+      end
       if (kind < 12) begin
         offset = int'(draw(5)) - 2;
         tear_case(offset, draw(6), draw(2), draw(offset <= 1 ? 3 : 2),
@@ -727,6 +938,8 @@ module tb_mgm_config_sync;
 
     if (mode == "fixed") begin
       run_fixed();
+    end else if (mode == "updates") begin
+      run_updates();
     end else begin
       run_random();
     end
@@ -738,12 +951,16 @@ module tb_mgm_config_sync;
     if (mode == "fixed" && second_copies == 0) begin
       fail("no second copy came three cycles after the first");
     end
+    if (mode == "updates" && commit_straddles == 0) begin
+      fail("no update straddled edge 5 after the update before it");
+    end
     if (errors == 0) begin
-      $display("config_sync: PASS, %0d tears, %0d torn copies (%0d mixed after the clamps), %0d second copies at 3 cycles, %0d ready cycles, %0d rule checks, %0d ready rises, outputs unknown before reset: %s, %0d cycles",
-               tears, torn_copies, torn_distinct, second_copies, ready_cycles, rule_checks, ready_rises,
-               unknown_at_start ? "yes" : "no", cycle);
+      $display("config_sync: PASS, %0d tears, %0d torn copies (%0d mixed after the clamps), %0d second copies at 3 cycles, %0d bursts, %0d straddled edges (%0d at edge 5), %0d ready cycles, %0d rule checks, %0d ready rises, outputs unknown before reset: %s, %0d cycles",
+               tears, torn_copies, torn_distinct, second_copies, bursts, straddles, commit_straddles,
+               ready_cycles, rule_checks, ready_rises, unknown_at_start ? "yes" : "no", cycle);
     end else begin
-      $display("config_sync: FAIL, %0d errors, %0d torn pending cycles", errors, torn_pending);
+      $display("config_sync: FAIL, %0d errors, %0d torn pending cycles, %0d early pending cycles", errors,
+               torn_pending, early_pending);
     end
     $finish;
   end
