@@ -133,6 +133,49 @@ config-crossing-fault:
 	@echo "config-crossing-fault: the unit bench failed on the fault in these runs:"
 	@grep -E '^FAIL  ' $(CONFIG_FAULT_BUILD)/summary.log
 
+# Planted mutant of the copy enable
+# The mutant loads config_copy on every cycle while ring_running is high, so
+# the commit takes the held register one cycle before it instead of the copy.
+# Sign-off's mutant run on the top left it alive. The ring-reset tears of the
+# unit bench also catch it, so the target also needs the update list, which
+# has no ring reset, among the failed runs. It passes only when the unit bench
+# passes on rtl/ and fails on the mutant, every failed run with torn or early
+# pending words alone.
+COPY_MUTANT_BUILD = $(PROJECT_ROOT)/build/config_copy_mutant
+
+.PHONY: config-copy-mutant
+
+config-copy-mutant:
+	@rm -rf $(COPY_MUTANT_BUILD) && mkdir -p $(COPY_MUTANT_BUILD)/rtl
+	cp $(PROJECT_ROOT)/rtl/mgm_config_sync.sv $(COPY_MUTANT_BUILD)/rtl/
+	patch -s -d $(COPY_MUTANT_BUILD) -p1 < tests/faults/config_copy_always.patch
+	BUILD_DIR=$(COPY_MUTANT_BUILD)/unchanged tests/config_sync/run_tests.sh \
+	    > $(COPY_MUTANT_BUILD)/unchanged.log 2>&1 || { cat $(COPY_MUTANT_BUILD)/unchanged.log; \
+	    echo "config-copy-mutant: FAIL, the unit bench fails on rtl/"; exit 1; }
+	@tail -n 1 $(COPY_MUTANT_BUILD)/unchanged.log
+	-CONFIG_SYNC_RTL=$(COPY_MUTANT_BUILD)/rtl/mgm_config_sync.sv BUILD_DIR=$(COPY_MUTANT_BUILD)/config_sync \
+	    tests/config_sync/run_tests.sh > $(COPY_MUTANT_BUILD)/summary.log 2>&1
+	@cat $(COPY_MUTANT_BUILD)/summary.log
+	@failed=$$(sed -nE 's/^[0-9]+ passed, ([0-9]+) failed$$/\1/p' $(COPY_MUTANT_BUILD)/summary.log); \
+	runs=$$(sed -nE 's/^FAIL  ([a-z0-9_]+)  .*/\1/p' $(COPY_MUTANT_BUILD)/summary.log); \
+	kind='^ERROR cycle [0-9]* (.*): (torn|early) pending word, '; \
+	counts='s/^config_sync: FAIL, ([0-9]+) errors, ([0-9]+) torn pending cycles, ([0-9]+) early pending cycles$$/\1 \2 \3/p'; \
+	if [ -z "$$failed" ] || [ "$$failed" -eq 0 ]; then \
+	    echo "config-copy-mutant: FAIL, the unit bench did not fail on the mutant"; exit 1; fi; \
+	if [ "$$(echo $$runs | wc -w)" -ne "$$failed" ]; then \
+	    echo "config-copy-mutant: FAIL, $$failed failures, but not all of them are finished runs"; exit 1; fi; \
+	if ! echo $$runs | grep -qw updates; then \
+	    echo "config-copy-mutant: FAIL, the update list did not fail on the mutant"; exit 1; fi; \
+	for run in $$runs; do \
+	    log=$(COPY_MUTANT_BUILD)/config_sync/logs/$$run.log; \
+	    set -- $$(sed -nE "$$counts" $$log) 0 0 0; \
+	    if [ "$$1" -eq 0 ] || [ "$$1" -ne $$(($$2 + $$3)) ] || ! grep -Eq "$$kind" $$log \
+	        || grep '^ERROR' $$log | grep -Evq "$$kind"; then \
+	        echo "config-copy-mutant: FAIL, $$run failed without torn or early pending words alone"; exit 1; fi; \
+	done
+	@echo "config-copy-mutant: the unit bench failed on the mutant in these runs:"
+	@grep -E '^FAIL  ' $(COPY_MUTANT_BUILD)/summary.log
+
 # The tile is reused as released: its routed DEF must be release 1.4's
 TILE_RELEASED_DEF ?= build/mgm_tile/final/mgm_tile.def
 TILE_RELEASED_SHA256 = a58dec4fd43b6eec6e12858e9f5a9a572ed32bc3e18cd978d2951addb52548c9

@@ -50,6 +50,7 @@ step function_top verdict build/signoff/ci_function_top run signoff/hussar_mgm.t
 step threshold_mutant make --no-print-directory threshold-mutant
 step threshold_mutant_early make --no-print-directory threshold-mutant-early
 step config_crossing make --no-print-directory config-crossing-fault
+step config_copy_mutant make --no-print-directory config-copy-mutant
 step function_tile verdict build/signoff/ci_function_tile run signoff/mgm_tile.toml --only lock,design
 step tile_place make --no-print-directory tile-ci
 step tile_equivalence make --no-print-directory tile-equivalence
