@@ -661,8 +661,8 @@ that covers them.
        in time.
      - ``make config-crossing-fault`` (in CI): the crossing's unit
        testbench tears the held register bit by bit around the copy edge
-     - passed. 9 of 9 runs on ``rtl/``, 0 of 9 on the reversed fix, every
-       error a torn pending word (``runs/bench/06_config_crossing.rst``)
+     - passed. 10 of 10 runs on ``rtl/``, 0 of 10 on the reversed fix, every
+       error a torn or early pending word (``runs/bench/06_config_crossing.rst``)
    * - C-2
      - The hand-off's Liberty views are written with the nominal extraction
        at every corner, while the SPEF delivered beside them scales the

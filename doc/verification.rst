@@ -252,9 +252,12 @@ final count.
        the copy edge, with the reset seen by the core at that edge or the
        next, and every ready cycle must show one whole clamped word. The
        update, ring reset and core reset rules are checked from X in four
-       states. ``make config-crossing-fault`` also runs it on the crossing
-       without its wait, where it must fail on torn words alone.
-     - 9 passed, 0 failed
+       states. Every ring update also settles bit by bit, back-to-back
+       updates straddle core edges, and no new word may be pending before
+       edge 6. ``make config-crossing-fault`` also runs it on the crossing
+       without its wait, and ``make config-copy-mutant`` on a copy enable
+       stuck at 1, where it must fail on torn or early words alone.
+     - 10 passed, 0 failed
    * - ``tests/smoke/run.sh``
      - Two 64 x 8 frames through the whole block, with results from the
        model, as a quick check after an RTL change.
