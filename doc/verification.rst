@@ -850,8 +850,14 @@ Weaknesses of these tests:
 * A ring reset seen two edges after the tear (``LATE_EDGES=2``) still gives
   a torn pending word for one cycle. The half-period bound on the ring
   reset's path excludes that case, so the default run leaves it out.
-* Two details of the mend are not told apart from the design at the
-  crossing's ports: a commit on the copy's age alone, without the check for
-  a newer copy, and a copy that is not cleared while the ring reset lasts.
+* A copy that is not cleared while the ring reset lasts is not told apart
+  from the design at the crossing's ports.
+* The top's mutant run keeps one survivor in the crossing: the copy's load
+  enable held at 1 (``u_config_sync.copy``, survivor 97 of the release 1.6
+  run). The top-level testbench drives neither a tear nor two updates one
+  ring cycle apart, so nothing changes at the block's ports. The unit
+  testbench catches it (``make config-copy-mutant``, in CI).
+* The spread of 4 ns over which an update's bits reach the copy is assumed,
+  not taken from the constraints.
 * Frames are not run in the unit testbench, and a toggle synchronizer that
   resolves late is not modelled.

@@ -233,11 +233,12 @@ Release 1.5's figures are from its release run (``06_release.rst``).
 
 One of the top's two surviving control mutants is new, because the draw
 follows the RTL's lines: ``u_config_sync.copy`` held at 1 as the load
-condition of ``config_copy`` (survivor 97). It changes nothing at the ports
-in zero-delay simulation, because the commit then takes the held register
-one cycle before it instead of at the copy, and an update leaves the held
-register unchanged for at least four core cycles. ``doc/verification.rst``
-lists it.
+condition of ``config_copy`` (survivor 97). The commit then takes the held
+register as it was one cycle before the commit, and that differs from the
+copy only when an update or a ring reset changes the held register within
+the three cycles of the wait, which the top-level testbench never drives.
+The crossing's unit testbench catches it in CI (``make config-copy-mutant``,
+``runs/bench/06_config_crossing.rst``).
 
 Not run
 -------
