@@ -22,7 +22,10 @@ for each of the four targets. The tile's layout was built at four threads
 and the top's at eight. The routed DEFs are those of the recording run that
 renewed ``runs/signoff.csv`` (commit ``c143e16``): SHA-256
 ``607fcc1592288513...`` for the top and ``a58dec4fd43b6eec...`` for the
-tile, which is release 1.4's tile DEF.
+tile, which is release 1.4's tile DEF. The commits after ``c143e16``
+change records, documents, the crossing's unit testbench, its make targets
+and a CI step, and none of the RTL, constraints, flow or sign-off
+configuration.
 
 .. list-table::
    :header-rows: 1
