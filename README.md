@@ -131,13 +131,14 @@ lock,design,bench,mutants,coverage` on the top, shows that the locked
 testbench fails on the planted threshold mutant and that the selector's unit
 testbench fails on one that fires a step early, shows that the
 configuration crossing's unit testbench passes on `rtl/` and fails on the
-crossing without its wait for the ring reset, runs `--only lock,design` on
+crossing without its wait for the ring reset and on a copy enable held at 1,
+runs `--only lock,design` on
 the tile, takes the tile through placement with its floorplan and scan
 check, proves the placed tile equal to its RTL, routes the tile and writes
 its views, synthesizes and places the top with the same check, and runs
 `signoff run --early` on both placed levels. It also holds the routed tile
-to release 1.4's DEF (`make tile-released`). A clean clone of `b5a541a`
-passed it, 17 of 17 steps, in 579 s beside the recording run.
+to release 1.4's DEF (`make tile-released`). A clean clone of `1fe9deb`
+passed it, 19 of 19 steps, in 329 s.
 
 | Target | Result |
 |---|---|
