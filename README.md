@@ -149,7 +149,7 @@ passed it, 19 of 19 steps, in 329 s.
 | `make threshold-mutant-early` | the selector's unit testbench on a threshold compare that fires one step early, where it must fail on minimums one below the threshold, after passing on `rtl/` |
 | `make handoff` | GDS, LEF, Liberty at three corners (each written from sign-off's SPEF of its corner), netlist, SPEF at three corners and the constraints of each mode, for the tile and the top in `build/handoff/LEVEL/` |
 | `make handoff-readback` | the hand-off views read back in the timer and the placer, with each Liberty view's clock tree arcs checked against the timer on the delivered netlist and SPEF; `make handoff-readback-fault` plants the nominal views, which it must catch |
-| `make config-crossing` | the configuration crossing's unit testbench, which tears the held register under a ring reset; `make config-crossing-fault` also runs it on the crossing without its wait, where it must fail |
+| `make config-crossing` | the configuration crossing's unit testbench, which tears the held register under a ring reset; `make config-crossing-fault` also runs it on the crossing without its wait and `make config-copy-mutant` on a copy enable held at 1, where it must fail |
 | `make unit-pictures` | the pictures of the placed levels coloured by unit |
 | `make rtl-equivalence` | the RTL proved equal to the fold commit's, top, tile and each module (`tests/equivalence/README.rst`); `rtl-equivalence-fault` runs the planted faults |
 | `make top-clock` | the top's clock tree by level, and each SRAM's clock lead with the slack of its read paths and of the paths into it (`CLOCK_STAGE=5_route` on the routed top) |
