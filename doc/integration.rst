@@ -953,14 +953,9 @@ without it:
 * a timing model for any mode other than ``func`` and ``shift``, such as
   scan capture at speed
 
-Both levels passed their release 1.4 runs (``runs/release/05_release.rst``).
+Both levels passed their release 1.6 runs (``runs/release/08_release.rst``).
 Both release runs left out the kit's extra DRC rules, as sign-off does at a
 release of over 10,000 cells. The tile's whole run outside a release ran them
-on the same tile layout and passed. On the top they have not run to the end: their own runs on the
-release 1.0, 1.1 and 1.3 tops each ended four of six decks, LU.a, LU.d and
-LU.d1 without a marker and the metal deck with area markers on Metal4 (and,
-on release 1.3's tiles, Metal3) that sign-off's copy of the tiles makes and
-that measure within the rules on the delivered GDS. The decks of LU.c, LU.c1
-and the front-end rules have not ended (``runs/hussar_mgm/08_drc_extra.rst``).
-Their own run has not been made on the release 1.4 top.
+on the same tile layout and passed. Their own run on the release 1.6 top
+ended every deck with no marker (``runs/hussar_mgm/08_drc_extra.rst``).
 DRC and LVS of the top took the tiles and SRAMs as black boxes.

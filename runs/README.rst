@@ -475,6 +475,15 @@ run that decided something has a record beside the table.
      - 0, main rules
      - 652,119 um2, 207.19 mW
    * - hussar_mgm
+     - ``hussar_mgm/08_drc_extra.rst``, the kit's extra DRC rules on the release 1.6 top
+     - every deck ended (9,551 s); drc failed only on its pending row, since removed
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - 0 in every deck
+     - not judged
+   * - hussar_mgm
      - ``release/08_release.rst``, clean clone of ``c143e16``
      - release run, SIGNOFF PASS (32 passed, lock 3 of 3), 16 of 16 own checks
      - 0.609

@@ -353,3 +353,72 @@ on one core each, and the run was stopped so that the work could be
 recorded. The deck stays in ``signoff/pending`` with these times. A run
 started early in a working session, with the whole session for these two
 decks, has not been made on this top.
+
+The release 1.6 top
+-------------------
+
+The same configuration ran on the release 1.6 top, built by ``make layout``
+in the main working tree with the DEF of the release run (SHA-256
+``607fcc1592288513...``), started at 06:26 UTC in the second hour of the
+working session. A clean-clone CI run and short checks ran beside it in its
+first 15 minutes, and nothing heavy after that::
+
+   signoff run signoff/hussar_mgm_drc.toml --only drc --out build/signoff/top_drc_extra16
+
+Every deck ended, for the first time on a top, and none gave a marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Time
+     - Markers
+   * - ``extra1``
+     - LU.a
+     - 894 s
+     - 0
+   * - ``extra2``
+     - LU.d
+     - 379 s
+     - 0
+   * - ``extra3``
+     - LU.d1
+     - 365 s
+     - 0
+   * - ``extra5``
+     - 88 rules of metal area, enclosure, slots and fill
+     - 227 s
+     - 0
+   * - main rules (front, wells, back)
+     -
+     - ended by 06:54
+     - 0
+   * - ``extra0``
+     - 179 front-end rules
+     - 5,423 s
+     - 0
+   * - ``extra4``
+     - LU.c, LU.c1
+     - 9,243 s
+     - 0
+
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 9243.09 seconds
+   FAIL  drc          3 of 4 items passed, 9551 s
+           fail pending/*: nothing fails under the pending row hussar_mgm_drc:drc: remove the row
+   SIGNOFF FAIL hussar_mgm_drc (not signed off): 0 passed; failed: drc; ...
+
+The run's one failure is the pending row itself, which sign-off asks to be
+removed once nothing fails under it. The row was taken out of
+``signoff/pending``. A second run with the row removed, which would take
+about 2 h 40 min again, was not made, so this configuration has no SIGNOFF
+PASS line of its own; its three decks' items all passed in the run above.
+LU.c with LU.c1 took 2 h 34 min, a few minutes more than release 1.5's run
+was given before it was stopped. The front-end deck took 1 h 30 min here,
+against more than 2 h 31 min on release 1.5's top; the cause of that
+difference was not looked into.

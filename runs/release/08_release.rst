@@ -247,6 +247,6 @@ Not run
 -------
 
 The kit's extra DRC rules are left out of a release of this size, as in
-earlier releases; their own run is recorded in
-``runs/hussar_mgm/08_drc_extra.rst``. Neither GDS carries metal fill, and
+earlier releases. Their own run on the same top layout, after the release
+run, ended every deck with no marker (``runs/hussar_mgm/08_drc_extra.rst``). Neither GDS carries metal fill, and
 metal density was not checked.

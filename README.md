@@ -29,8 +29,8 @@ and the top (`hussar_mgm`, 32 passed), each with its lock check passing (3
 of 3), and all 16 of the project's own checks passed; `make handoff`, its
 read-back (18 of 18) and the read-back's planted fault followed
 (`runs/release/08_release.rst`). The kit's extra DRC rules, which sign-off
-leaves out of a release of this size, have not all ended on any top
-(below).
+leaves out of a release of this size, ended on the release 1.6 top in their
+own run with no marker (below).
 
 Release 1.6 is release 1.5 with two mends. What changed:
 
@@ -57,7 +57,7 @@ the 10.9 mm2 outline, from `bd1bba1` (Using the repository, below).
 Releases 1.0 to 1.5 are recorded in `runs/release/01_release.rst` to
 `06_release.rst`.
 
-Two open items stand in `signoff/pending`, in two rows:
+One open item stands in `signoff/pending`:
 
 * No input was found that makes the outside rule of release 1.1 change a
   result, so no test case fires it and the testbench also passes on the 1.0
@@ -66,16 +66,15 @@ Two open items stand in `signoff/pending`, in two rows:
   to its synthesis by sign-off, and proved unchanged since the fold by the
   RTL proof, whose planted fault without the outside term fails. The
   selector's unit testbench fires it at the selector's own ports.
-* The kit's extra DRC rules do not finish on the top. Sign-off leaves them
-  out of a release of over 10,000 cells, and the top's whole runs leave them
-  out for their length. Their own run (`signoff/hussar_mgm_drc.toml`) on the
-  release 1.5 top ended LU.a, LU.d, LU.d1 and the 88 metal rules with no
-  marker, so the area markers of earlier tops, and their two `tool:` rows,
-  are gone. LU.c, LU.c1 and the 179 front-end rules ran 2 h 31 min without
-  ending and were stopped; on no top have they ended
-  (`runs/hussar_mgm/08_drc_extra.rst`, which also records their run on the
-  release 1.6 top). The tile's whole run keeps the extra
-  rules and passed them.
+
+The kit's extra DRC rules are left out of a release of over 10,000 cells by
+sign-off, and out of the top's whole runs for their length. Their own run
+(`signoff/hussar_mgm_drc.toml`) on the release 1.6 top ended every deck for
+the first time, LU.c and LU.c1 after 2 h 34 min and the 179 front-end rules
+after 1 h 30 min, with no marker in any. Its only failure was its pending
+row, which was then removed; a second run without the row was not made
+(`runs/hussar_mgm/08_drc_extra.rst`). The tile's whole run keeps the extra
+rules and passed them.
 
 Not run at all:
 
