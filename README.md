@@ -136,8 +136,8 @@ the tile, takes the tile through placement with its floorplan and scan
 check, proves the placed tile equal to its RTL, routes the tile and writes
 its views, synthesizes and places the top with the same check, and runs
 `signoff run --early` on both placed levels. It also holds the routed tile
-to release 1.4's DEF (`make tile-released`). A clean clone of `1fe9deb`
-passed it, 19 of 19 steps, in 329 s.
+to release 1.4's DEF (`make tile-released`). A clean clone of `48a2635`
+passed it, 19 of 19 steps, in 323 s.
 
 | Target | Result |
 |---|---|
