@@ -623,11 +623,12 @@ own clock.
        The configuration in the ring survives. After the release the block
        locks to ``in_phase`` again and copies the held configuration.
        If ``ring_rst_n`` rose at least three ``ring_clk`` cycles before
-       ``rst_n`` rises and no ring update comes meanwhile, ``in_tready``
-       first rises in the first slot cycle 0 that begins at the 11th rising
-       ``clk`` edge after the last edge before ``rst_n`` rises, or later.
-       It never rises while the ring reset lasts, so ``ring_clk`` must run
-       after a ring reset.
+       ``rst_n`` rises and neither a ring update nor a ring reset comes
+       meanwhile, ``in_tready`` first rises in the first slot cycle 0 that
+       begins at the 11th rising ``clk`` edge after the last edge before
+       ``rst_n`` rises, or later. A ring reset before the copied
+       configuration has settled holds ``in_tready`` low until the ring
+       reset has ended, so ``ring_clk`` must run after a ring reset.
    * - ``ring_rst_n`` alone
      - The ring's shift and held registers return to their defaults. The
        ring reset ends at the second rising ``ring_clk`` edge after

@@ -386,10 +386,11 @@ of frame offered in the first cycle after the reset is accepted with the
 configuration held in the ring. The configuration survives a core reset.
 Count the rising ``clk`` edges after the last one before ``rst_n`` rises. If
 ``ring_rst_n`` rose at least three ``ring_clk`` cycles before ``rst_n`` rises
-and no ring update flips the toggle meanwhile, ``in_tready`` first rises in the
-first slot cycle 0 that begins at edge 11 or later. Otherwise it can rise
-later, and it never rises while the ring reset lasts, so ``ring_clk`` must run
-after a ring reset.
+and neither a ring update nor a ring reset comes meanwhile, ``in_tready`` first
+rises in the first slot cycle 0 that begins at edge 11 or later. Otherwise it
+can rise later. A ring reset during the wait for a quiet toggle extends that
+wait until the ring reset has ended, so ``ring_clk`` must run after a ring
+reset.
 
 **Ring reset alone** (``ring_rst_n`` low). The shift and held registers return
 to their defaults, and ``ring_shift`` and ``ring_update`` are ignored. The ring
