@@ -145,11 +145,14 @@ export SRAM_CLOCK_SPACING = 600
 # shows.
 export HOLD_SLACK_MARGIN = 0.15
 
-# Global routing, with keep-outs and the tiles' antenna diodes
+# Global routing, with keep-outs and antenna diodes at the tiles and the SRAMs
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-# Repair slew and capacitance on the routed wires (route_eco.tcl)
+# Repair slew and capacitance on the routed wires (route_eco.tcl), then put
+# diodes beside the gates whose antenna ratio lies within ANTENNA_MARGIN
+# percent of its limit (route_antennas.tcl)
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
 export ROUTE_ECO_MARGIN = 20
+export ANTENNA_MARGIN = 30
 
 # Fill
 # Decap cells break rule M1.b next to some cells, so fill uses fill cells only.

@@ -46,6 +46,9 @@ if {$added > 0 || $resized > 0} {
   detailed_route -droute_end_iter 64 -verbose 1
 }
 
+# Diodes where a gate's antenna ratio comes near its limit (route_antennas.tcl)
+source [file join [file dirname [file normalize [info script]]] route_antennas.tcl]
+
 # Check the limits again on the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
