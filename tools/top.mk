@@ -46,8 +46,9 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.sdc $(TOP_CONFIG)
     $(addprefix $(TOP_SCRIPTS)/,sram_clock_detach.tcl sram_clock_attach.tcl post_cts.tcl) \
     $(TOP_PROJECT)/flow/scripts/post_cts.tcl
 TOP_GRT_INPUTS = $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.sdc $(TOP_CONFIG) \
-    $(addprefix $(TOP_SCRIPTS)/,global_route.tcl route_keepouts.tcl tile_antennas.tcl fastroute.tcl)
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.sdc $(TOP_CONFIG) $(TOP_SCRIPTS)/route_eco.tcl
+    $(addprefix $(TOP_SCRIPTS)/,global_route.tcl route_keepouts.tcl tile_antennas.tcl sram_antennas.tcl fastroute.tcl)
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.sdc $(TOP_CONFIG) \
+    $(addprefix $(TOP_SCRIPTS)/,route_eco.tcl route_antennas.tcl)
 TOP_FINAL_INPUTS = $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.sdc $(TOP_CONFIG)
 TOP_FINAL = $(TOP_BUILD)/final
 
