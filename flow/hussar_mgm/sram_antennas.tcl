@@ -3,9 +3,11 @@
 # The SRAM's own wire behind an input pin already takes up to 70 of the
 # cumulative metal limit of 200 over the gates inside the macro (A_ADDR[5],
 # ANTENNAMAXAREACAR in the SRAM's LEF), and the router sees that wire only
-# through the abstract's figures. A diode goes beside each SRAM input, just
-# outside the pin's edge and past the macro halo, so that it joins the pin on
-# the lower metals whatever way the net is routed later.
+# through the abstract's figures. A diode goes beside each SRAM input that a
+# tie cell does not drive, just outside the pin's edge and past the macro
+# halo, so that it joins the pin on the lower metals whatever way the net is
+# routed later. Where a repair later puts a buffer between the diode and the
+# pin, route_antennas.tcl adds another after routing.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_pin A
@@ -20,6 +22,13 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {![$iterm isInputSignal]} continue
+    # A tied input is left out: the flow's tie repair would give the diode a
+    # tie cell of its own, off the pin's net
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$tied} continue
     lassign [$iterm getAvgXY] found x y
     # Step out of the macro across the edge nearest to the pin
     set distances [list \
@@ -43,4 +52,4 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 check_placement -verbose
-puts "antennas: $sram_diodes diodes beside the SRAMs' inputs"
+puts "antennas: $sram_diodes diodes beside the SRAMs' inputs that no tie cell drives"
