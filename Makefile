@@ -240,10 +240,14 @@ ci:
 ANTENNA_BUILD = build/antenna
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: antenna-strict antenna-strict-tile antenna-strict-fault antenna-drop-tile-diodes
+.PHONY: antenna-strict antenna-strict-tile antenna-strict-fault antenna-drop-tile-diodes antenna-strict-near
 
 antenna-strict:
 	BUILD_DIR=$(ANTENNA_BUILD) tests/antenna/run.sh
+
+# The same check on the top, listing every gate from a ratio of 100 up
+antenna-strict-near:
+	REPORT_FLOOR=100 BUILD_DIR=$(ANTENNA_BUILD)/near tests/antenna/run.sh
 
 antenna-strict-tile:
 	GDS=build/mgm_tile/final/mgm_tile.gds TOP_CELL=mgm_tile BUILD_DIR=$(ANTENNA_BUILD) tests/antenna/run.sh

@@ -4,7 +4,10 @@
 # Usage: tests/antenna/run.sh
 # GDS and TOP_CELL choose the layout (default the routed top), BUILD_DIR the
 # output folder, ANTENNA_TIMEOUT the limit in seconds, THREADS the threads and
-# ALLOWED_RATIO the largest Ant.b ratio that may stand.
+# ALLOWED_RATIO the largest Ant.b ratio that may stand. REPORT_FLOOR, when
+# set, makes the deck report cumulative metal ratios from that value up, so
+# that violations.txt also lists the gates below the kit's limit; those are
+# marked "below" and change no verdict.
 
 set -u
 
@@ -17,6 +20,7 @@ work=${BUILD_DIR:-build/antenna}/$top
 limit=${ANTENNA_TIMEOUT:-7200}
 threads=${THREADS:-1}
 allowed=${ALLOWED_RATIO:-220}
+floor=${REPORT_FLOOR:-}
 klayout=${KLAYOUT:-klayout}
 kit_decks=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
@@ -43,12 +47,19 @@ sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|  script_dir = '$kit_decks'|" \
     "$kit_decks/antenna.drc" > "$work/strict.drc"
+kit_limit=$(python3 -c "import json, sys; print('%g' % float(json.load(open(sys.argv[1]))['drc_rules']['Ant_b']))" \
+    "$kit_decks/sg13g2_tech_default.json") || fail "no Ant_b limit in $kit_decks/sg13g2_tech_default.json"
 
 # Refuse a deck where one of the edits found nothing
 for pattern in "put('has_diode', 0)" '{ "d" => diode, var =>' "area(d) > 0.16 ? 0 : area(#{var})" \
     "script_dir = '$kit_decks'"; do
     grep -qF "$pattern" "$work/strict.drc" || fail "the kit's antenna deck has changed, no match for: $pattern"
 done
+if [ -n "$floor" ]; then
+    sed -i "s/^ant_b_ratio = drc_rules\['Ant_b'\].to_f/ant_b_ratio = $floor.to_f/" "$work/strict.drc"
+    grep -qF "ant_b_ratio = $floor.to_f" "$work/strict.drc" || fail "the kit's antenna deck has changed, no Ant.b limit to lower"
+    echo "antenna: cumulative metal ratios reported from $floor up; below the kit's limit of $kit_limit they are listed only"
+fi
 echo "antenna: strict deck in $work/strict.drc"
 
 # Name the exact layout, since the flow can overwrite it during a long run
@@ -71,12 +82,12 @@ fi
 [ -s "$work/antenna.lyrdb" ] || fail "no report in $work/antenna.lyrdb"
 
 # Judge the report
-python3 - "$work/antenna.lyrdb" "$allowed" "$work/violations.txt" <<'EOF'
+python3 - "$work/antenna.lyrdb" "$allowed" "$work/violations.txt" "$kit_limit" <<'EOF'
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
-report, allowed, listing = sys.argv[1], float(sys.argv[2]), sys.argv[3]
+report, allowed, listing, kit_limit = sys.argv[1], float(sys.argv[2]), sys.argv[3], float(sys.argv[4])
 
 # Map each cumulative rule to the property holding its own ratio
 metals = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
@@ -105,6 +116,7 @@ value_pattern = re.compile(r"^\[#(\w+)\] float: (\S+)$")
 counts = {name: [0, 0, 0.0] for name in sorted(expected)}
 rows = []
 gates_over = set()
+below = {}
 for item in database.iter("item"):
     rule = item.findtext("category", "").strip("'")
     if rule not in counts:
@@ -129,6 +141,13 @@ for item in database.iter("item"):
     x = sum(point[0] for point in points) / len(points)
     y = sum(point[1] for point in points) / len(points)
     ratio = values.get(ratio_of.get(rule, ""))
+    cell = item.findtext("cell")
+    if rule.startswith("Ant.b_") and ratio is not None and ratio < kit_limit:
+        # Reported only under a lowered floor: listed, never judged
+        gate = (round(x, 3), round(y, 3))
+        below.setdefault(cell, {})[gate] = max(ratio, below.get(cell, {}).get(gate, 0.0))
+        rows.append((rule, "below", ratio, cell, x, y))
+        continue
     stands = rule.startswith("Ant.b_") and ratio is not None and ratio <= allowed
     counts[rule][1 if stands else 0] += 1
     counts[rule][2] = max(counts[rule][2], ratio or 0.0)
@@ -143,7 +162,11 @@ for rule, (failing, standing, largest) in counts.items():
         print(f"antenna: {rule:<16}{failing:>11}{standing:>10}{largest:>11.1f}")
 total_failing = sum(count[0] for count in counts.values())
 total_standing = sum(count[1] for count in counts.values())
-print(f"antenna: {len(rows)} violations in {len(expected)} rules, {total_standing} up to a ratio of "
+for cell, gates in sorted(below.items()):
+    print(f"antenna: {cell}: {len(gates)} gate shapes listed below the kit's limit of {kit_limit:g}, "
+          f"largest cumulative ratio {max(gates.values()):.1f}")
+listed_below = sum(1 for row in rows if row[1] == "below")
+print(f"antenna: {len(rows) - listed_below} violations in {len(expected)} rules, {total_standing} up to a ratio of "
       f"{allowed:g} (may stand), {total_failing} over it at {len(gates_over)} gate shapes")
 
 with open(listing, "w") as output:
