@@ -861,3 +861,31 @@ Weaknesses of these tests:
   not taken from the constraints.
 * Frames are not run in the unit testbench, and a toggle synchronizer that
   resolves late is not modelled.
+
+Release 1.7 antenna diodes
+--------------------------
+
+Release 1.7 keeps the RTL, the testbench and the tile of release 1.6 and
+changes only the top's layout: diodes beside the SRAM inputs, diodes given
+again after the routing repairs, and a 30% margin on the router's antenna
+ratios (``runs/release17/01_antennas.rst``). The stricter antenna deck on
+the GDS judges the result, as before, and ``make antenna-strict-near`` lists
+the gates below its limit.
+
+``make diodes-top``, one of the own checks of ``make signoff``, counts the
+diodes on the routed database: every tile and SRAM input that no tie cell
+drives must have one on its net, and every gate on a tile's output one
+within 20 um. ``make diodes-fault`` removes the diode of one live SRAM input
+and must fail. On release 1.6's routed top the check fails at 1,110 pins.
+
+Weaknesses of these checks:
+
+* Tied inputs are left out of the count. Their nets are short, and the deck
+  reads at most 131.6 on any gate inside an SRAM on the release 1.7 top, but
+  no diode protects them.
+* The margin is judged by the router's count. On release 1.6's top that
+  count and the deck's agreed to 0.1; where they part, only the deck's run
+  on the GDS shows it.
+* The deck takes over 20 minutes on the top, so it runs in ``make signoff``
+  and not in CI, and ``make diodes-fault`` needs a routed top, so it is not
+  in CI either.

@@ -51,6 +51,7 @@ run_step flat_timing_tile make --no-print-directory flat-timing-tile
 run_step flat_timing_top make --no-print-directory flat-timing-top
 run_step tile_ports make --no-print-directory tile-ports
 run_step detours_top make --no-print-directory detours-top
+run_step diodes_top make --no-print-directory diodes-top
 run_step antenna_strict_tile make --no-print-directory antenna-strict-tile
 if wait $antenna_job; then
     results+=("antenna_strict: pass ($((SECONDS - antenna_start)) s)")
