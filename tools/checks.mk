@@ -228,6 +228,23 @@ cells-top:
 	CELLS_ODB=$(CELLS_ODB) CELLS_BASE_ODB=$(CELLS_BASE_ODB) CELLS_REPORT=$(CELLS_REPORT) \
 	    $(CHECKS_TIMER) -exit -no_init -threads $(THREADS) flow/hussar_mgm/report_cells.tcl
 
+# Antenna diodes beside the tiles' and SRAMs' inputs and the tiles' loads
+DIODES_ODB ?= $(CHECKS_BUILD)/hussar_mgm/final/hussar_mgm.odb
+DIODES_FAULTS = $(CHECKS_BUILD)/diodes/fault
+.PHONY: diodes-top diodes-fault
+diodes-top:
+	DIODES_ODB=$(DIODES_ODB) $(CHECKS_TIMER) -exit -no_init -threads $(THREADS) flow/hussar_mgm/check_diodes.tcl
+
+# One diode removed from a live SRAM input, which the check must catch
+diodes-fault:
+	@mkdir -p $(DIODES_FAULTS)
+	-DIODES_ODB=$(DIODES_ODB) DIODES_FAULT=1 $(CHECKS_TIMER) -exit -no_init -threads $(THREADS) \
+	    flow/hussar_mgm/check_diodes.tcl > $(DIODES_FAULTS)/run.log 2>&1
+	@grep '^diodes: ' $(DIODES_FAULTS)/run.log
+	@grep -q '^diodes: FAIL .*/A_[A-Z_]*\[*[0-9]*\]*: no diode on ' $(DIODES_FAULTS)/run.log
+	@grep -q '^0 passed, 1 failed' $(DIODES_FAULTS)/run.log
+	@echo "diodes-fault: the missing diode was caught"
+
 # Row buffer and cost broadcast nets routed beyond a multiple of their pin box
 DETOURS_ODB ?= $(CHECKS_BUILD)/hussar_mgm/final/hussar_mgm.odb
 DETOURS_RATIO ?= 2
