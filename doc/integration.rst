@@ -930,15 +930,23 @@ Antennas
 
 The router cannot trust the antenna model of the tile's abstract, so the top
 places an ``sg13g2_antennanp`` diode beside each tile input and each gate
-that a tile drives (``flow/hussar_mgm/tile_antennas.tcl``). The router adds
-diodes and jumpers where its own check finds a violation. The top's LEF
-carries antenna areas for its pins, which your router should read.
-Sign-off's antenna check passed in the release 1.4 runs of both levels
-(``runs/release/05_release.rst``). In the same release the stricter antenna
-check found no violation on the top's GDS, with the tiles and SRAMs inside
-(``make antenna-strict``), nor on the tile's GDS
-(``make antenna-strict-tile``). Its failure on a bad input is recorded in
-``runs/checks/02_closure_checks.rst``.
+that a tile drives (``flow/hussar_mgm/tile_antennas.tcl``), and one just
+outside the pin edge of each SRAM input that no tie cell drives
+(``sram_antennas.tcl``). After routing, it gives a diode again to each of
+those pins and gates whose net a repair buffer had split from its diode, and
+places one beside each gate whose antenna ratio, by the router's count, lies
+within 30% of its limit (``route_antennas.tcl``); the router bridges what
+that leaves. The top's LEF carries antenna areas for
+its pins, which your router should read.
+
+On the top of this release, the stricter antenna deck on the GDS, with the
+tiles and SRAMs inside (``make antenna-strict``), finds no violation, and
+the top's own gates outside the tiles read at most 139.2 of the limit of 200
+(``make antenna-strict-near``). Gates inside the tiles on nets that cross the
+tile edge read up to 175.1, set by the wire inside the tile
+(``runs/release17/01_antennas.rst``). The deck finds no violation on the
+tile's GDS either (``make antenna-strict-tile``). Its failure on a bad input
+is recorded in ``runs/checks/02_closure_checks.rst``.
 
 What is not delivered
 ---------------------

@@ -143,7 +143,7 @@ passed it, 19 of 19 steps, in 323 s.
 |---|---|
 | `make bench` | the top-level testbench on the RTL, 12 runs |
 | `make layout` | the tile and the top from RTL to GDS |
-| `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing, the tiles' port budgets, the detoured bus nets and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
+| `make signoff` | `make layout`, sign-off's extraction, a whole sign-off run of the tile and of the top, and the project's own checks: scan shift, four states, floorplan and scan, register file, flat timing, the tiles' port budgets, the detoured bus nets, the diodes beside the macros and the stricter antenna deck. `SIGNOFF_FLAGS=--release` makes both runs release runs. |
 | `make threshold-mutant` | the locked testbench on the selector with release 1.2's threshold compare, where it must fail on the threshold counts |
 | `make threshold-mutant-early` | the selector's unit testbench on a threshold compare that fires one step early, where it must fail on minimums one below the threshold, after passing on `rtl/` |
 | `make handoff` | GDS, LEF, Liberty at three corners (each written from sign-off's SPEF of its corner), netlist, SPEF at three corners and the constraints of each mode, for the tile and the top in `build/handoff/LEVEL/` |
@@ -155,6 +155,8 @@ passed it, 19 of 19 steps, in 323 s.
 | `make tile-ports` | each tile input's latest arrival and each output's earliest required time on the routed top, against the tile's 6.0 ns port budget (`runs/grade120/03_tile_ports.rst`). `make tile-ports-fault` runs its planted faults. |
 | `make tile-released` | the routed tile's DEF compared with release 1.4's by SHA-256 |
 | `make detours-top` | the row-buffer and cost-broadcast nets of the routed top that run over twice their pin box (`runs/area15/02_detours14.rst`) |
+| `make diodes-top` | each untied tile and SRAM input of the routed top with a diode on its net, and each gate on a tile output with one within 20 um; `make diodes-fault` removes one, which it must catch |
+| `make antenna-strict`, `make antenna-strict-near` | the stricter antenna deck on the top's GDS (`tests/antenna/README.rst`); the second also lists every gate from a ratio of 100 up |
 | `make top-channels` | the placed top's cells and their density in each channel between the macros |
 | `make power-report` | the power tables by unit and kind from sign-off's power runs (`runs/power/`) |
 
