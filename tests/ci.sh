@@ -60,6 +60,9 @@ step top_synth make --no-print-directory top-synth
 step top_place make --no-print-directory top-ci
 step early_tile verdict build/signoff/ci_early_tile run signoff/mgm_tile.toml --early build/mgm_tile/placed.def
 step early_top verdict build/signoff/ci_early_top run signoff/hussar_mgm.toml --early build/hussar_mgm/3_place.def
+step top_route make --no-print-directory top-final
+step diodes_top make --no-print-directory diodes-top
+step diodes_fault make --no-print-directory diodes-fault
 
 echo
 if [ $failed -gt 0 ]; then

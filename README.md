@@ -136,7 +136,9 @@ the tile, takes the tile through placement with its floorplan and scan
 check, proves the placed tile equal to its RTL, routes the tile and writes
 its views, synthesizes and places the top with the same check, and runs
 `signoff run --early` on both placed levels. It also holds the routed tile
-to release 1.4's DEF (`make tile-released`). A clean clone of `48a2635`
+to release 1.4's DEF (`make tile-released`), routes the top, counts the
+antenna diodes beside its macros (`make diodes-top`) and shows that the count
+fails when one is removed (`make diodes-fault`). A clean clone of `48a2635`
 passed it, 19 of 19 steps, in 323 s.
 
 | Target | Result |
