@@ -492,6 +492,26 @@ run that decided something has a record beside the table.
      - 0 edges
      - 0, main rules
      - 652,119 um2, 207.19 mW
+   * - hussar_mgm
+     - ``release17/01_antennas.rst``, first rebuild with SRAM and route diodes
+     - routed, sign-off's timing, power and antenna checks; recording run
+       passed but not kept, since diodes were found split from their pins
+     - 0.620
+     - 0
+     - 0.108 (fast)
+     - 0 edges
+     - 0 (router)
+     - 692,749 um2, 207.09 mW
+   * - hussar_mgm
+     - ``release17/01_antennas.rst``, second rebuild, recording run of sign-off
+     - whole sign-off, SIGNOFF PASS (31 passed, record written), 16 of 16 own
+       checks
+     - 0.597
+     - 0
+     - 0.101 (fast)
+     - 0 edges
+     - 0, main rules
+     - 660,153 um2, 207.31 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were
