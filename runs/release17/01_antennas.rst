@@ -161,6 +161,12 @@ ratio of up to 175.1: the wire that sets it lies inside the tile, which
 neither the router nor the margin stage of the top can see. The tile's own
 run of the deck reads no violation.
 
+The routed top of the second rebuild is drawn in ``routed.png`` beside this
+record (``make top-run-pictures TOP_RUNS=runs/release17``); its placement
+before global routing is release 1.6's (``runs/release16/placed.png``). The
+unit picture ``runs/pictures/hussar_mgm_units.png`` shows the 3,567 antenna
+diodes of the top among its cells.
+
 Recording run
 -------------
 

@@ -9,14 +9,14 @@ disparity, and sends one 16-bit result for every pixel at a fixed latency of
 `hussar_mgm`, with fourteen SRAMs and four copies of one hardened aggregation
 tile, `mgm_tile`.
 
-<img src="runs/pictures/hussar_mgm_units.png" alt="Placed top, cells coloured by unit" width="640">
+<img src="runs/pictures/hussar_mgm_units.png" alt="Routed top, cells coloured by unit" width="640">
 
-The placed top of release 1.6, 4,039.68 x 2,018.52 um, with its standard cells coloured by
+The routed top of release 1.7, 4,039.68 x 2,018.52 um, with its standard cells coloured by
 unit: pixels enter on the west edge, pass the census feeder and the cost
 unit, and the row buffers above the four tiles feed the selector, whose
 results leave on the east edge (`make unit-pictures`). The tile is drawn the
 same way in `runs/pictures/mgm_tile_units.png`, and the routed layouts are
-in `runs/release16/routed.png` and `runs/mgm_tile/01_routed.rst`.
+in `runs/release17/routed.png` and `runs/mgm_tile/01_routed.rst`.
 
 ## Status
 
