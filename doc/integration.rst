@@ -9,6 +9,22 @@ copies of the hardened tile ``mgm_tile`` and fourteen SRAMs are placed. This
 guide tells you how to place the block, connect it and time it in the chip.
 The behaviour at the ports is specified in :doc:`interface`.
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 is release 1.6 with more antenna diodes in the top's layout.
+Outline, pins, supply pins, keep-outs, function, latency, clock grade, port
+budgets, scan, the tile and the top's placement before global routing are
+release 1.6's. For a chip that placed release 1.6 the following changes:
+
+* The top's routing is new: its GDS, netlist, SPEF, abstract and Liberty
+  views are new files. The netlist holds 1,339 more ``sg13g2_antennanp``
+  instances (3,567 in all), whose pin ``A`` joins a signal net and which
+  have no function (Antennas below). The outline and the pin placement are
+  release 1.6's.
+* Power rises by 0.12 mW, and the clock arrives up to 7 ps later (Power and
+  Clocks below).
+
 Changes in release 1.6
 ----------------------
 
@@ -139,7 +155,8 @@ power of the tile's own run, which measures the tile through the left-path
 copy (path kind 0). The diagonal copies do other work and take less. The
 figures are those of the recording runs of release 1.4
 (``runs/grade120/02_closure.rst``), release 1.5
-(``runs/area15/05_record15.rst``) and release 1.6 (``runs/release/08_release.rst``);
+(``runs/area15/05_record15.rst``), release 1.6 (``runs/release/08_release.rst``)
+and release 1.7 (``runs/release/09_release.rst``);
 the release 1.3 column is release 1.3's measurement at 102 MHz.
 
 .. list-table::
@@ -150,9 +167,11 @@ the release 1.3 column is release 1.3's measurement at 102 MHz.
      - Release 1.4 at 120 MHz (mW)
      - Release 1.5 at 120 MHz (mW)
      - Release 1.6 at 120 MHz (mW)
+     - Release 1.7 at 120 MHz (mW)
    * - fourteen SRAMs
      - 89.48
      - 104.45
+     - 104.44
      - 104.44
      - 104.44
    * - top's own cells, clock tree included
@@ -160,8 +179,10 @@ the release 1.3 column is release 1.3's measurement at 102 MHz.
      - 47.60
      - 45.87
      - 46.62
+     - 46.74
    * - one tile, path kind 0 (left and up copies)
      - 11.84
+     - 14.03
      - 14.03
      - 14.03
      - 14.03
@@ -170,20 +191,23 @@ the release 1.3 column is release 1.3's measurement at 102 MHz.
      - 13.34
      - 13.34
      - 13.34
+     - 13.34
    * - block, four tiles at kind 0 (sign-off's figure)
      - 175.24
      - 208.18
      - 206.44
      - 207.19
+     - 207.31
    * - block, two tiles of each kind
      - 174.09
      - 206.79
      - 205.05
      - 205.80, from the figures above
+     - 205.93, from the figures above
 
 The goals of releases 1.4 and 1.5 are release 1.2's scaled by the clock:
 208.2 mW for the block and 14.1 mW for a tile. Clocked at 102 MHz, the block
-draws about 102/120 of these figures, about 176 mW for release 1.6, since
+draws about 102/120 of these figures, about 176 mW for release 1.7, since
 leakage is a few microwatts. Release 1.5's top draws 1.74 mW less than
 release 1.4's, on its shorter wires. The SRAM figure depends on the frame height: the row buffers
 leave out the reads of each frame's first row, which no result uses, so for
@@ -267,11 +291,11 @@ Note the following points before you use the files:
 constraint file and SPEF back in the timer and the placer. It is run for a
 release, not in CI. It also checks each Liberty view's clock tree arcs
 against the timer's figures on the delivered netlist and SPEF of the view's
-corner, within 2 ps. In release 1.6 it read every view of the top and of the
+corner, within 2 ps. In release 1.7 it read every view of the top and of the
 tile without a failure, 18 checks passed, and ``make
 handoff-readback-fault``, which puts views from the nominal extraction in
 their place, failed the six clock tree checks as it must
-(``runs/release/08_release.rst``).
+(``runs/release/09_release.rst``).
 
 Outline and pins
 ----------------
@@ -474,8 +498,8 @@ block's TopMetal2 supply pins down to every cell inside, the tiles' cells
 included. Sign-off shares this budget between the two levels and holds each
 level to its share with ideal supplies at that level's own pins
 (``signoff/hussar_mgm.limits.toml`` and ``signoff/mgm_tile.limits.toml``).
-The measured figures are those of release 1.6's release run
-(``runs/release/08_release.rst``) and the tile's release 1.4 run, at 120 MHz.
+The measured figures are those of release 1.7's release run
+(``runs/release/09_release.rst``) and the tile's release 1.4 run, at 120 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +513,7 @@ The measured figures are those of release 1.6's release run
      - the block's TopMetal2 pins
      - 1.5%
      - 0.214% (0.162% in release 1.4)
-     - release 1.6 run (``runs/release/08_release.rst``)
+     - release 1.7 run (``runs/release/09_release.rst``)
    * - ``mgm_tile``
      - the tile's Metal5 pins
      - 1.5%
@@ -527,7 +551,7 @@ them. The Liberty models state the insertion delay of each clock as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so your clock tree
 can balance the ``clk`` pin against the registers of the rectifier and the
 post-filter. Sign-off measured these figures in function mode in release
-1.6's release run (``runs/release/08_release.rst``):
+1.7's release run (``runs/release/09_release.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -537,17 +561,17 @@ post-filter. Sign-off measured these figures in function mode in release
      - typical
      - fast
    * - Mean arrival of ``clk`` at the registers
-     - 2.310 ns
-     - 1.448 ns
-     - 0.957 ns
+     - 2.317 ns
+     - 1.452 ns
+     - 0.960 ns
    * - Mean arrival of ``ring_clk`` at the registers
-     - 0.485 ns
+     - 0.484 ns
      - 0.315 ns
      - 0.220 ns
 
-The skew of the port registers of ``clk`` is 0.105 ns and the skew over all
-registers of ``clk`` 0.294 ns, and the largest clock slew is 74 ps at the
-typical corner. The SRAMs' clock pins switch 0.78 to 1.01 ns before the mean
+The skew of the port registers of ``clk`` is 0.121 ns and the skew over all
+registers of ``clk`` 0.329 ns, and the largest clock slew is 69 ps at the
+typical corner. The SRAMs' clock pins switch 0.79 to 1.01 ns before the mean
 of the registers at the slow corner, a planned offset that gives their
 read paths time (``make top-clock``). Release 1.4's arrivals were 0.16 ns
 later at the slow corner. The arrival at a tile's registers adds
@@ -939,9 +963,9 @@ within 30% of its limit (``route_antennas.tcl``); the router bridges what
 that leaves. The top's LEF carries antenna areas for
 its pins, which your router should read.
 
-On the top of this release, the stricter antenna deck on the GDS, with the
+On the top of release 1.7, the stricter antenna deck on the GDS, with the
 tiles and SRAMs inside (``make antenna-strict``), finds no violation, and
-the top's own gates outside the tiles read at most 139.2 of the limit of 200
+the top's own gates outside the tiles read at most 139.5 of the limit of 200
 (``make antenna-strict-near``). Gates inside the tiles on nets that cross the
 tile edge read up to 175.1, set by the wire inside the tile
 (``runs/release17/01_antennas.rst``). The deck finds no violation on the
@@ -962,9 +986,10 @@ without it:
 * a timing model for any mode other than ``func`` and ``shift``, such as
   scan capture at speed
 
-Both levels passed their release 1.6 runs (``runs/release/08_release.rst``).
+Both levels passed their release 1.7 runs (``runs/release/09_release.rst``).
 Both release runs left out the kit's extra DRC rules, as sign-off does at a
 release of over 10,000 cells. The tile's whole run outside a release ran them
 on the same tile layout and passed. Their own run on the release 1.6 top
-ended every deck with no marker (``runs/hussar_mgm/08_drc_extra.rst``).
+ended every deck with no marker (``runs/hussar_mgm/08_drc_extra.rst``); they
+were not run on the release 1.7 top, which adds diodes and their wires.
 DRC and LVS of the top took the tiles and SRAMs as black boxes.

@@ -512,6 +512,24 @@ run that decided something has a record beside the table.
      - 0 edges
      - 0, main rules
      - 660,153 um2, 207.31 mW
+   * - mgm_tile
+     - ``release/09_release.rst``, clean clone of ``9c3aef4``
+     - release run, SIGNOFF PASS (30 passed, lock 3 of 3)
+     - 0.116
+     - 0
+     - 0.036 (fast)
+     - 0 edges
+     - 0, main rules
+     - 236,425 um2, 14.03 mW
+   * - hussar_mgm
+     - ``release/09_release.rst``, clean clone of ``9c3aef4``
+     - release run, SIGNOFF PASS (32 passed, lock 3 of 3), 17 of 17 own checks
+     - 0.597
+     - 0
+     - 0.101 (fast)
+     - 0 edges
+     - 0, main rules
+     - 660,153 um2, 207.31 mW
 
 The tile rows come from one netlist (11,370 cells from synthesis) and repeat
 exactly at four threads: the routed figures of ``01_routed.rst`` were

@@ -20,42 +20,43 @@ in `runs/release17/routed.png` and `runs/mgm_tile/01_routed.rst`.
 
 ## Status
 
-**Release 1.6, the 120 MHz grade in a 4,040 x 2,020 um outline, signed off
-at commit `c143e16`.** `make signoff SIGNOFF_FLAGS=--release` ran once,
+**Release 1.7, the 120 MHz grade in a 4,040 x 2,020 um outline, signed off
+at commit `9c3aef4`.** `make signoff SIGNOFF_FLAGS=--release` ran once,
 uninterrupted, in a clean clone of that commit placed beside the locked
-files (1,338 s with the hand-off). It built the tile and the top from the
+files (2,585 s with the hand-off). It built the tile and the top from the
 RTL at 8.333 ns and gave SIGNOFF PASS for the tile (`mgm_tile`, 30 passed)
 and the top (`hussar_mgm`, 32 passed), each with its lock check passing (3
-of 3), and all 16 of the project's own checks passed; `make handoff`, its
+of 3), and all 17 of the project's own checks passed; `make handoff`, its
 read-back (18 of 18) and the read-back's planted fault followed
-(`runs/release/08_release.rst`). The kit's extra DRC rules, which sign-off
-leaves out of a release of this size, ended on the release 1.6 top in their
-own run with no marker (below).
+(`runs/release/09_release.rst`).
 
-Release 1.6 is release 1.5 with two mends. What changed:
+Release 1.7 is release 1.6 with more antenna diodes in the top's layout.
+Release 1.6's top passed every antenna check, but 146 of its gate shapes
+read between 180 and 199.9 of the limit of 200 in the kit's stricter deck,
+and its diodes beside the macros had been split from some of their pins by
+later repairs (`runs/release17/01_antennas.rst`). What changed:
 
-* A ring reset asserted while the core copies the ring's held register
-  could leave a frame with a configuration made of two words. A copy now
-  becomes the pending configuration three core cycles after it is taken,
-  and only while the synchronized ring reset stays high, so the frame runs
-  on the old word, the new one or the defaults, each whole. The path from
-  the ring's reset synchronizer into the core is bounded at half a core
-  period to give that wait its margin. The ports keep their rules, and the
-  crossing's unit testbench tears the held register bit by bit under a
-  ring reset (`runs/bench/06_config_crossing.rst`, in CI).
-* The hand-off's Liberty views are written from sign-off's SPEF of each
-  corner, not from the nominal extraction, and the read-back checks their
-  clock tree arcs against the timer on the delivered netlist and SPEF
-  (`runs/release/07_views.rst`).
-* The top was laid out again by the flow from its RTL, with release 1.5's
-  floorplan and settings (`runs/release16/01_layout.rst`); no ECO was
-  needed, and no ECO script or patch of an earlier release is part of the
-  build. The tile's routed DEF is release 1.4's, which CI checks.
+* A diode beside each SRAM input that no tie cell drives, placed just
+  outside the pin edge before global routing (`sram_antennas.tcl`).
+* After routing, a diode again for each tile or SRAM input and each gate
+  on a tile output whose net a repair buffer had split from its diode, and
+  a diode beside each gate whose antenna ratio, by the router's count, lies
+  within 30% of its limit; the router bridges the few left
+  (`route_antennas.tcl`).
+* A count of the diodes beside the macros among the own checks and in CI
+  (`make diodes-top`, `make diodes-fault`), and a listing of the gates below
+  the deck's limit (`make antenna-strict-near`).
 
-Release 1.5 stays buildable from `6e1e4df`, and release 1.4, the release for
-the 10.9 mm2 outline, from `bd1bba1` (Using the repository, below).
-Releases 1.0 to 1.5 are recorded in `runs/release/01_release.rst` to
-`06_release.rst`.
+In the stricter deck the top's own gates now read at most 139.5, and 0
+violations stand on the tile or the top. The RTL, the constraints, the tile
+(release 1.4's routed DEF, which CI checks) and the top's placement before
+global routing are release 1.6's; setup slack went from 0.609 to 0.597 ns,
+hold from 0.085 to 0.101 ns and power from 207.19 to 207.31 mW.
+
+Release 1.6 stays buildable from `c143e16`, release 1.5 from `6e1e4df`, and
+release 1.4, the release for the 10.9 mm2 outline, from `bd1bba1` (Using the
+repository, below). Releases 1.0 to 1.6 are recorded in
+`runs/release/01_release.rst` to `08_release.rst`.
 
 One open item stands in `signoff/pending`:
 
@@ -68,7 +69,9 @@ One open item stands in `signoff/pending`:
   selector's unit testbench fires it at the selector's own ports.
 
 The kit's extra DRC rules are left out of a release of over 10,000 cells by
-sign-off, and out of the top's whole runs for their length. Their own run
+sign-off, and out of the top's whole runs for their length. They were not
+run on the release 1.7 top, whose layout differs from release 1.6's by the
+diodes and the wires that join them. Their own run
 (`signoff/hussar_mgm_drc.toml`) on the release 1.6 top ended every deck for
 the first time, LU.c and LU.c1 after 2 h 34 min and the 179 front-end rules
 after 1 h 30 min, with no marker in any. Its only failure was its pending
@@ -88,30 +91,30 @@ tile's die 773.76 x 495.18 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Top outline | at most 4,040 x 2,020 um, 8,160,800 um2 | 4,039.68 x 2,018.52 um, 8,154,175 um2 | `runs/release/08_release.rst` |
+| Top outline | at most 4,040 x 2,020 um, 8,160,800 um2 | 4,039.68 x 2,018.52 um, 8,154,175 um2 | `runs/release/09_release.rst` |
 | Top starting utilization | 70% (65 to 75% in the floorplan check), set by the slot | 69.9% | `runs/area15/03_floorplan15.rst` |
-| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 8.333 ns (120 MHz) | 0.116 ns, 0.609 ns | `runs/release/08_release.rst` |
-| Hold at the fast corner: tile, top | >= 0 | 0.036 ns, 0.085 ns | `runs/release/08_release.rst` |
-| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.115 ns (top, slow, func), 0.077 ns (top, fast) | `runs/release/08_release.rst` |
-| Register-file read paths per tile, slow corner with OCV | >= 0 | 0.690 ns in the tile's own report (610.5 um longest net), 0.589 ns in each of the four tiles in flat timing | `runs/release/08_release.rst` |
-| Tile port budgets on the routed top | arrival <= 6.0 ns, required >= 2.333 ns | 4.759 ns, 2.658 ns | `runs/release/08_release.rst` |
-| Ring-to-core crossing and asynchronous resets | one core period, 8.333 ns | bound set at 8.333 ns, and at 4.167 ns from the ring's reset synchronizer into the core; met | `runs/release/08_release.rst` |
+| Core clock at the slow corner, 5% OCV, 0.3 ns uncertainty: tile, top setup slack | >= 0 at 8.333 ns (120 MHz) | 0.116 ns, 0.597 ns | `runs/release/09_release.rst` |
+| Hold at the fast corner: tile, top | >= 0 | 0.036 ns, 0.101 ns | `runs/release/09_release.rst` |
+| Flat timing across the hierarchy, sign-off's extraction, setup at slow and hold at fast (both modes) | >= 0 | 0.115 ns (top, slow, func), 0.068 ns (top, fast) | `runs/release/09_release.rst` |
+| Register-file read paths per tile, slow corner with OCV | >= 0 | 0.690 ns in the tile's own report (610.5 um longest net), 0.589 ns in each of the four tiles in flat timing | `runs/release/09_release.rst` |
+| Tile port budgets on the routed top | arrival <= 6.0 ns, required >= 2.333 ns | 4.800 ns, 2.616 ns | `runs/release/09_release.rst` |
+| Ring-to-core crossing and asynchronous resets | one core period, 8.333 ns | bound set at 8.333 ns, and at 4.167 ns from the ring's reset synchronizer into the core; met | `runs/release/09_release.rst` |
 | Port budgets: west stream, east stream, ring, scan | 4.0 ns, 4.4 ns, 20 ns, 50% | held | `constraints/hussar_mgm.sdc`, sign-off's sdc check |
-| Power at the typical corner, workload: tile (path kind 0), top | <= 14.1 mW, <= 208.2 mW | 14.03 mW, 207.19 mW | `runs/release/08_release.rst` |
+| Power at the typical corner, workload: tile (path kind 0), top | <= 14.1 mW, <= 208.2 mW | 14.03 mW, 207.31 mW | `runs/release/09_release.rst` |
 | Power with two tiles of each kind | none | 205.80 mW, from the tile figures of release 1.5 (tile kind 1 13.34 mW) | `doc/integration.rst` |
-| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/08_release.rst`, bench |
+| Throughput, sustained 64-wide frames | 3 cycles per pixel | 3.000 | `runs/release/09_release.rst`, bench |
 | Latency beyond 2 lines + 2 pixel times | 20 cycles, fixed | 20, spread 0 (166.7 ns at 120 MHz) | same |
 | Results bit-exact against the model | every result | 12 of 12 runs pass; the threshold rule changes 265, 1 and 280 results in three runs, as planned | same |
-| Static IR drop: tile, top | <= 1.5% each | 0.122%, 0.214% | `runs/release/08_release.rst` |
-| Die area: tile, top | 383,151 um2, 10,895,600 um2 (locked) | 383,150 um2, 8,154,175 um2 | `runs/release/08_release.rst` |
-| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/08_release.rst` |
-| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top | `runs/release/08_release.rst` |
-| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/08_release.rst` |
-| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/08_release.rst` |
-| Scan chains shift through | every chain | 14 of 14 chains, 14,079 flops | `runs/release/08_release.rst` |
-| No unknown result data after reset, routed tiles | none | 0 of 260 results | `runs/release/08_release.rst` |
+| Static IR drop: tile, top | <= 1.5% each | 0.122%, 0.214% | `runs/release/09_release.rst` |
+| Die area: tile, top | 383,151 um2, 10,895,600 um2 (locked) | 383,150 um2, 8,154,175 um2 | `runs/release/09_release.rst` |
+| DRC and LVS: tile, top | clean | clean, clean (main rules) | `runs/release/09_release.rst` |
+| Antennas: sign-off, and the kit's stricter deck on the GDS | clean, ratio <= 220 | clean; 0 violations on the tile and the top, and the top's own gates at most 139.5 of 200 (`make antenna-strict-near`, `runs/release17/01_antennas.rst`) | `runs/release/09_release.rst` |
+| Line and branch coverage | 90% | 100% and 100% (tile), 100% and 99.7% (top) | `runs/release/09_release.rst` |
+| Mutants caught: tile, top | 85% all, 70% control | 100%, 95% (tile); 90%, 90% (top) | `runs/release/09_release.rst` |
+| Scan chains shift through | every chain | 14 of 14 chains, 14,079 flops | `runs/release/09_release.rst` |
+| No unknown result data after reset, routed tiles | none | 0 of 260 results | `runs/release/09_release.rst` |
 | Spare cells, about 1% of placed cells | about 1% | 189 in each tile, 432 at the top with their tie cells; none used | `doc/integration.rst` |
-| Placed cells, all levels | about 80,000 | 89,873 (32,789 top, 14,271 per tile) | `runs/release/08_release.rst` |
+| Placed cells, all levels | about 80,000 | 91,292 (34,208 top, 14,271 per tile) | `runs/release/09_release.rst` |
 | Lanes per tile | 16 to 24 | 16 | `doc/plan.rst` |
 
 Weaknesses of the tests that remain are listed in `doc/verification.rst`.
@@ -138,8 +141,9 @@ its views, synthesizes and places the top with the same check, and runs
 `signoff run --early` on both placed levels. It also holds the routed tile
 to release 1.4's DEF (`make tile-released`), routes the top, counts the
 antenna diodes beside its macros (`make diodes-top`) and shows that the count
-fails when one is removed (`make diodes-fault`). A clean clone of `48a2635`
-passed it, 19 of 19 steps, in 323 s.
+fails when one is removed (`make diodes-fault`). A clean clone of `2cb1821`
+passed it, 22 of 22 steps, in 734 s, while a release run shared the
+machine.
 
 | Target | Result |
 |---|---|
@@ -164,7 +168,7 @@ passed it, 19 of 19 steps, in 323 s.
 
 Earlier releases stay buildable from their commits: check out `9dab872`
 (1.0), `20476c2` (1.1), `2a57f5d` (1.2), `a98a4c4` (1.3), `bd1bba1` (1.4,
-the release for the 10.9 mm2 outline) or `6e1e4df` (1.5) in a clean clone
+the release for the 10.9 mm2 outline), `6e1e4df` (1.5) or `c143e16` (1.6) in a clean clone
 and run `make signoff` there. Build release 1.3 in a clone that has no
 locked folder beside it: the locked folder now holds the testbench and cases
 that release 1.3 kept as patches, so its lock check would fail there, while
