@@ -141,9 +141,8 @@ its views, synthesizes and places the top with the same check, and runs
 `signoff run --early` on both placed levels. It also holds the routed tile
 to release 1.4's DEF (`make tile-released`), routes the top, counts the
 antenna diodes beside its macros (`make diodes-top`) and shows that the count
-fails when one is removed (`make diodes-fault`). A clean clone of `2cb1821`
-passed it, 22 of 22 steps, in 734 s, while a release run shared the
-machine.
+fails when one is removed (`make diodes-fault`). A clean clone of `95818e1`
+passed it, 22 of 22 steps, in 679 s.
 
 | Target | Result |
 |---|---|
